@@ -1,0 +1,575 @@
+.. ==========================================================================
+.. fhtx.rst : Vihuela-FHTX datasheet
+.. ==========================================================================
+
+##############################
+Vihuela-FHTX engine datasheet
+##############################
+
+1. Design
+=========
+
+Vihuela-FHTX is the transmit precoding and beamspace compression engine of
+the distributed-unit chip. One engine serves eight antenna columns of one row
+and polarization of one 100 MHz carrier. It takes one resource element (RE)
+of four 16-bit I/Q layers per input beat, precodes it into eight antenna
+samples, transforms those into eight beams with an unscaled 8-point DFT,
+measures each beam over a 12-subcarrier physical resource block (PRB), keeps
+the four strongest beams and sends them to the fronthaul framer as block
+floating point.
+
+The block is one flat level with the top module ``fhtx``. It is built on
+ASAP7 and clocked at 1105.92 MHz (904 ps), nine times the 122.88 Msps carrier
+rate. It is signed off at SS, 0.63 V, 100 C, with hold also checked at FF.
+
+The lane count ``LANES`` (3 to 5) sets the number of complex multipliers and
+with it the area and the rate at which REs can be accepted. Section 11 gives
+the figures for each value and the value chosen.
+
+2. Ports
+========
+
+All ports are synchronous to the rising edge of ``clk``. The port names are
+fixed, because the sign-off limits match them by prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - the only clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low
+   * - ``lm_valid``
+     - in
+     - 1
+     - west
+     - layer stream beat valid
+   * - ``lm_ready``
+     - out
+     - 1
+     - west
+     - layer stream ready, driven by a flop
+   * - ``lm_data``
+     - in
+     - 128
+     - west
+     - one RE or one configuration beat
+   * - ``lm_cfg``
+     - in
+     - 1
+     - west
+     - the beat is a configuration beat
+   * - ``lm_sym``
+     - in
+     - 1
+     - west
+     - first RE of an OFDM symbol
+   * - ``lm_slot``
+     - in
+     - 1
+     - west
+     - first RE of a slot (implies ``lm_sym``)
+   * - ``fh_valid``
+     - out
+     - 1
+     - notch
+     - framer stream beat valid, driven by a flop
+   * - ``fh_ready``
+     - in
+     - 1
+     - notch
+     - framer stream ready, loads only the output skid buffer
+   * - ``fh_data``
+     - out
+     - 64
+     - notch
+     - block floating point beat
+   * - ``fh_last``
+     - out
+     - 1
+     - notch
+     - last beat of a PRB
+   * - ``fh_sym``
+     - out
+     - 1
+     - notch
+     - first beat of a symbol
+   * - ``fh_slot``
+     - out
+     - 1
+     - notch
+     - first beat of a slot
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable and test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - scan chain outputs
+
+A beat is transferred on a rising edge at which both valid and ready are
+high. Every functional input goes to a flop near its pin and every output
+comes from a flop, so no path runs from an input port to an output port.
+``clk`` and ``scan_en`` are never registered. ``scan_en`` is distributed by a
+buffer tree. In the RTL, ``scan_out`` is driven low and ``scan_in`` is
+unread; the chains are stitched in the layout (section 10).
+
+3. Data formats
+===============
+
+3.1 Numbers
+-----------
+
+Every quantity is a two's complement integer with an implied binary point.
+Rounding is half to even, written ``rne(v / 2^k)`` for dropping ``k``
+fraction bits of an integer ``v``, and every narrowing saturates to the
+range of the narrower format. The reference model follows these points bit
+for bit.
+
+The table below lists every format of the data path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Quantity
+     - Format
+     - Rule
+   * - layer sample ``x[l]``
+     - 16-bit I and Q, Q1.15
+     - from ``lm_data``
+   * - weight ``w[a][l]``
+     - 12-bit I and Q, Q1.11
+     - from a configuration beat
+   * - antenna sample ``y[a]``
+     - 13-bit I and Q, Q1.12
+     - exact sum of four complex products, one rounding, one saturation
+   * - twiddle constant ``C``
+     - 16-bit, Q1.15
+     - 23170, the value of 1/sqrt(2) rounded to 15 fraction bits
+   * - beam sample ``b[k]``
+     - 16-bit I and Q, Q4.12
+     - unscaled DFT, one saturation at the output
+   * - beam power ``P[k]``
+     - 36-bit unsigned
+     - sum over the 12 REs of I squared plus Q squared, exact
+   * - beam extremes
+     - two 16-bit signed values
+     - largest and smallest of all I and Q samples of the beam over 12 REs
+   * - exponent ``e``
+     - 4 bits, 0 to 8
+     - section 3.6
+   * - mantissa
+     - 9-bit signed
+     - ``rne(b / 2^e)``
+
+3.2 Input beat
+--------------
+
+An RE beat (``lm_cfg`` low) carries layer ``l`` (0 to 3) in
+``lm_data[32l+31:32l]``, with I in the low half and Q in the high half.
+
+A configuration beat (``lm_cfg`` high) carries the four weights of one
+antenna of one precoding group, as the table below shows. ``lm_sym`` and
+``lm_slot`` are ignored on a configuration beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``24l+11 : 24l``
+     - I of ``w[a][l]``, layer ``l`` 0 to 3
+   * - ``24l+23 : 24l+12``
+     - Q of ``w[a][l]``
+   * - ``98 : 96``
+     - antenna ``a``
+   * - ``105 : 99``
+     - precoding group ``g``, 0 to 68; a beat for 69 to 127 writes nothing
+   * - ``127 : 106``
+     - reserved, ignored
+
+Eight beats, one per antenna, in any order, form the configuration packet of
+a group. Configuration beats may be interleaved with RE beats in any order.
+
+3.3 Precoding
+-------------
+
+For antenna ``a`` (0 to 7) the lanes form the exact complex sum
+
+| ``re = sum over l of (xI[l] * wI[a][l] - xQ[l] * wQ[a][l])``
+| ``im = sum over l of (xI[l] * wQ[a][l] + xQ[l] * wI[a][l])``
+
+which has 26 fraction bits, and then ``yI[a] = sat13(rne(re / 2^14))`` and
+``yQ[a] = sat13(rne(im / 2^14))``, where ``sat13`` clamps to -4096 to 4095.
+
+3.4 Beam transform
+------------------
+
+The beams are ``b[k] = sum over a of y[a] * exp(-j 2 pi a k / 8)``, computed
+in the radix-2 order below, in which the only rounding is in the two
+products by ``W = (1 - j) / sqrt(2)``. Multiplying by ``-j`` maps
+``(p + jq)`` to ``(q - jp)`` and is exact.
+
+1. Butterfly 1, for ``a`` = 0 to 3: ``s[a] = y[a] + y[a+4]`` and
+   ``d[a] = y[a] - y[a+4]``.
+2. Butterfly 2: ``e0 = s0 + s2``, ``e1 = s1 + s3``, ``e2 = s0 - s2``,
+   ``e3 = s1 - s3``, ``f0 = d0 - j d2``, ``f1 = d0 + j d2``,
+   ``g0 = d1 - j d3``, ``g1 = d1 + j d3``.
+3. Twiddle: for ``g = p + jq`` in ``g0`` and ``g1``,
+   ``h = rne((p + q) * C / 2^15) + j rne((q - p) * C / 2^15)``, giving
+   ``h0`` and ``h1``.
+4. Butterfly 3 and saturation: ``b0 = e0 + e1``, ``b4 = e0 - e1``,
+   ``b2 = e2 - j e3``, ``b6 = e2 + j e3``, ``b1 = f0 + h0``,
+   ``b5 = f0 - h0``, ``b3 = f1 - j h1``, ``b7 = f1 + j h1``, each I and Q
+   clamped to -32768 to 32767.
+
+3.5 Block statistics
+--------------------
+
+For each beam ``k`` of a PRB the statistics keep the power
+``P[k] = sum over the 12 REs of (bI^2 + bQ^2)``, exact in 36 bits, and the
+extremes ``hi[k]`` and ``lo[k]``, the largest and the smallest of the 24
+values ``bI`` and ``bQ`` of the beam.
+
+3.6 Exponent
+------------
+
+The exponent of beam ``k`` is the least ``e`` in 0 to 8 for which
+``rne(hi[k] / 2^e) <= 255`` and ``rne(lo[k] / 2^e) >= -256``. The exponent is
+taken from the signed extremes because a leading-zero count of the magnitude
+misses the rounding carry (+511 needs 2, not 1) and the sign (-256 needs 0,
+not 1). Every 16-bit value fits at ``e`` = 8, so a mantissa can never
+overflow at the chosen exponent.
+
+Because ``rne`` rounds a tie to even, the exponent steps up at the values
+below. A largest value of ``255.5 * 2^e`` rounds up to 256 and needs
+``e + 1``, while a smallest value of ``-256.5 * 2^e`` rounds to -256 and
+still fits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``e``
+     - ``hi`` range that fits
+     - ``lo`` range that fits
+   * - 0
+     - up to 255
+     - down to -256
+   * - 1
+     - up to 510
+     - down to -513
+   * - 2
+     - up to 1021
+     - down to -1026
+   * - 3
+     - up to 2043
+     - down to -2052
+   * - 4
+     - up to 4087
+     - down to -4104
+   * - 5
+     - up to 8175
+     - down to -8208
+   * - 6
+     - up to 16351
+     - down to -16416
+   * - 7
+     - up to 32703
+     - down to -32768
+   * - 8
+     - up to 32767
+     - down to -32768
+
+3.7 Beam selection
+------------------
+
+The sorter keeps a list of four entries, ranked by power, each holding a
+valid bit, the power, the beam index and the exponent. The list is emptied
+(every valid bit cleared) before the first candidate of a PRB. The eight
+beams enter as candidates in beam order 0 to 7. A candidate is inserted
+ahead of the first entry that is invalid or has a power strictly below its
+own, the entries from there down move one place, and the last entry drops
+out. Because the comparison is strict and candidates come in beam order,
+equal powers are ranked by the lower beam index. A beam of zero power still
+fills an invalid entry, so the list always holds four distinct beams; for an
+all-zero PRB it holds beams 0, 1, 2 and 3, all with exponent 0.
+
+3.8 Output beats
+----------------
+
+Each PRB gives 16 beats of 64 bits: four for each selected beam, in rank
+order, strongest first. Each beat carries three REs of the beam in slots of
+18 bits, with the 9-bit mantissas of I in the low half and Q in the high
+half of the slot. Beat ``n`` (0 to 3) of a beam carries REs ``3n`` to
+``3n+2``. The table below gives the beat layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``8 : 0``, ``17 : 9``
+     - I and Q mantissa of RE ``3n``
+   * - ``26 : 18``, ``35 : 27``
+     - I and Q mantissa of RE ``3n+1``
+   * - ``44 : 36``, ``53 : 45``
+     - I and Q mantissa of RE ``3n+2``
+   * - ``57 : 54``
+     - exponent of the beam, in beat 0 of the beam; zero in beats 1 to 3
+   * - ``60 : 58``
+     - beam index, in beat 0 of the beam; zero in beats 1 to 3
+   * - ``63 : 61``
+     - zero
+
+``fh_last`` is high on beat 15 of every PRB. ``fh_sym`` is high on beat 0 of
+PRB 0 of a symbol, and ``fh_slot`` on beat 0 of PRB 0 of a symbol that
+started with ``lm_slot``. All three are low on every other beat. A symbol
+whose PRB 0 produces no output (a symbol of fewer than 12 REs) therefore
+shows no ``fh_sym`` or ``fh_slot`` at the framer.
+
+4. Stream structure
+===================
+
+4.1 REs, PRBs and groups
+------------------------
+
+The engine counts the RE beats it accepts. An RE with ``lm_sym`` (or
+``lm_slot``) high is RE 0 of a new symbol. The RE index ``r`` within a symbol
+gives the PRB ``r div 12`` and the precoding group ``r div 48``, so group
+``g`` covers PRBs ``4g`` to ``4g+3`` and the 273 PRBs of a carrier use
+groups 0 to 68. REs of a symbol beyond RE 3275 are accepted and discarded
+until the next ``lm_sym``.
+
+A PRB produces output only when all 12 of its REs arrived in one symbol. A
+PRB cut short by the next ``lm_sym`` is discarded: a symbol may end in a
+partial PRB, and that partial PRB produces no output and does not delay the
+next one.
+
+4.2 Slots and weight banks
+--------------------------
+
+The weights are held in two banks, each for one slot. The engine reads the
+active bank and writes every configuration beat into the inactive one. The
+bank select flips when an RE with ``lm_slot`` is accepted, also when the RE
+itself is discarded (section 6), and that RE and every later one use the
+newly active bank. A configuration beat never flips the bank. A configuration beat accepted
+before the ``lm_slot`` RE, even in the cycle before, is therefore used in the
+new slot, and one accepted after it is used in the slot after. The mapper
+must send the configuration of every group in every slot, because a group
+that is not sent keeps the weights that it had two slots before.
+
+4.3 Memory map
+--------------
+
+The table below gives the organization of the eight SRAM macros. Every macro
+sits behind a wrapper, and a read result is used only in the cycle after a
+read with the chip enable high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - weight bank A
+     - ``fakeram_256x128``
+     - 3
+     - antenna ``a`` of group ``g`` in macro ``a mod 3`` at address
+       ``3g + (a div 3)``; bits 95:0 as in the configuration beat, 127:96
+       written zero
+   * - weight bank B
+     - ``fakeram_256x128``
+     - 3
+     - the same, for the other slot
+   * - beam grid
+     - ``fakeram7_256x32``
+     - 2
+     - one PRB each, used alternately; beam ``k`` of RE ``r`` at address
+       ``8r + k``, I in bits 15:0 and Q in 31:16
+
+A weight macro never sees a read and a write in one cycle, because reads go
+only to the active bank and writes only to the inactive one. The grid macro
+of one PRB is read by the scaler while the next PRB is written into the
+other one.
+
+5. Flow control
+===============
+
+5.1 Layer stream
+----------------
+
+``lm_ready`` is high in a cycle only when the engine can take a beat of
+either kind in that cycle. Once high, it stays high until a beat is accepted
+or the engine is reset. An accepted RE never waits behind another RE.
+
+``lm_ready`` is held low before a beat for any of these reasons:
+
+* the lanes are busy with the previous RE;
+* both grid macros hold a complete PRB whose reads are not finished, so
+  no RE can be written;
+* the next RE could be the last RE of a PRB while the sorted list of the
+  previous PRB has not yet been copied by the scaler (the list of the new
+  PRB would otherwise overwrite it);
+* the engine is in reset or in the cycles after it (section 6).
+
+The last two interlocks only act while the framer holds ``fh_ready`` low.
+With ``fh_ready`` high the engine accepts an RE every ``ceil(32 / LANES)``
+cycles, and at most every 8 cycles.
+
+5.2 Framer stream
+-----------------
+
+``fh_valid``, ``fh_data`` and the flags come from the output register.
+Once ``fh_valid`` is high, it and the data stay unchanged until the beat is
+transferred. ``fh_ready`` loads only the two-entry skid buffer behind the
+output register, so it reaches no deep logic. A PRB's 16 beats leave at up to
+one beat every three cycles, the rate of three grid reads a beat.
+
+6. Reset
+========
+
+``rst_n`` is synchronous and active low. It is registered at its pin and
+fanned out through a pipelined, replicated reset tree. Reset clears the
+control state (counters, valid bits, bank select, sorter, interlocks,
+handshakes) and not the datapath registers or the SRAMs.
+
+``lm_ready`` and ``fh_valid`` are low from the second rising edge that
+samples ``rst_n`` low until at least four cycles after the first edge that
+samples it high again. A reset in mid-traffic drops every RE, PRB and output
+beat in flight, and the weight banks keep their contents. The mapper is not
+reset with the engine, so after reset the engine knows neither its place in
+the symbol nor which bank holds complete weights. It therefore accepts REs at
+the normal rate and discards them until the second ``lm_slot`` RE after
+reset, which is processed. Configuration beats are written from the release
+of reset on, so the bank that becomes active at the second ``lm_slot`` holds
+a full slot of weights, and a weight word that has not been written since
+power-up is never read into an output. The bank select is reset to bank A.
+
+7. Pipeline and latency
+=======================
+
+The engine is one pipeline with fixed timing from the input register to the
+sorter, and stalls only in the scaler and the output. The table below gives
+the cycle at which each unit produces the last RE of a PRB, counted from the
+cycle in which that RE is accepted, at ``LANES`` = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Ready at
+   * - input
+     - input register, RE and group counters, configuration decode
+     - 1
+   * - weight fetch
+     - reads one or two antenna words a cycle from the active bank
+     - ahead
+   * - precoding lanes
+     - ``LANES`` complex multipliers 16 x 12
+     - 10
+   * - lane sum
+     - sums an antenna's products, rounds and saturates
+     - 12
+   * - DFT
+     - three register stages (section 3.4)
+     - 15
+   * - serializer
+     - one beam a cycle to the grid and the statistics
+     - 16 to 23
+   * - block statistics
+     - power, extremes, exponent
+     - 25
+   * - sorter
+     - one candidate compared and shifted a cycle
+     - 26
+   * - scaler
+     - list copy, grid reads, shift, round, pack
+     - 31
+   * - output
+     - output register and skid buffer
+     - 32
+
+The latency of a PRB is the number of cycles from the cycle in which its last
+RE is accepted to the first cycle in which ``fh_valid`` is high with its
+first beat, with ``fh_ready`` held high. The bound is 36 cycles.
+
+8. Throughput
+=============
+
+The beam grid takes one write a cycle, eight for each RE, so an RE can be
+accepted at most once every 8 cycles whatever ``LANES`` is. The table below
+gives the rate at each lane count. A full carrier of 273 PRBs in 14 symbols a
+0.5 ms slot needs 91.7 M REs/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - ``LANES``
+     - Cycles per RE
+     - REs per microsecond at 904 ps
+   * - 3
+     - 11
+     - 100.6
+   * - 4
+     - 8
+     - 138.3
+   * - 5
+     - 8
+     - 138.3
+
+9. Clocks and modes
+===================
+
+``clk`` is the only clock. The table below gives the two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Mode
+     - Period
+     - Use
+   * - ``func``
+     - 904 ps
+     - functional; ``scan_en`` is 0 by case analysis
+   * - ``shift``
+     - 10 ns
+     - scan shift and capture; ``scan_en`` is a timed input
+
+10. Test
+========
+
+Every flop is a scan flop, in 16 chains of balanced length from
+``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first
+global placement. ASAP7's scan flop has only an inverted output, so the data
+is inverted at each flop along a chain. Clock gates are ASAP7 integrated
+clock gates behind a wrapper, with ``scan_en`` on their test enable.
