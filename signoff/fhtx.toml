@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# fhtx.toml : sign-off configuration of the fhtx block
+# ------------------------------------------------------------------------------
+
+include = "signoff/fhtx.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/fhtx.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/fhtx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/fhtx.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------------
+# Ports that the limits leave open
+# ------------------------------------------------------------------------------
+
+# The clock port is driven like every other input.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# In func the scan ports still reach the chains through the flops' scan
+# inputs, so they keep a budget of about half the period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
