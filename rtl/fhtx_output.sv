@@ -1,0 +1,105 @@
+// ------------------------------------------------------------------
+// fhtx_output.sv : framer output register and skid buffer
+// ------------------------------------------------------------------
+
+module fhtx_output (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          in_valid,
+  input  logic [63:0]   in_data,
+  input  logic          in_last,
+  input  logic          in_sym,
+  input  logic          in_slot,
+  output logic          sent,
+
+  output logic          fh_valid,
+  input  logic          fh_ready,
+  output logic [63:0]   fh_data,
+  output logic          fh_last,
+  output logic          fh_sym,
+  output logic          fh_slot
+);
+
+  typedef struct packed {
+    logic         last;
+    logic         sym;
+    logic         slot;
+    logic [63:0]  data;
+  } beat_t;
+
+  beat_t  incoming;
+  beat_t  head;
+  beat_t  skid       [2];
+  logic   skid_valid [2];
+  logic   pop;
+
+  assign incoming = '{last: in_last, sym: in_sym, slot: in_slot, data: in_data};
+  assign pop      = fh_valid && fh_ready;
+
+  // ------------------------------------------------------------------
+  // Output register and two skid entries
+  // ------------------------------------------------------------------
+
+  // The scaler holds a credit for every beat it has started, so a beat
+  // never arrives while all three places are full.
+  beat_t  stay       [3];
+  logic   stay_valid [3];
+
+  always_comb begin
+    if (pop) begin
+      stay[0]       = skid[0];
+      stay_valid[0] = skid_valid[0];
+      stay[1]       = skid[1];
+      stay_valid[1] = skid_valid[1];
+      stay[2]       = skid[1];
+      stay_valid[2] = 1'b0;
+    end else begin
+      stay[0]       = head;
+      stay_valid[0] = fh_valid;
+      stay[1]       = skid[0];
+      stay_valid[1] = skid_valid[0];
+      stay[2]       = skid[1];
+      stay_valid[2] = skid_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stay_valid[0])
+      head <= stay[0];
+    else if (in_valid)
+      head <= incoming;
+    if (stay_valid[1])
+      skid[0] <= stay[1];
+    else if (stay_valid[0] && in_valid)
+      skid[0] <= incoming;
+    if (stay_valid[2])
+      skid[1] <= stay[2];
+    else if (stay_valid[1] && in_valid)
+      skid[1] <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fh_valid      <= 1'b0;
+      skid_valid[0] <= 1'b0;
+      skid_valid[1] <= 1'b0;
+      sent          <= 1'b0;
+    end else begin
+      fh_valid      <= stay_valid[0] || in_valid;
+      skid_valid[0] <= stay_valid[1] || (stay_valid[0] && in_valid);
+      skid_valid[1] <= stay_valid[2] || (stay_valid[1] && in_valid);
+      sent          <= pop;
+    end
+  end
+
+  assign fh_data = head.data;
+  assign fh_last = head.last;
+  assign fh_sym  = head.sym;
+  assign fh_slot = head.slot;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!(in_valid && stay_valid[2]));
+
+endmodule
