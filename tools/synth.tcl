@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 
 set out_dir  $::env(SYNTH_DIR)
-set lanes    [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
 set threads  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -55,7 +54,12 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 # Design
 # ------------------------------------------------------------------
 
-read_rtl -top fhtx -parameter LANES=$lanes {*}$::env(RTL_FILES)
+# LANES keeps the RTL's default unless the environment names another count.
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+  lappend parameters -parameter LANES=$::env(LANES)
+}
+read_rtl -top fhtx {*}$parameters {*}$::env(RTL_FILES)
 
 set_reset_inputs rst_n
 

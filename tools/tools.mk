@@ -8,7 +8,7 @@ SIM     = poppy
 EQUIV   = eqcheck
 
 THREADS ?= 4
-LANES   ?= 4
+LANES   ?=
 
 DESIGN_JSON ?= design.json
 SDC_FILE    ?= flow/fhtx.sdc
@@ -100,7 +100,7 @@ comma := ,
 eqcheck: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top fhtx -G LANES=$(LANES) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	$(SYNTH) ref --top fhtx $(if $(LANES),-G LANES=$(LANES)) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
