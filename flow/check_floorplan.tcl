@@ -1,0 +1,488 @@
+# ------------------------------------------------------------------
+# check_floorplan.tcl : placed layout against floorplan and scan targets
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/outline.tcl
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {SL L R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def $::env(CHECK_DEF)
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set units  [$block getDbUnitsPerMicron]
+set margin $::env(FLOOR_CORE_MARGIN_UM)
+set passed 0
+set failed 0
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+# From the requirements and the architecture plan. The notch floor keeps
+# 2 um over the 84 um weight macros.
+set target_aspect       1.5
+set target_notch_width  0.40
+set target_notch_height 0.45
+set target_notch_floor  86.0
+set target_utilization  54.0
+set target_chains       16
+set target_top_layer    M7
+
+proc verdict {name ok text} {
+    if {$ok} {
+        incr ::passed
+        puts [format "PASS %-12s %s" $name $text]
+    } else {
+        incr ::failed
+        puts [format "FAIL %-12s %s" $name $text]
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / $::units}
+}
+
+proc near {value target tolerance} {
+    expr {abs($value - $target) <= $tolerance}
+}
+
+# Boxes as {xmin ymin xmax ymax} in database units. Shapes that only
+# touch the notch along its edge do not lie in it.
+proc box_of {object} {
+    list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc some {names} {
+    set shown [lrange $names 0 2]
+    if {[llength $names] > 3} {
+        lappend shown "and [expr {[llength $names] - 3}] more"
+    }
+    join $shown ", "
+}
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# A box of 1.5 to 1 less a northeast notch of 40% by 45%, within the
+# snapping of the corners to the site and row grid.
+lassign [die_outline] width height notch_x notch_y
+set notch_width  [expr {($width - $notch_x) / $width}]
+set notch_height [expr {($height - $notch_y) / $height}]
+verdict outline [expr {
+    [near [expr {$width / $height}] $target_aspect 0.005] &&
+    [near $notch_width $target_notch_width 0.005] &&
+    [near $notch_height $target_notch_height 0.005] &&
+    $notch_y >= $target_notch_floor
+}] [format "%.3f x %.3f um, notch %.3f of the width and %.3f of the height, floor at %.3f um" \
+        $width $height $notch_width $notch_height $notch_y]
+
+# ------------------------------------------------------------------
+# Utilization over the L
+# ------------------------------------------------------------------
+
+# Cells, taps and macros over the L-shaped core. The clock tree and hold
+# buffers still to come add about two points after placement, so the
+# placed figure may lie up to three points under the target and one
+# over it.
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set utilization [expr {100.0 * $used / [core_area $margin]}]
+set low  [expr {$target_utilization - 3.0}]
+set high [expr {$target_utilization + 1.0}]
+verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.2f%% of the L-shaped core, target %g%% (from %g to %g%% after placement)" \
+         $utilization $target_utilization $low $high]
+
+# ------------------------------------------------------------------
+# Notch keep-out
+# ------------------------------------------------------------------
+
+set notch [list [expr {round($notch_x * $units)}] [expr {round($notch_y * $units)}] \
+               [[$block getDieArea] xMax] [[$block getDieArea] yMax]]
+
+set intruders {}
+foreach row [$block getRows] {
+    if {[overlaps [box_of [$row getBBox]] $notch]} {
+        lappend intruders "row [$row getName]"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [box_of [$inst getBBox]] $notch]} {
+        lappend intruders "cell [$inst getName]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[overlaps [box_of $box] $notch]} {
+                lappend intruders "pin [$bterm getName]"
+            }
+        }
+    }
+}
+
+# Routed wires are walked path by path, supply wires box by box.
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set walk [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    $walk begin $wire
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $step]} {
+            set shape [$step cget -shape]
+            lappend shapes [list [$shape getTechLayer] [box_of [$shape getBox]]]
+        }
+    }
+    return $shapes
+}
+
+foreach net [$block getNets] {
+    foreach shape [wire_shapes $net] {
+        if {[overlaps [lindex $shape 1] $notch]} {
+            lappend intruders "wire of [$net getName]"
+            break
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[overlaps [box_of $sbox] $notch]} {
+                lappend intruders "supply shape of [$net getName]"
+                break
+            }
+        }
+    }
+}
+verdict notch [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "in the notch: [some $intruders]" : "no row, cell, pin, wire or supply shape in the notch"}]
+
+# ------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------
+
+# The layer stream on the west edge, the framer stream on the notch's
+# vertical edge, clock, reset and scan on the south edge west of the
+# weight macro row, the supplies on M9 only.
+set row_west [expr {round([macro_row_west] * $units)}]
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        lappend misplaced "$name has no pin"
+        continue
+    }
+    foreach bpin $bpins {
+        foreach box [$bpin getBoxes] {
+            lassign [box_of $box] x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2.0 / $units}]
+            set y [expr {($y0 + $y1) / 2.0 / $units}]
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                set ok [expr {$layer eq "M9"}]
+            } elseif {[string match lm_* $name]} {
+                set ok [expr {$x0 == 0 && $y >= 20 && $y <= 100 && $layer in {M4 M6}}]
+            } elseif {[string match fh_* $name]} {
+                set ok [expr {$x1 == [lindex $notch 0] && $y >= max(90, $notch_y) && $y <= 150 && $layer in {M4 M6}}]
+            } elseif {$name in {clk rst_n} || [string match scan_* $name]} {
+                set ok [expr {$y0 == 0 && $x1 <= $row_west && $layer in {M5 M7}}]
+            } else {
+                set ok 0
+            }
+            if {!$ok} {
+                lappend misplaced [format "%s on %s at (%.3f, %.3f)" $name $layer $x $y]
+            }
+            incr counted
+        }
+    }
+}
+verdict pins [expr {[llength $misplaced] == 0}] \
+    [expr {[llength $misplaced] ? [some $misplaced] : "$counted pins on their edges and layers"}]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Each SRAM pair stands mirrored (MY) then unmirrored (R0), so both pin
+# edges face the channel between them. Weight pairs stand on the south
+# edge under the notch floor with a 12 um channel, the grid pair at the
+# north edge west of the notch with an 8 um channel.
+proc pair_faults {master count channel at_north} {
+    global block units notch margin
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    set found [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+    if {[llength $found] != $count} {
+        return [list "[llength $found] $master, not $count"]
+    }
+    set faults {}
+    foreach {left right} $found {
+        set gap [microns [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+        if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
+            lappend faults "[$left getName] [$left getOrient] and [$right getName] [$right getOrient] do not face"
+        }
+        if {![near $gap $channel 0.5]} {
+            lappend faults "channel of [format %.2f $gap] um beside [$left getName]"
+        }
+    }
+    foreach inst $found {
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "[$inst getName] is not fixed"
+        }
+        if {$at_north} {
+            set edge_ok [expr {$x1 <= [lindex $notch 0] && [microns [lindex $notch 3]] - [microns $y1] <= $margin + 0.1}]
+        } else {
+            set edge_ok [expr {$y1 <= [lindex $notch 1] && [microns $y0] <= $margin + 0.1}]
+        }
+        if {!$edge_ok} {
+            lappend faults "[$inst getName] off its edge"
+        }
+    }
+    return $faults
+}
+
+set faults [concat [pair_faults fakeram_256x128 6 12.0 0] [pair_faults fakeram7_256x32 2 8.0 1]]
+verdict macros [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [some $faults] : "three weight pairs and one grid pair face their channels"}]
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+# From a net, through buffers and inverters only, to the scan inputs
+# and scan outputs that it reaches.
+proc reached {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+
+set chains $target_chains
+set lengths {}
+set chain_faults {}
+set on_chain {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_faults "no net at scan_in\[$chain\]"
+        lappend lengths 0
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    while 1 {
+        set next [reached $net]
+        if {$next eq [list "scan_out\[$chain\]"]} break
+        if {[llength $next] != 1 || [string match scan_out* $next]} {
+            lappend chain_faults "chain $chain forks or ends early after $length flops"
+            break
+        }
+        if {[dict exists $on_chain $next]} {
+            lappend chain_faults "chain $chain meets [$next getName] twice"
+            break
+        }
+        dict set on_chain $next $chain
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    lappend lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+    lappend chain_faults "lengths from $shortest to $longest"
+}
+if {[dict size $on_chain] != $scan_flops} {
+    lappend chain_faults "[dict size $on_chain] of $scan_flops scan flops on a chain"
+}
+if {[llength $plain_flops]} {
+    lappend chain_faults "flops without scan: [some $plain_flops]"
+}
+verdict chains [expr {[llength $chain_faults] == 0}] \
+    [expr {[llength $chain_faults] ? [some $chain_faults] : "$chains chains of $shortest to $longest flops"}]
+
+# scan_en reaches every scan flop and clock gate through buffers and
+# pairs of inverters alone, with a short fanout at the port.
+set enable_port [$block findNet scan_en]
+if {$enable_port eq "NULL"} {
+    error "check_floorplan: the layout has no net scan_en"
+}
+set port_fanout [llength [$enable_port getITerms]]
+set queue [list $enable_port 0]
+set enables 0
+set repeaters 0
+set stray {}
+while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            incr repeaters
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue [$output getNet] [expr {$inverted ^ [string match INV* $master]}]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [regexp {^(SDFH|ICG)} $master] && !$inverted} {
+            incr enables
+        } else {
+            lappend stray "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+    }
+}
+verdict scan_enable [expr {$enables == $scan_flops + $gates && ![llength $stray] && $port_fanout <= 32}] \
+    "$enables of [expr {$scan_flops + $gates}] enables through $repeaters buffers and inverters, $port_fanout loads at the port[expr {[llength $stray] ? ", also [some $stray]" : ""}]"
+
+# ------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------
+
+# Every supply pin of every cell, tap and macro sits on a supply net of
+# its own kind.
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict supplies [expr {[llength $floating] == 0}] \
+    [expr {[llength $floating] ? "[llength $floating] supply pins off their nets: [some $floating]" : "every supply pin on its net"}]
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+# Signals and clocks on M1 to M7 by the flow's settings and in the
+# layout, M8 and M9 for the supply nets alone.
+set layer_faults {}
+set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
+foreach setting {FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS} {
+    set top [lindex [split $::env($setting) -] end]
+    if {[[$tech findLayer $top] getRoutingLevel] > $top_level} {
+        lappend layer_faults "$setting is $::env($setting)"
+    }
+}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach shape [wire_shapes $net] {
+        set layer [lindex $shape 0]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            lappend layer_faults "[$net getName] on [$layer getName]"
+            break
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [$sbox getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level && !$supply} {
+                lappend layer_faults "[$net getName] on [$layer getName]"
+                break
+            }
+        }
+    }
+}
+verdict layers [expr {[llength $layer_faults] == 0}] \
+    [expr {[llength $layer_faults] ? [some $layer_faults] : "signals on M1 to M7, M8 and M9 for supplies only"}]
+
+# ------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------
+
+# The settings that shape the outline and the chains agree with the
+# targets, so that the next outline is derived for the right ones.
+set setting_faults {}
+foreach {setting target} [list \
+        FLOOR_NOTCH_WIDTH  $target_notch_width \
+        FLOOR_NOTCH_HEIGHT $target_notch_height \
+        FLOOR_UTILIZATION  $target_utilization \
+        PLACE_CHAINS       $target_chains] {
+    if {$::env($setting) != $target} {
+        lappend setting_faults "$setting is $::env($setting), not $target"
+    }
+}
+verdict settings [expr {[llength $setting_faults] == 0}] \
+    [expr {[llength $setting_faults] ? [some $setting_faults] : "notch, utilization and chain settings at their targets"}]
+
+# ------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}

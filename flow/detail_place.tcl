@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# detail_place.tcl : electrical repair and legal placement
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+open_stage 7_scan_stitch
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Slew, load and fanout limits of the slow corner. The scan enable and
+# the stitched chains get their buffers here too.
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# ------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------
+
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------
+
+# The DEF goes to sign-off and the pictures, the netlist to the
+# equivalence check. Taps carry no logic and stay out of the netlist.
+save_stage 8_detail_place
+write_def $results/placed.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/placed.v

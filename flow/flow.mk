@@ -1,0 +1,178 @@
+# ------------------------------------------------------------------
+# flow.mk : floorplan and placement stages of the layout
+# ------------------------------------------------------------------
+
+# The place-and-route command $(PNR) comes from the tool include and
+# takes OpenROAD's command line. The floorplan check and the picture
+# read the placed DEF in OpenROAD itself.
+OPENROAD ?= openroad
+
+# ------------------------------------------------------------------
+# Common settings
+# ------------------------------------------------------------------
+
+PNR_DIR ?= build/pnr
+
+export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_NETLIST  ?= build/synth/fhtx.v
+export FLOW_SDC      ?= flow/fhtx.sdc
+export FLOW_RESULTS  ?= $(PNR_DIR)
+export FLOW_REPORTS  ?= $(PNR_DIR)/reports
+export FLOW_THREADS  ?= 4
+export SIGNOFF_MODE  ?= func
+
+# Signals route on M2 to M7 (M1 holds the cell pins), clocks from M4 up.
+# M8 and M9 carry only the supply mesh.
+export FLOW_SIGNAL_LAYERS = M2-M7
+export FLOW_CLOCK_LAYERS  = M4-M7
+export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* \
+                            DFFLQ*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+
+# ------------------------------------------------------------------
+# Floorplan settings
+# ------------------------------------------------------------------
+
+# The height sets the whole L: the box is 1.5 times as wide, and the
+# notch takes 40% of the width and 45% of the height at the northeast.
+# 156.6 um is the lowest height on the row grid whose notch floor
+# (0.55 H = 86.13 um) clears the 84 um weight macros at the south edge.
+# The placed cells alone would ask for about 144 um at 54%.
+export FLOOR_HEIGHT_UM      = 156.6
+export FLOOR_NOTCH_WIDTH    = 0.40
+export FLOOR_NOTCH_HEIGHT   = 0.45
+export FLOOR_CORE_MARGIN_UM = 1.08
+export FLOOR_UTILIZATION    = 54
+
+# Clock tree, hold and repair buffers that come after placement, from
+# the architecture's estimate. The outline leaves room for them.
+export FLOOR_TREE_ALLOWANCE_UM2 = 650
+
+# ------------------------------------------------------------------
+# Placement settings
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.62
+export PLACE_CHAINS  = 16
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+FLOW_COMMON = flow/flow.mk flow/setup.tcl flow/outline.tcl
+
+# Each stage reads the database of the one before, so a run starts again
+# at the first stage whose script or input changed.
+define run_stage
+	@mkdir -p $(PNR_DIR)/logs $(FLOW_REPORTS)
+	@echo "stage $(2)"
+	@start=$$(date +%s); \
+	$(PNR) -no_splash -threads $(FLOW_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
+	echo "stage $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# The stamp of a stage follows the content of its script, the common
+# settings and the stamp of the stage before, so a stage reruns only when
+# one of these changed, whatever the file dates.
+
+$(PNR_DIR)/stamps/1_floorplan.sha: FORCE $(FLOW_NETLIST)
+	$(call content_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan.sha
+	$(call run_stage,floorplan,1_floorplan)
+
+$(PNR_DIR)/stamps/2_macros.sha: FORCE $(PNR_DIR)/stamps/1_floorplan.sha
+	$(call content_stamp,flow/macros.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/1_floorplan.sha)
+
+$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/stamps/2_macros.sha
+	$(call run_stage,macros,2_macros)
+
+$(PNR_DIR)/stamps/3_pins.sha: FORCE $(PNR_DIR)/stamps/2_macros.sha
+	$(call content_stamp,flow/pins.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/2_macros.sha)
+
+$(PNR_DIR)/3_pins.odb: $(PNR_DIR)/stamps/3_pins.sha
+	$(call run_stage,pins,3_pins)
+
+$(PNR_DIR)/stamps/4_pdn.sha: FORCE $(PNR_DIR)/stamps/3_pins.sha
+	$(call content_stamp,flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/3_pins.sha)
+
+$(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/stamps/4_pdn.sha
+	$(call run_stage,pdn,4_pdn)
+
+$(PNR_DIR)/stamps/5_scan_swap.sha: FORCE $(PNR_DIR)/stamps/4_pdn.sha
+	$(call content_stamp,flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/4_pdn.sha)
+
+$(PNR_DIR)/5_scan_swap.odb: $(PNR_DIR)/stamps/5_scan_swap.sha
+	$(call run_stage,scan_swap,5_scan_swap)
+
+$(PNR_DIR)/stamps/6_global_place.sha: FORCE $(PNR_DIR)/stamps/5_scan_swap.sha
+	$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/5_scan_swap.sha)
+
+$(PNR_DIR)/6_global_place.odb: $(PNR_DIR)/stamps/6_global_place.sha
+	$(call run_stage,global_place,6_global_place)
+
+$(PNR_DIR)/stamps/7_scan_stitch.sha: FORCE $(PNR_DIR)/stamps/6_global_place.sha
+	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/6_global_place.sha)
+
+$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/stamps/7_scan_stitch.sha
+	$(call run_stage,scan_stitch,7_scan_stitch)
+
+$(PNR_DIR)/stamps/8_detail_place.sha: FORCE $(PNR_DIR)/stamps/7_scan_stitch.sha
+	$(call content_stamp,flow/detail_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/7_scan_stitch.sha)
+
+$(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v &: $(PNR_DIR)/stamps/8_detail_place.sha
+	$(call run_stage,detail_place,8_detail_place)
+
+$(PNR_DIR)/stamps/9_report_place.sha: FORCE $(PNR_DIR)/stamps/8_detail_place.sha
+	$(call content_stamp,flow/report_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/8_detail_place.sha)
+
+$(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha
+	$(call run_stage,report_place,9_report_place)
+
+# ------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------
+
+check-floorplan: $(PNR_DIR)/placed.def flow/check_floorplan.tcl flow/outline.tcl
+	@status=0; \
+	CHECK_DEF=$(PNR_DIR)/placed.def $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_floorplan.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan:)' $(PNR_DIR)/logs/check_floorplan.log || true; \
+	if ! grep -q '^check_floorplan:' $(PNR_DIR)/logs/check_floorplan.log; then \
+	    tail -n 20 $(PNR_DIR)/logs/check_floorplan.log; exit 1; fi; \
+	python3 scripts/pending.py floorplan $(PNR_DIR)/logs/check_floorplan.log signoff/pending
+
+# The check must fail on a copy of the placed DEF in which the first
+# placed component stands 5 um inside the notch from the die's
+# northeast corner (DEF units of 1000 per micron).
+$(PNR_DIR)/notch_fault.def: $(PNR_DIR)/placed.def
+	awk '/^DIEAREA/ { for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/) { \
+	         if (n++ % 2) { if ($$i > top) top = $$i } else { if ($$i > right) right = $$i } } } \
+	     !moved && /^ +- .*\+ PLACED \( / { \
+	         sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \)/, "+ PLACED ( " right - 5000 " " top - 5000 " )"); moved = 1 } \
+	     { print }' $< > $@
+
+check-floorplan-fault: $(PNR_DIR)/notch_fault.def flow/check_floorplan.tcl flow/outline.tcl
+	@status=0; \
+	CHECK_DEF=$(PNR_DIR)/notch_fault.def $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_floorplan_fault.log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(PNR_DIR)/logs/check_floorplan_fault.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL notch' $(PNR_DIR)/logs/check_floorplan_fault.log; then \
+	    echo "check-floorplan did not fail on a cell in the notch"; exit 1; fi
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: floorplan place check-floorplan check-floorplan-fault picture
+
+floorplan: $(PNR_DIR)/4_pdn.odb
+
+place: $(PNR_DIR)/8_detail_place.odb $(FLOW_REPORTS)/place_timing.rpt
+
+picture: $(PNR_DIR)/placed.png

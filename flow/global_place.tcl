@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# global_place.tcl : timing-driven global placement
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+open_stage 5_scan_swap
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# The flops are not chained yet, so their SI pins are open and the
+# chains leave no trace on where the cells go.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ------------------------------------------------------------------
+# Clock pin
+# ------------------------------------------------------------------
+
+# The clock pin moves along its stretch of the south edge to the point
+# nearest the mean x of the flops. Clocks are ideal until the tree is
+# built, so the placement does not depend on it.
+set sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+    }
+}
+set register_x [expr {$sum / $count / $units}]
+lassign [clock_span] clock_low clock_high
+set clock_x [expr {min(max($register_x, $clock_low), $clock_high)}]
+place_edge clk {M7} horizontal 0.0 +1 $clock_x $clock_x
+puts [format "clock pin at x %.3f um, flops centred at x %.3f um" $clock_x $register_x]
+
+save_stage 6_global_place

@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------
+# pins.tcl : port pins on the west, notch and south edges
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+open_stage 2_macros
+
+lassign [die_outline] width height notch_x notch_y
+
+proc bus {name width {first 0}} {
+    set bits {}
+    for {set i $first} {$i < $first + $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+# ------------------------------------------------------------------
+# Layer stream, west edge
+# ------------------------------------------------------------------
+
+# The spans stay half a micron inside the planned ones, so that snapping
+# to a track keeps every pin within them.
+set layer_ports [concat [bus lm_data 64] {lm_valid lm_ready lm_cfg lm_sym lm_slot} [bus lm_data 64 64]]
+place_edge $layer_ports {M4 M6} vertical 0.0 +1 20.5 99.5
+
+# ------------------------------------------------------------------
+# Framer stream, notch edge
+# ------------------------------------------------------------------
+
+# The notch edge is part of the die boundary, so these are boundary
+# pins of the L like those on the outer edges.
+set framer_ports [concat [bus fh_data 32] {fh_valid fh_ready fh_last fh_sym fh_slot} [bus fh_data 32 32]]
+set framer_low  [expr {max(90.5, $notch_y + 2.0)}]
+set framer_high [expr {min(149.5, $height - 2.0)}]
+place_edge $framer_ports {M4 M6} vertical $notch_x -1 $framer_low $framer_high
+
+# ------------------------------------------------------------------
+# Clock, reset and scan, south edge
+# ------------------------------------------------------------------
+
+# All of them stay west of the weight macro row, and the scan pins of
+# one chain sit side by side. The clock takes the east end of its
+# stretch here and is moved to the register mass once cells are placed.
+set test_ports {}
+for {set chain 0} {$chain < $::env(PLACE_CHAINS)} {incr chain} {
+    lappend test_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend test_ports rst_n scan_en
+
+lassign [clock_span] clock_low clock_high
+place_edge $test_ports {M5 M7} horizontal 0.0 +1 10.0 [expr {$clock_low - 4.0}]
+place_edge clk {M7} horizontal 0.0 +1 $clock_high $clock_high
+
+save_stage 3_pins

@@ -1,0 +1,10 @@
+run,stage,netlist_cells,outline_um,density,grid,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+place-density-045,place,20419,234.9x156.6,0.45,first,-116.3,-596.2,,0,,3475.4,43.41,place_density.rst
+place-density-055,place,20419,234.9x156.6,0.55,first,-178.1,-2190.7,,0,,3487.4,43.45,place_density.rst
+place-density-062,place,20419,234.9x156.6,0.62,first,-102.7,-488.9,,0,,3481.4,43.43,place_density.rst
+place-density-070,place,20419,234.9x156.6,0.70,first,-170.1,-4482.3,,0,,3485.6,43.45,place_density.rst
+place-improve,place,20419,234.9x156.6,0.62,first,-56.7,-177.3,,0,,3481.4,43.43,place_density.rst
+place-grid-a,place,20419,234.9x156.6,0.62,A,-42.7,-125.2,,0,,3481.4,43.43,place_grid.rst
+place-grid-b,place,20419,234.9x156.6,0.62,B,-41.3,-116.3,,0,,3481.4,43.43,place_grid.rst
+place-grid-c,place,20419,234.9x156.6,0.62,C,-47.1,-143.7,,0,,3481.4,43.43,place_grid.rst
+place-outline,place,20419,234.9x156.6,0.62,C,-47.1,-143.7,,0,,3481.4,43.43,place_outline.rst
