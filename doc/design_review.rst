@@ -1,0 +1,129 @@
+.. ==========================================================================
+.. design_review.rst : review findings of the fhtx plan and their tests
+.. ==========================================================================
+
+####################
+fhtx design review
+####################
+
+1. Findings
+===========
+
+The plan was reviewed by reading it against the requirements, and each fault
+below was shown by a failing case. The table gives the case, its severity,
+the fix taken into the datasheet (or the reason for none), the test or run
+that covers it, and its state. A finding is closed only when its test or run
+has passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 24 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - 1
+     - The weight bank flipped when the ``lm_slot`` RE entered the lanes, after
+       the fetch had read its first antennas from the old bank, so PRB 0 of
+       every slot used the old weights.
+     - high
+     - Bank select flips at acceptance of the ``lm_slot`` RE, which always
+       makes the fetch read again after any earlier configuration write has
+       reached the macro (datasheet 4.2).
+     - bench run ``config``: next-slot configuration up to the beat before
+       ``lm_slot``, single-group and full-carrier allocations
+     - open
+   * - 2
+     - A reset in mid-traffic left the engine counting REs from the wrong
+       point and reading a bank that held two slots' weights.
+     - high
+     - After reset, REs are discarded until the second ``lm_slot``;
+       configuration is written from the release of reset (datasheet 6).
+     - bench run ``reset``: resets mid-symbol, during configuration and next
+       to ``lm_slot``
+     - open
+   * - 3
+     - The exponent from a leading-zero count of the magnitude overflowed at
+       +511 and wasted a bit at -256; a saturated beam had no legal exponent.
+     - high
+     - Exponent from the signed extremes, 0 to 8 (datasheet 3.6).
+     - model unit tests of every rounding carry; bench run ``extremes``
+     - open
+   * - 4
+     - ``scan_en`` was held constant in both modes, leaving the enable tree
+       and gated registers untimed in shift, and an input flop on
+       ``scan_en`` would corrupt its chain.
+     - high
+     - ``scan_en`` is 0 by case analysis in ``func`` only and a timed input
+       in ``shift``; it is never registered (datasheet 2 and 9).
+     - early sign-off in both modes; scan shift simulation of all sixteen
+       chains on the routed netlist
+     - open
+   * - 5
+     - Under a long framer stall the beam indices and exponents of PRB
+       ``n+1`` overwrote those of PRB ``n`` while it was still being sent,
+       and a held grid read returned X.
+     - high
+     - Sorter entries carry the exponent, the scaler copies the list when it
+       starts a PRB, and a held grid read is captured (datasheet 3.7, 4.3).
+     - bench runs with ``fh_ready`` low for 30 to 200 cycles at every phase
+       of a PRB
+     - open
+   * - 6
+     - The DFT stage holding the 1/sqrt(2) product needed about 1,450 ps in
+       RVT at SS.
+     - high
+     - Registers after butterflies 1 and 2, after the product in carry-save
+       form, and after the final add (datasheet 7).
+     - placed timing at SS with the worst DFT and statistics paths recorded
+     - open
+   * - 7
+     - An outline taken from the synthesized area put the notch floor at
+       83.9 um, under the 84 um tops of the weight macros.
+     - high
+     - Outline from the placed area after the tree and repair, notch floor at
+       least 86 um (datasheet 12).
+     - notch keep-out check on every layout; outline derivation
+     - open
+   * - 8
+     - The limits give 100,000 cells while the plan estimates 50,000, so the
+       size check passes twice the planned netlist.
+     - low
+     - Not adopted. The limit is a ceiling, and the block is held to its
+       estimate by setting ``LANES`` from the counted cells.
+     - cell count of the first synthesis and placement
+     - not adopted
+
+2. Cases from the second review
+===============================
+
+Two further cases were found by reading the plan. Both held for the plan and
+were fixed in the datasheet before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 20 16
+
+   * - No.
+     - Case
+     - Fix
+     - Test
+     - State
+   * - S1
+     - A framer stall that begins as PRB ``n`` is being sent lets PRB
+       ``n+2`` reach the sorter while the list of PRB ``n+1`` waits to be
+       copied, so PRB ``n+1`` leaves with wrong beams and exponents.
+     - The last RE of a PRB is not accepted until the scaler has copied the
+       previous list (datasheet 5.1).
+     - bench run with a stall placed at that point
+     - open
+   * - S2
+     - Zero-power beams never entered the sorter, so a boresight precoder or
+       an all-zero PRB sent cleared entries as beam 0.
+     - Each entry has a valid bit, and any candidate fills an invalid entry
+       (datasheet 3.7).
+     - bench run ``extremes`` and model unit tests
+     - open
