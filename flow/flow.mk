@@ -84,49 +84,49 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan.sha
 $(PNR_DIR)/stamps/2_macros.sha: FORCE $(PNR_DIR)/stamps/1_floorplan.sha
 	$(call content_stamp,flow/macros.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/1_floorplan.sha)
 
-$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/stamps/2_macros.sha
+$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/stamps/2_macros.sha | $(PNR_DIR)/1_floorplan.odb
 	$(call run_stage,macros,2_macros)
 
 $(PNR_DIR)/stamps/3_pins.sha: FORCE $(PNR_DIR)/stamps/2_macros.sha
 	$(call content_stamp,flow/pins.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/2_macros.sha)
 
-$(PNR_DIR)/3_pins.odb: $(PNR_DIR)/stamps/3_pins.sha
+$(PNR_DIR)/3_pins.odb: $(PNR_DIR)/stamps/3_pins.sha | $(PNR_DIR)/2_macros.odb
 	$(call run_stage,pins,3_pins)
 
 $(PNR_DIR)/stamps/4_pdn.sha: FORCE $(PNR_DIR)/stamps/3_pins.sha
 	$(call content_stamp,flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/3_pins.sha)
 
-$(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/stamps/4_pdn.sha
+$(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/stamps/4_pdn.sha | $(PNR_DIR)/3_pins.odb
 	$(call run_stage,pdn,4_pdn)
 
 $(PNR_DIR)/stamps/5_scan_swap.sha: FORCE $(PNR_DIR)/stamps/4_pdn.sha
 	$(call content_stamp,flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/4_pdn.sha)
 
-$(PNR_DIR)/5_scan_swap.odb: $(PNR_DIR)/stamps/5_scan_swap.sha
+$(PNR_DIR)/5_scan_swap.odb: $(PNR_DIR)/stamps/5_scan_swap.sha | $(PNR_DIR)/4_pdn.odb
 	$(call run_stage,scan_swap,5_scan_swap)
 
 $(PNR_DIR)/stamps/6_global_place.sha: FORCE $(PNR_DIR)/stamps/5_scan_swap.sha
 	$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/5_scan_swap.sha)
 
-$(PNR_DIR)/6_global_place.odb: $(PNR_DIR)/stamps/6_global_place.sha
+$(PNR_DIR)/6_global_place.odb: $(PNR_DIR)/stamps/6_global_place.sha | $(PNR_DIR)/5_scan_swap.odb
 	$(call run_stage,global_place,6_global_place)
 
 $(PNR_DIR)/stamps/7_scan_stitch.sha: FORCE $(PNR_DIR)/stamps/6_global_place.sha
 	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/6_global_place.sha)
 
-$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/stamps/7_scan_stitch.sha
+$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/stamps/7_scan_stitch.sha | $(PNR_DIR)/6_global_place.odb
 	$(call run_stage,scan_stitch,7_scan_stitch)
 
 $(PNR_DIR)/stamps/8_detail_place.sha: FORCE $(PNR_DIR)/stamps/7_scan_stitch.sha
 	$(call content_stamp,flow/detail_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/7_scan_stitch.sha)
 
-$(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v &: $(PNR_DIR)/stamps/8_detail_place.sha
+$(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v &: $(PNR_DIR)/stamps/8_detail_place.sha | $(PNR_DIR)/7_scan_stitch.odb
 	$(call run_stage,detail_place,8_detail_place)
 
 $(PNR_DIR)/stamps/9_report_place.sha: FORCE $(PNR_DIR)/stamps/8_detail_place.sha
 	$(call content_stamp,flow/report_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/8_detail_place.sha)
 
-$(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha
+$(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha | $(PNR_DIR)/8_detail_place.odb
 	$(call run_stage,report_place,9_report_place)
 
 # ------------------------------------------------------------------
