@@ -8,3 +8,4 @@ place-grid-a,place,20419,234.9x156.6,0.62,A,-42.7,-125.2,,0,,3481.4,43.43,place_
 place-grid-b,place,20419,234.9x156.6,0.62,B,-41.3,-116.3,,0,,3481.4,43.43,place_grid.rst
 place-grid-c,place,20419,234.9x156.6,0.62,C,-47.1,-143.7,,0,,3481.4,43.43,place_grid.rst
 place-outline,place,20419,234.9x156.6,0.62,C,-47.1,-143.7,,0,,3481.4,43.43,place_outline.rst
+place-lanes-5,place,24824,234.9x156.6,0.62,C,-36.4,-617.3,,0,,4089.7,45.51,place_lanes.rst

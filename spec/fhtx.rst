@@ -23,116 +23,15 @@ ASAP7 and clocked at 1105.92 MHz (904 ps), nine times the 122.88 Msps carrier
 rate. It is signed off at SS, 0.63 V, 100 C, with hold also checked at FF.
 
 The lane count ``LANES`` (3 to 5) sets the number of complex multipliers and
-with it the area and the rate at which REs can be accepted. Section 11 gives
-the figures for each value and the value chosen.
+with it the area and the rate at which REs can be accepted. It is set to 5
+from the counted cells (section 11).
 
 2. Ports
 ========
 
-All ports are synchronous to the rising edge of ``clk``. The port names are
-fixed, because the sign-off limits match them by prefix.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 6 8 10 60
-
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Description
-   * - ``clk``
-     - in
-     - 1
-     - south
-     - the only clock
-   * - ``rst_n``
-     - in
-     - 1
-     - south
-     - synchronous reset, active low
-   * - ``lm_valid``
-     - in
-     - 1
-     - west
-     - layer stream beat valid
-   * - ``lm_ready``
-     - out
-     - 1
-     - west
-     - layer stream ready, driven by a flop
-   * - ``lm_data``
-     - in
-     - 128
-     - west
-     - one RE or one configuration beat
-   * - ``lm_cfg``
-     - in
-     - 1
-     - west
-     - the beat is a configuration beat
-   * - ``lm_sym``
-     - in
-     - 1
-     - west
-     - first RE of an OFDM symbol
-   * - ``lm_slot``
-     - in
-     - 1
-     - west
-     - first RE of a slot (implies ``lm_sym``)
-   * - ``fh_valid``
-     - out
-     - 1
-     - notch
-     - framer stream beat valid, driven by a flop
-   * - ``fh_ready``
-     - in
-     - 1
-     - notch
-     - framer stream ready, loads only the output skid buffer
-   * - ``fh_data``
-     - out
-     - 64
-     - notch
-     - block floating point beat
-   * - ``fh_last``
-     - out
-     - 1
-     - notch
-     - last beat of a PRB
-   * - ``fh_sym``
-     - out
-     - 1
-     - notch
-     - first beat of a symbol
-   * - ``fh_slot``
-     - out
-     - 1
-     - notch
-     - first beat of a slot
-   * - ``scan_en``
-     - in
-     - 1
-     - south
-     - scan shift enable and test enable of every clock gate
-   * - ``scan_in``
-     - in
-     - 16
-     - south
-     - scan chain inputs
-   * - ``scan_out``
-     - out
-     - 16
-     - south
-     - scan chain outputs
-
-A beat is transferred on a rising edge at which both valid and ready are
-high. Every functional input goes to a flop near its pin and every output
-comes from a flop, so no path runs from an input port to an output port.
-``clk`` and ``scan_en`` are never registered. ``scan_en`` is distributed by a
-buffer tree. In the RTL, ``scan_out`` is driven low and ``scan_in`` is
-unread; the chains are stitched in the layout (section 10).
+The ports, the handshakes of both streams, the reset behaviour, the outcome
+where requests meet on one resource, and the port budgets are specified in
+the Vihuela-FHTX interface specification, sections 2 to 7.
 
 3. Data formats
 ===============
@@ -421,105 +320,88 @@ other one.
 5. Flow control
 ===============
 
-5.1 Layer stream
-----------------
-
-``lm_ready`` is high in a cycle only when the engine can take a beat of
-either kind in that cycle. Once high, it stays high until a beat is accepted
-or the engine is reset. An accepted RE never waits behind another RE.
-
-``lm_ready`` is held low before a beat for any of these reasons:
-
-* the lanes are busy with the previous RE;
-* both grid macros hold a complete PRB whose reads are not finished, so
-  no RE can be written;
-* the next RE could be the last RE of a PRB while the sorted list of the
-  previous PRB has not yet been copied by the scaler (the list of the new
-  PRB would otherwise overwrite it);
-* the engine is in reset or in the cycles after it (section 6).
-
-The last two interlocks only act while the framer holds ``fh_ready`` low.
-With ``fh_ready`` high the engine accepts an RE every ``ceil(32 / LANES)``
-cycles, and at most every 8 cycles.
-
-5.2 Framer stream
------------------
-
-``fh_valid``, ``fh_data`` and the flags come from the output register.
-Once ``fh_valid`` is high, it and the data stay unchanged until the beat is
-transferred. ``fh_ready`` loads only the two-entry skid buffer behind the
-output register, so it reaches no deep logic. A PRB's 16 beats leave at up to
-one beat every three cycles, the rate of three grid reads a beat.
+The layer stream accepts an RE at most every ``ceil(32 / LANES)`` cycles and
+never faster than every 8 cycles. Its interlocks, which hold ``lm_ready``
+low only while the framer holds ``fh_ready`` low, and the framer stream's
+handshake are specified in the Vihuela-FHTX interface specification, sections 3
+and 4.
 
 6. Reset
 ========
 
-``rst_n`` is synchronous and active low. It is registered at its pin and
-fanned out through a pipelined, replicated reset tree. Reset clears the
-control state (counters, valid bits, bank select, sorter, interlocks,
-handshakes) and not the datapath registers or the SRAMs.
-
-``lm_ready`` and ``fh_valid`` are low from the second rising edge that
-samples ``rst_n`` low until at least four cycles after the first edge that
-samples it high again. A reset in mid-traffic drops every RE, PRB and output
-beat in flight, and the weight banks keep their contents. The mapper is not
-reset with the engine, so after reset the engine knows neither its place in
-the symbol nor which bank holds complete weights. It therefore accepts REs at
-the normal rate and discards them until the second ``lm_slot`` RE after
-reset, which is processed. Configuration beats are written from the release
-of reset on, so the bank that becomes active at the second ``lm_slot`` holds
-a full slot of weights, and a weight word that has not been written since
-power-up is never read into an output. The bank select is reset to bank A.
+A reset clears the control state and drops everything in flight, and the
+engine realigns at the second ``lm_slot`` RE after it, as the fhtx interface
+specification, section 5, specifies.
 
 7. Pipeline and latency
 =======================
 
 The engine is one pipeline with fixed timing from the input register to the
 sorter, and stalls only in the scaler and the output. The table below gives
-the cycle at which each unit produces the last RE of a PRB, counted from the
-cycle in which that RE is accepted, at ``LANES`` = 4.
+the cycle in which each unit holds the last RE of a PRB, counted from the
+cycle in which that RE is accepted, at ``LANES`` = 5 and at 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 18 52 15 15
 
    * - Unit
      - Function
-     - Ready at
+     - ``LANES`` 5
+     - ``LANES`` 4
    * - input
      - input register, RE and group counters, configuration decode
      - 1
+     - 1
    * - weight fetch
-     - reads one or two antenna words a cycle from the active bank
+     - reads one or two antenna words a cycle from the active bank, two
+       cycles ahead of the lanes
+     - ahead
      - ahead
    * - precoding lanes
-     - ``LANES`` complex multipliers 16 x 12
+     - ``LANES`` complex multipliers 16 x 12, Booth products reduced to
+       two rows, then a carry-propagate add
+     - 9
      - 10
    * - lane sum
-     - sums an antenna's products, rounds and saturates
+     - exact sum of an antenna's products, then rounding and saturation
+     - 11
      - 12
    * - DFT
      - three register stages (section 3.4)
+     - 14
      - 15
    * - serializer
      - one beam a cycle to the grid and the statistics
+     - 15 to 22
      - 16 to 23
    * - block statistics
-     - power, extremes, exponent
+     - squares in carry-save form, power and extremes
+     - 24
      - 25
    * - sorter
-     - one candidate compared and shifted a cycle
+     - one candidate compared and shifted a cycle, exponent by comparison
+     - 25
      - 26
    * - scaler
      - list copy, grid reads, shift, round, pack
+     - 30
      - 31
    * - output
      - output register and skid buffer
+     - 31
      - 32
 
 The latency of a PRB is the number of cycles from the cycle in which its last
 RE is accepted to the first cycle in which ``fh_valid`` is high with its
-first beat, with ``fh_ready`` held high. The bound is 36 cycles.
+first beat, when the scaler is idle and ``fh_ready`` is high. The bound is 36
+cycles. At ``LANES`` = 5 the latency is 31 cycles, which leaves five register
+stages for timing closure.
+
+An ``lm_slot`` RE, and an ``lm_sym`` RE whose group differs from the one the
+fetch predicted, makes the fetch read its weights again. That RE runs two
+cycles later through every stage, and the next RE waits two more cycles. Such
+an RE is always RE 0 of its PRB, so the latency of the PRB is unchanged.
 
 8. Throughput
 =============
@@ -573,3 +455,158 @@ Every flop is a scan flop, in 16 chains of balanced length from
 global placement. ASAP7's scan flop has only an inverted output, so the data
 is inverted at each flop along a chain. Clock gates are ASAP7 integrated
 clock gates behind a wrapper, with ``scan_en`` on their test enable.
+
+11. Size and lane count
+=======================
+
+The first synthesis and placement counted the cells at each lane count, and
+``LANES`` was set to the value whose placed count comes nearest the planned
+50,000. The table below gives the counts, from the synthesis at SS with
+SLVT, LVT and RVT and from the placement on the outline of section 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - ``LANES``
+     - Synthesized cells
+     - Placed cells
+     - Cycles per RE
+     - PRB latency
+   * - 3
+     - about 19,500, from the front half alone
+     - not placed
+     - 11
+     - 35
+   * - 4
+     - 20,419
+     - 22,243
+     - 8
+     - 32
+   * - 5
+     - 24,824
+     - 26,540
+     - 8
+     - 31
+
+Five lanes add area without throughput, because the grid takes eight writes
+for each RE, and they shorten the latency by one cycle. The table below gives
+the cells by unit at ``LANES`` = 5, from a synthesis that keeps the module
+hierarchy (4% more cells than the flat netlist), against the plan's estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Unit
+     - Planned
+     - Synthesized
+   * - input, configuration, weight fetch and macro interfaces
+     - 4,000
+     - 1,822
+   * - precoding lanes and the lane sum
+     - 18,000
+     - 14,128
+   * - DFT and serializer
+     - 8,000
+     - 5,068
+   * - block statistics
+     - 4,000
+     - 2,487
+   * - sorter
+     - 1,500
+     - 827
+   * - scaler and output
+     - 3,500
+     - 1,482
+   * - control, reset and clock gates
+     - 1,000
+     - 94
+   * - clock tree, hold and repair buffers
+     - 10,000
+     - after placement
+   * - total
+     - 50,000
+     - 25,908
+
+The planned size is corrected to about 30,000 placed cells. The plan's
+figures were estimates made before any synthesis. A 16 x 12 complex
+multiplier with its operand registers maps to about 2,200 cells, and the
+whole engine to about 25,000 cells, under 30,000 with the buffers that
+placement, the clock tree and repair add. The plan's own limit of five lanes
+leaves no room to approach 50,000 without adding logic that serves no
+function.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is an L: a bounding box 1.5 wide to 1 high, with a notch at the
+northeast corner 40% of the width by 45% of the height, left for the
+framer's packet buffer. The notch holds no row, cell, wire or supply shape.
+For a height ``H`` the L covers 1.23 ``H`` squared and the notch floor lies
+at 0.55 ``H``. The core lies 1.08 um inside the die on every edge of the L.
+
+The weight macros stand 84 um tall along the south edge, so the notch floor
+must lie at least 86 um up, and ``H`` must be at least 156.4 um. The outline
+is 234.9 x 156.6 um, the lowest height on the row grid that clears the
+macros, with the notch above x = 140.94 um and y = 86.13 um. The L's core
+holds 29,323 um2.
+
+The utilization target is 54%, counted as standard cells, taps and macros
+over the L-shaped core. With 26,540 placed cells (4,090 um2), 4,285 taps and
+9,129 um2 of macros the utilization is 45.5%. At 54% the placed area would
+ask for a height of 147.3 um, whose notch floor at 81.0 um lies under the
+macro tops. The macros cannot be turned on their side, because their pins
+would then lie across the M4 tracks with no access point, and the three
+pairs cannot stand west of the notch, which would need a height of 157.4 um
+and would cover the west edge where the layer stream enters. The
+utilization target is therefore not met and is listed as pending.
+
+12.2 Macros and regions
+-----------------------
+
+The floorplan follows the data flow from the west pins to the notch, as the
+table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - macro row, south, x 93 to 234
+     - six weight macros in three facing pairs (bank A mirrored, bank B not),
+       pins toward a 12 um channel that holds each pair's address, write and
+       read registers
+   * - west, below the notch line
+     - input register near the west pins, weight fetch, lanes, lane sum
+   * - north of the macro row
+     - DFT, serializer, block statistics
+   * - output corner, x 101 to 139, y 113 to 156
+     - two grid macros as a facing pair with an 8 um channel, sorter,
+       scaler, output register beside the notch edge
+
+12.3 Pins
+---------
+
+Pins are placed by script. The layer stream (133 pins) lies on the west edge
+between y = 20 and 100 um on M4 and M6. The framer stream (69 pins) lies on
+the notch's vertical edge (x = 140.94 um) between y = 90 and 150 um on M4 and
+M6. Clock, reset and scan lie on the south edge west of the macro row on M5
+and M7, with ``clk`` moved after global placement to the mean x of the
+flops.
+
+12.4 Power grid
+---------------
+
+Signals route on M1 to M7, and M8 and M9 carry only the supplies. The grid
+has M1 and M2 rails, straps on M5 (2.7 um pitch), M6 (5.4 um) and M7
+(10.8 um), and a mesh on M8 (10.8 um) and M9 (21.6 um) whose M9 straps are
+the block's supply pins. The M6 to M7 and M7 to M8 vias use a cut pitch of
+0.078 um and the M8 to M9 vias 0.114 um, which the design rules need.
+Static IR drop is at most 3% per rail at the workload's power, with 6 mW for
+each 256x128 macro and 2 mW for each 256x32.
+
