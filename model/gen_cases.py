@@ -444,6 +444,19 @@ def probe_re(rng, v, u0, u4):
             tuple(layer3)]
 
 
+def tie_re(rng):
+    # layers 1 and 2 land exactly half a count above or below an integer on
+    # antennas 0 and 4, so their rounding is a tie of either parity
+    re = probe_re(rng, (rng.randint(-2000, 2000), rng.randint(-2000, 2000)),
+                  ZERO, ZERO)
+    halves = []
+    for _ in range(2):
+        parts = tuple(16 * rng.randint(-2000, 2000) + rng.choice((8, -8))
+                      for _ in range(2))
+        halves.append(parts)
+    return [re[0], halves[0], halves[1], re[3]]
+
+
 def solve_beam0(rng, target):
     # b0 = 8v + u0 + u4 for one component, every y inside 13 bits
     for _ in range(20):
@@ -533,6 +546,8 @@ def case_extremes():
                     for a in (rng.randint(-255, 255) for _ in range(12))])
     special.append([[ZERO] * 4 for _ in range(12)])
     special.append([[ZERO] * 4 for _ in range(12)])
+    for _ in range(2):
+        special.append([tie_re(rng) for _ in range(12)])
     special.append([probe_re(rng, (-4096, -4096), ZERO, ZERO)
                     for _ in range(12)])
     special.append([probe_re(rng, (4095, 4095), ZERO, ZERO)
