@@ -7,7 +7,9 @@ SHELL       := /bin/bash
 BUILD       := build
 PYTHON      ?= python3
 THREADS     ?= 4
-export THREADS
+FLOW_HOME   ?= /opt/orfs/flow
+PDK_ROOT    ?= /opt/pdk
+export THREADS FLOW_HOME PDK_ROOT
 
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_FILES    := tb/fhtx_tb.sv $(wildcard tb/models/*.v)

@@ -1,0 +1,125 @@
+.. ==========================================================================
+.. verification.rst : testbench, model, coverage and mutants of fhtx
+.. ==========================================================================
+
+#######################
+fhtx verification plan
+#######################
+
+1. Approach
+===========
+
+The reference model and the top-level testbench were written from the
+datasheet and the interface specification, separately from the RTL. The
+model turns an input beat stream into the output beat stream bit for bit,
+without cycle timing. Its generator writes each test case as a stimulus file
+and an expected-output file, and the testbench drives the stimulus, applies
+its own back-pressure and compares every transferred beat. The sign-off
+command runs the testbench in Verilator on the RTL and on the netlists, and
+measures coverage and mutants.
+
+2. Model
+========
+
+The model's unit tests (``make model-test``) cover rounding ties in both
+directions, saturation at both ends of every narrowing, every exponent step
+of the datasheet's table, the 36-bit power limit, sort ties and the all-zero
+PRB, the boresight precoder, the DFT against a floating-point DFT, the output
+packing and the stream rules (alignment after reset, the bank flip,
+configuration for groups 69 to 127, partial PRBs, REs past 3275). One test
+plants half-up rounding and a non-strict sorter comparison into a copy of the
+model and passes only when the rest of the suite fails on them: 11 and 4 of
+45 tests fail. ``make cases-check`` regenerates every case and compares it
+with the committed files.
+
+3. Testbench runs
+=================
+
+The testbench checks, in every run, every output beat against the model,
+the prefix rule around a reset, the reset window of ``lm_ready`` and
+``fh_valid``, the rule that ``lm_ready`` once high stays high until a
+transfer, the stability of a stalled output beat, the 8-cycle spacing of
+accepted REs, the 36-cycle latency of every PRB that arrives after the
+framer has been ready for 400 cycles, and a watchdog. The table below lists
+the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it adds
+   * - ``+test=workload``
+     - a full 273-PRB symbol and a short one with the next slot's
+       configuration in band, a slot change, both streams at full rate;
+       prints ``FIGURE msps`` and ``FIGURE prb_latency_cycles``
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - random gaps on ``lm_valid`` and random ``fh_ready``
+   * - ``+test=stalls +hold=400``
+     - framer stalls of hundreds of cycles
+   * - ``+test=config``
+     - configuration back to back, groups 69 to 127, the next slot's
+       configuration ending the cycle before ``lm_slot``, a single-group and
+       a full-carrier allocation
+   * - ``+test=config +hold=300``
+     - the same with framer stalls at every phase of a PRB's output
+   * - ``+test=reset``, ``+seed=3``, ``+hold=300``
+     - five resets in mid-traffic (mid-symbol, inside a configuration
+       packet, either side of an ``lm_slot`` RE, mid-PRB), each with a beat
+       offered in the first cycle after reset, alone, under random
+       back-pressure and with beats held in the skid buffer
+   * - ``+test=partial``
+     - symbols ending in partial PRBs, symbols of fewer than 12 REs, a
+       symbol longer than 3,276 REs
+   * - ``+test=extremes``, ``+seed=4``
+     - full-scale and saturating inputs and weights, all-zero PRBs, equal
+       beam powers, a boresight precoder, every exponent step, rounding ties
+       on the antenna samples
+
+4. Coverage and mutants
+=======================
+
+The figures below come from ``signoff run --only design,bench,coverage,
+mutants`` at commit cc234e6. Coverage reached 99.6% of lines and 99.5% of
+branches, against 90%. Of 30 mutants drawn over all modules, 28 were caught
+(bar 26), and of 20 in control logic, 19 (bar 14). The table below gives
+each survivor and why no test can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Reason
+   * - ``u_lanes.prod_valid`` stuck at 1 in the carry enable of the lane
+     - Between REs the products hold their last values and the cycle
+       count rests on the RE's last cycle, which never loads the carry, so
+       the forced enable reloads nothing that is later read.
+   * - the condition of the lane sum's RE index register inverted
+     - The register then loads in every cycle of an RE but the last. An RE
+       takes 7 or more cycles at every lane count and its index is the same
+       in all of them, so the register holds the same value when it is
+       read.
+   * - ``u_input.list_pending`` stuck at 0
+     - The grid interlock already holds the next PRB until the scaler has
+       issued the last read of the PRB before, and this scaler copies the
+       waiting list in the next cycle, long before the last RE of the
+       following PRB can arrive. The list interlock is a second guard that
+       no input sequence reaches in this design; the long-stall runs drive
+       the case that needs it.
+
+The second-review case of a stalled framer letting a later PRB overwrite an
+uncopied list is therefore closed twice over, and the runs with
+``+hold`` drive it.
+
+5. Own checks
+=============
+
+The sign-off command does not trace scan chains or start a simulation from
+unknown values, so the project's own checks cover them. ``make check-scan``
+shifts a pseudo-random pattern through each of the sixteen chains of a
+netlist that starts from X and checks each ``scan_out``; ``make
+check-reset`` starts the RTL and the netlists from X, applies the reset and
+checks that every output is known and that a short workload matches the
+model. Each has a target that plants a fault and passes only when the check
+fails on it.
