@@ -35,7 +35,7 @@ has passed on the current design.
        reached the macro (datasheet 4.2).
      - bench run ``config``: next-slot configuration up to the beat before
        ``lm_slot``, single-group and full-carrier allocations
-     - open
+     - closed: both ``config`` runs pass
    * - 2
      - A reset in mid-traffic left the engine counting REs from the wrong
        point and reading a bank that held two slots' weights.
@@ -44,14 +44,14 @@ has passed on the current design.
        configuration is written from the release of reset (datasheet 6).
      - bench run ``reset``: resets mid-symbol, during configuration and next
        to ``lm_slot``
-     - open
+     - closed: the three ``reset`` runs pass
    * - 3
      - The exponent from a leading-zero count of the magnitude overflowed at
        +511 and wasted a bit at -256; a saturated beam had no legal exponent.
      - high
      - Exponent from the signed extremes, 0 to 8 (datasheet 3.6).
      - model unit tests of every rounding carry; bench run ``extremes``
-     - open
+     - closed: 46 model tests and both ``extremes`` runs pass
    * - 4
      - ``scan_en`` was held constant in both modes, leaving the enable tree
        and gated registers untimed in shift, and an input flop on
@@ -61,7 +61,8 @@ has passed on the current design.
        in ``shift``; it is never registered (datasheet 2 and 9).
      - early sign-off in both modes; scan shift simulation of all sixteen
        chains on the routed netlist
-     - open
+     - open: the early sign-off passes in both modes; the scan shift
+       check has not run on a routed netlist
    * - 5
      - Under a long framer stall the beam indices and exponents of PRB
        ``n+1`` overwrote those of PRB ``n`` while it was still being sent,
@@ -71,7 +72,7 @@ has passed on the current design.
        starts a PRB, and a held grid read is captured (datasheet 3.7, 4.3).
      - bench runs with ``fh_ready`` low for 30 to 200 cycles at every phase
        of a PRB
-     - open
+     - closed: the ``+hold`` runs pass
    * - 6
      - The DFT stage holding the 1/sqrt(2) product needed about 1,450 ps in
        RVT at SS.
@@ -79,15 +80,16 @@ has passed on the current design.
      - Registers after butterflies 1 and 2, after the product in carry-save
        form, and after the final add (datasheet 7).
      - placed timing at SS with the worst DFT and statistics paths recorded
-     - open
+     - closed at placement: DFT +30.9 ps, statistics -13.4 ps (run
+       place-lanes-5); open until routed
    * - 7
      - An outline taken from the synthesized area put the notch floor at
        83.9 um, under the 84 um tops of the weight macros.
      - high
      - Outline from the placed area after the tree and repair, notch floor at
-       least 86 um (datasheet 12).
+       least 86 um (datasheet 12.1).
      - notch keep-out check on every layout; outline derivation
-     - open
+     - closed for the placed layout; utilization stays pending
    * - 8
      - The limits give 100,000 cells while the plan estimates 50,000, so the
        size check passes twice the planned netlist.
@@ -118,12 +120,13 @@ were fixed in the datasheet before the RTL was written.
        copied, so PRB ``n+1`` leaves with wrong beams and exponents.
      - The last RE of a PRB is not accepted until the scaler has copied the
        previous list (datasheet 5.1).
-     - bench run with a stall placed at that point
-     - open
+     - bench runs with ``+hold`` stalls at every phase of a PRB
+     - closed: the runs pass; the list interlock is a second guard
+       behind the grid interlock
    * - S2
      - Zero-power beams never entered the sorter, so a boresight precoder or
        an all-zero PRB sent cleared entries as beam 0.
      - Each entry has a valid bit, and any candidate fills an invalid entry
        (datasheet 3.7).
      - bench run ``extremes`` and model unit tests
-     - open
+     - closed: both pass

@@ -31,6 +31,24 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
 figure setup_wns_ps [format %.1f [worst_slack -max]]
 figure setup_tns_ps [format %.1f [total_negative_slack -max]]
 
+# Worst path into each unit
+set unit_report [open $reports/place_units.rpt w]
+foreach unit {u_input u_weight_fetch u_lanes u_lane_sum u_beam_path.u_dft
+              u_beam_path.u_serializer u_beam_path.u_stats u_beam_path.u_sorter
+              u_beam_path.u_scaler u_beam_path.u_output} {
+    set ends [get_pins -quiet $unit.*/D]
+    if {[llength $ends] == 0} {
+        puts $unit_report [format "%-28s no register" $unit]
+        continue
+    }
+    set path [lindex [find_timing_paths -to $ends -path_delay max -group_path_count 1] 0]
+    puts $unit_report [format "%-28s %8.1f ps  %s -> %s" $unit \
+        [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+close $unit_report
+
 # ------------------------------------------------------------------
 # Area and utilization over the L
 # ------------------------------------------------------------------

@@ -65,7 +65,26 @@ serializer into the first statistics stage:
     u_beam_path.u_stats.s1_sum[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  827.5  840.9  -13.4 (VIOLATED)
 
 Each weight bit fans out to the Booth selectors of one multiplier, about 17
-cells deep with the wire to lane 3. Repair after the clock tree is expected
+cells deep with the wire to lane 3.
+
+The worst path into each unit, from the same placement, is listed below
+(``place_units.rpt``). The DFT stage with the twiddle product, which design
+review finding 6 expected to need about 1,450 ps in one stage, closes with
+30.9 ps to spare after its split, and the squares of the statistics miss by
+13.4 ps.
+
+::
+
+    u_input                          45.3 ps  lm_valid -> u_input.in_reread
+    u_weight_fetch                   56.6 ps  u_input.next_beyond -> u_weight_fetch.rd_addr_q[15]
+    u_lanes                         -36.4 ps  u_weight_fetch.lane_w[85] -> u_lanes.g_lane[3].u_cmul.re_a[11]
+    u_lane_sum                       32.3 ps  u_lanes.prod_cycle[3] -> u_lane_sum.s_first_re[29]
+    u_beam_path.u_dft                30.9 ps  u_beam_path.u_dft.h_q[1][35] -> u_beam_path.u_dft.b_i[7][1]
+    u_beam_path.u_serializer        314.1 ps  out_index[2] -> out_buffer
+    u_beam_path.u_stats             -13.4 ps  u_serializer.out_b_i[8] -> u_stats.s1_sum[13]
+    u_beam_path.u_sorter             56.9 ps  u_stats.cand_power[3] -> u_sorter.power[1][29]
+    u_beam_path.u_scaler             76.2 ps  u_stats.cand_power[3] -> u_scaler.copy_beam[0][2]
+    u_beam_path.u_output            195.5 ps  fh_ready -> u_output.skid[1][57] Repair after the clock tree is expected
 to close these, and the routed runs record whether it did.
 
 3. Not checked
