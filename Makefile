@@ -37,6 +37,7 @@ $(BUILD)/stamps/rtl.sha: FORCE
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/flow.mk
 
 # ------------------------------------------------------------------------------
@@ -79,7 +80,7 @@ early: $(BUILD)/pnr/placed.def
 # ------------------------------------------------------------------------------
 
 .PHONY: ci signoff
-CI_STEPS := model-test cases-check verify synth place check-floorplan check-floorplan-fault eqcheck early
+CI_STEPS := model-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault eqcheck early
 
 # Every step runs, and the summary line counts the steps that failed.
 ci:
