@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# cts.tcl : laypnr options of the clock tree build
+# ------------------------------------------------------------------
+
+# laypnr's tree builder spends skew on data paths unless -max_skew
+# bounds it, and OpenROAD's has no such option. The bound comes from
+# the flow's CTS_MAX_SKEW.
+lappend cts_args -max_skew $::env(CTS_MAX_SKEW)
