@@ -39,6 +39,7 @@ $(BUILD)/stamps/rtl.sha: FORCE
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/route.mk
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -93,5 +94,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The whole sign-off, then the own checks on the final netlist.
+FINAL_NETLIST := $(BUILD)/pnr/final.v
+
 signoff: route
 	signoff run signoff/fhtx.toml --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(FINAL_NETLIST)

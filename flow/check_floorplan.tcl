@@ -97,9 +97,14 @@ verdict outline [expr {
 # buffers still to come add about two points after placement, so the
 # placed figure may lie up to three points under the target and one
 # over it.
+# Fill and decap cells of a routed layout do not count.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match {FILLER*} [$master getName]]
+        || [string match {DECAP*} [$master getName]]} {
+        continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 set utilization [expr {100.0 * $used / [core_area $margin]}]

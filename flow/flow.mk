@@ -133,14 +133,23 @@ $(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha | $(PNR_D
 # Checks and picture
 # ------------------------------------------------------------------
 
-check-floorplan: $(PNR_DIR)/placed.def flow/check_floorplan.tcl flow/outline.tcl
+# The floorplan check on a DEF: the placed one in CI, the final one at
+# sign-off, where it also sees the wires, fill and supply shapes.
+define floorplan_check
 	@status=0; \
-	CHECK_DEF=$(PNR_DIR)/placed.def $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
-	    > $(PNR_DIR)/logs/check_floorplan.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|check_floorplan:)' $(PNR_DIR)/logs/check_floorplan.log || true; \
-	if ! grep -q '^check_floorplan:' $(PNR_DIR)/logs/check_floorplan.log; then \
-	    tail -n 20 $(PNR_DIR)/logs/check_floorplan.log; exit 1; fi; \
-	python3 scripts/pending.py floorplan $(PNR_DIR)/logs/check_floorplan.log signoff/pending
+	CHECK_DEF=$(1) $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan:)' $(PNR_DIR)/logs/$(2).log || true; \
+	if ! grep -q '^check_floorplan:' $(PNR_DIR)/logs/$(2).log; then \
+	    tail -n 20 $(PNR_DIR)/logs/$(2).log; exit 1; fi; \
+	python3 scripts/pending.py floorplan $(PNR_DIR)/logs/$(2).log signoff/pending
+endef
+
+check-floorplan: $(PNR_DIR)/placed.def flow/check_floorplan.tcl flow/outline.tcl
+	$(call floorplan_check,$(PNR_DIR)/placed.def,check_floorplan)
+
+check-floorplan-final: $(PNR_DIR)/final.def flow/check_floorplan.tcl flow/outline.tcl
+	$(call floorplan_check,$(PNR_DIR)/final.def,check_floorplan_final)
 
 # The check must fail on a copy of the placed DEF in which the first
 # placed component stands 5 um inside the notch from the die's
@@ -169,7 +178,7 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: floorplan place check-floorplan check-floorplan-fault picture
+.PHONY: floorplan place check-floorplan check-floorplan-final check-floorplan-fault picture
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 

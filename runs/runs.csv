@@ -9,3 +9,7 @@ place-grid-b,place,20419,234.9x156.6,0.62,B,-41.3,-116.3,,0,,3481.4,43.43,place_
 place-grid-c,place,20419,234.9x156.6,0.62,C,-47.1,-143.7,,0,,3481.4,43.43,place_grid.rst
 place-outline,place,20419,234.9x156.6,0.62,C,-47.1,-143.7,,0,,3481.4,43.43,place_outline.rst
 place-lanes-5,place,24824,234.9x156.6,0.62,C,-36.4,-617.3,,0,,4089.7,45.51,place_lanes.rst
+route-01,gds,20419,234.9x156.6,0.62,first,15.0,0.0,3.5,0,138,3618.7,43.90,route_01.rst
+route-02,gds,24824,234.9x156.6,0.62,C,15.7,0.0,7.6,0,138,4219.3,45.95,route_02.rst
+route-03,gds,24824,234.9x156.6,0.62,C,15.4,0.0,6.5,0,138,4219.3,45.95,route_03.rst
+route-04,gds,24824,234.9x156.6,0.62,C,15.4,0.0,6.5,0,138,4219.3,45.95,route_04.rst

@@ -53,3 +53,15 @@ input_ns  = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The layout swaps every flop for its scan twin and stitches the chains,
+# so the netlists are compared in func with the shift enable held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"

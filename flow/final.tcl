@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------
+# final.tcl : final DEF, netlist, SPEF and timing of the block
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/route_setup.tcl
+open_routed 15_vt_recover
+
+# ------------------------------------------------------------------
+# Layout and netlist
+# ------------------------------------------------------------------
+
+# Both are written ahead of extraction, which in OpenROAD drops the
+# metal patches of the router. Taps and fillers carry no logic and stay out of the
+# netlist.
+write_def $results/final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $::env(FILL_MASTERS)] $results/final.v
+
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so one SPEF serves the slow
+# and the fast corner.
+time_extracted final
+
+# ------------------------------------------------------------------
+# Timing and figures
+# ------------------------------------------------------------------
+
+# The markers are those the router left at its last run, in the ECO
+# stage if it rerouted.
+set drc_report $reports/14_eco_drc.rpt
+if {![file exists $drc_report]} {
+    set drc_report $reports/12_droute_drc.rpt
+}
+
+open_figures final
+stage_figures
+figure drc_markers        [drc_markers $drc_report]
+figure slew_faults        [sta::max_slew_violation_count]
+figure capacitance_faults [sta::max_capacitance_violation_count]
+figure fanout_faults      [sta::max_fanout_violation_count]
+close_figures
+
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -scenes $scene -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 1 > $reports/final_${scene}_setup.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 1 > $reports/final_${scene}_hold.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt

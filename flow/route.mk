@@ -1,0 +1,200 @@
+# ------------------------------------------------------------------
+# route.mk : clock tree, routing, recovery and GDS stages
+# ------------------------------------------------------------------
+
+# Included by the Makefile after flow.mk. It uses the PNR_DIR, settings
+# and exports of flow.mk and the content stamps of the Makefile.
+
+# ------------------------------------------------------------------
+# Common settings
+# ------------------------------------------------------------------
+
+ROUTE_THREADS ?= 8
+GDS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+# Hooks of the router's own options. Empty, the stages use OpenROAD's
+# commands alone.
+export ROUTE_HOOKS ?= tools/hooks
+
+ROUTE_COMMON = flow/route.mk flow/route_setup.tcl $(FLOW_SDC) \
+               $(wildcard $(ROUTE_HOOKS)/*.tcl)
+
+# Like run_stage, with the thread count of the stage passed to the
+# script as STAGE_THREADS so that set_thread_count pins it too.
+define route_stage
+	@mkdir -p $(PNR_DIR)/logs $(FLOW_REPORTS)
+	@echo "stage $(2)"
+	@start=$$(date +%s); \
+	STAGE_THREADS=$(3) $(PNR) -no_splash -threads $(3) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
+	echo "stage $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# ------------------------------------------------------------------
+# Clock tree settings
+# ------------------------------------------------------------------
+
+# The tree is built of LVT buffers and estimated on M5. Its skew bound
+# keeps the port registers within the 5% of the period around the mean
+# arrival that sign-off allows.
+export CTS_BUFFERS  = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT     = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+
+# ------------------------------------------------------------------
+# Repair settings
+# ------------------------------------------------------------------
+
+# Hold is repaired with a margin at both corners, because extraction
+# and the sign-off timer read hold a few ps worse than the estimates.
+export REPAIR_SETUP_MARGIN = 10
+export REPAIR_HOLD_MARGIN  = 10
+
+# ------------------------------------------------------------------
+# Routing settings
+# ------------------------------------------------------------------
+
+# The filler placer matches each gap to the Vt implant of its
+# neighbours, so every flavour of filler is offered.
+export ROUTE_END_ITERATIONS = 64
+export FILL_MASTERS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                              FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ------------------------------------------------------------------
+# ECO settings
+# ------------------------------------------------------------------
+
+# The routed database is repaired only where a scene misses these
+# slacks on extracted wires.
+export ECO_SETUP_TARGET_PS = 0
+export ECO_HOLD_TARGET_PS  = 0
+
+# ------------------------------------------------------------------
+# Vt recovery settings
+# ------------------------------------------------------------------
+
+# Cells move to a higher Vt only where every scene keeps this much
+# slack, and the limits of the mix are checked on the result. Each
+# swap is judged on its own paths with a further local margin, and a
+# cell is tried only if its slack exceeds the local floor by the guard.
+export VT_SETUP_KEEP_PS   = 15
+export VT_HOLD_KEEP_PS    = 5
+export VT_LOCAL_MARGIN_PS = 5
+export VT_GUARD_PS        = 5
+export VT_SLVT_MAX_PCT    = 32
+export VT_RVT_MIN_PCT     = 30
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# As in the placement stages, a stamp follows the content of the
+# script, the common files and the stamp of the stage before, and the
+# database is rebuilt when its stamp changes.
+
+$(PNR_DIR)/stamps/9_cts.sha: FORCE $(PNR_DIR)/stamps/8_detail_place.sha
+	$(call content_stamp,flow/cts.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/8_detail_place.sha)
+
+$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/stamps/9_cts.sha | $(PNR_DIR)/8_detail_place.odb
+	$(call route_stage,cts,9_cts,$(FLOW_THREADS))
+
+$(PNR_DIR)/stamps/10_repair.sha: FORCE $(PNR_DIR)/stamps/9_cts.sha
+	$(call content_stamp,flow/repair_timing.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/9_cts.sha)
+
+$(PNR_DIR)/10_repair.odb: $(PNR_DIR)/stamps/10_repair.sha | $(PNR_DIR)/9_cts.odb
+	$(call route_stage,repair_timing,10_repair,$(FLOW_THREADS))
+
+$(PNR_DIR)/stamps/11_groute.sha: FORCE $(PNR_DIR)/stamps/10_repair.sha
+	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/10_repair.sha)
+
+$(PNR_DIR)/11_groute.odb: $(PNR_DIR)/stamps/11_groute.sha | $(PNR_DIR)/10_repair.odb
+	$(call route_stage,global_route,11_groute,$(ROUTE_THREADS))
+
+$(PNR_DIR)/stamps/12_droute.sha: FORCE $(PNR_DIR)/stamps/11_groute.sha
+	$(call content_stamp,flow/detail_route.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/11_groute.sha)
+
+$(PNR_DIR)/12_droute.odb: $(PNR_DIR)/stamps/12_droute.sha | $(PNR_DIR)/11_groute.odb
+	$(call route_stage,detail_route,12_droute,$(ROUTE_THREADS))
+
+$(PNR_DIR)/stamps/13_fill.sha: FORCE $(PNR_DIR)/stamps/12_droute.sha
+	$(call content_stamp,flow/fill.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/12_droute.sha)
+
+$(PNR_DIR)/13_fill.odb: $(PNR_DIR)/stamps/13_fill.sha | $(PNR_DIR)/12_droute.odb
+	$(call route_stage,fill,13_fill,$(ROUTE_THREADS))
+
+$(PNR_DIR)/stamps/14_eco.sha: FORCE $(PNR_DIR)/stamps/13_fill.sha
+	$(call content_stamp,flow/eco.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/13_fill.sha)
+
+$(PNR_DIR)/14_eco.odb: $(PNR_DIR)/stamps/14_eco.sha | $(PNR_DIR)/13_fill.odb
+	$(call route_stage,eco,14_eco,$(ROUTE_THREADS))
+
+$(PNR_DIR)/stamps/15_vt_recover.sha: FORCE $(PNR_DIR)/stamps/14_eco.sha
+	$(call content_stamp,flow/vt_recover.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/14_eco.sha)
+
+$(PNR_DIR)/15_vt_recover.odb: $(PNR_DIR)/stamps/15_vt_recover.sha | $(PNR_DIR)/14_eco.odb
+	$(call route_stage,vt_recover,15_vt_recover,$(FLOW_THREADS))
+
+$(PNR_DIR)/stamps/16_final.sha: FORCE $(PNR_DIR)/stamps/15_vt_recover.sha
+	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/15_vt_recover.sha)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/stamps/16_final.sha | $(PNR_DIR)/15_vt_recover.odb
+	$(call route_stage,final,16_final,$(FLOW_THREADS))
+
+$(PNR_DIR)/stamps/17_gds.sha: FORCE $(PNR_DIR)/stamps/16_final.sha
+	$(call content_stamp,flow/gds.py flow/route.mk $(PNR_DIR)/stamps/16_final.sha)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/stamps/17_gds.sha | $(PNR_DIR)/final.def
+	@echo "stage 17_gds"
+	@start=$$(date +%s); \
+	$(GDS_PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $(PNR_DIR)/final.def --out $@ \
+	    > $(PNR_DIR)/logs/17_gds.log 2>&1 || { tail -n 40 $(PNR_DIR)/logs/17_gds.log; exit 1; }; \
+	echo "stage 17_gds took $$(( $$(date +%s) - start )) s"
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+# Each prints PASS or FAIL lines and a summary, keeps its table in
+# reports/ and fails the target on any FAIL. CHECK_STAGE names the
+# database.
+define route_check
+	@mkdir -p $(PNR_DIR)/logs $(FLOW_REPORTS)
+	@status=0; \
+	CHECK_STAGE=$(2) STAGE_THREADS=$(FLOW_THREADS) $(PNR) -no_splash -threads $(FLOW_THREADS) \
+	    -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1)_$(2).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|$(1):)' $(PNR_DIR)/logs/$(1)_$(2).log || tail -n 20 $(PNR_DIR)/logs/$(1)_$(2).log; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+endef
+
+# Vt mix and leakage at TT, before and after recovery.
+$(FLOW_REPORTS)/vt_14_eco.txt: flow/check_vt.tcl $(ROUTE_COMMON) $(PNR_DIR)/14_eco.odb
+	$(call route_check,check_vt,14_eco)
+
+$(FLOW_REPORTS)/vt_15_vt_recover.txt: flow/check_vt.tcl $(ROUTE_COMMON) $(PNR_DIR)/15_vt_recover.odb
+	$(call route_check,check_vt,15_vt_recover)
+
+# Insertion delay and skew over every register and SRAM clock pin.
+$(FLOW_REPORTS)/clock_15_vt_recover.txt: flow/check_clock.tcl $(ROUTE_COMMON) $(PNR_DIR)/15_vt_recover.odb
+	$(call route_check,check_clock,15_vt_recover)
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: cts eco final gds route check-vt check-clock
+
+cts: $(PNR_DIR)/10_repair.odb
+
+eco: $(PNR_DIR)/14_eco.odb
+
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef
+
+gds: $(PNR_DIR)/final.gds
+
+# Everything that sign-off reads from the layout.
+route: final gds
+
+check-vt: $(FLOW_REPORTS)/vt_14_eco.txt $(FLOW_REPORTS)/vt_15_vt_recover.txt
+
+check-clock: $(FLOW_REPORTS)/clock_15_vt_recover.txt

@@ -1,0 +1,173 @@
+# ------------------------------------------------------------------
+# route_setup.tcl : corners, modes and databases after placement
+# ------------------------------------------------------------------
+
+if {[info exists ::env(STAGE_THREADS)]} {
+    set_thread_count $::env(STAGE_THREADS)
+} else {
+    set_thread_count $::env(FLOW_THREADS)
+}
+
+set platform $::env(PLATFORM_DIR)
+set results  $::env(FLOW_RESULTS)
+set reports  $::env(FLOW_REPORTS)
+
+# ------------------------------------------------------------------
+# Libraries by corner
+# ------------------------------------------------------------------
+
+# slow  SS 0.63 V 100 C, setup and hold
+# fast  FF 0.77 V 0 C, hold and setup
+# typ   TT 0.70 V 25 C, leakage only
+set lib_dir $platform/lib/NLDM
+set corner_kits {slow SS fast FF typ TT}
+
+# The SRAMs have one typical view, read into every corner. The SDC
+# derates them by 10% each way.
+set macro_libraries [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib]
+
+proc corner_libraries {corner} {
+    set kit [dict get $::corner_kits $corner]
+    set files {}
+    foreach vt {SLVT LVT RVT} {
+        lappend files \
+            $::lib_dir/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz \
+            $::lib_dir/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+    }
+    concat $files $::macro_libraries
+}
+
+# ------------------------------------------------------------------
+# Stage databases
+# ------------------------------------------------------------------
+
+# Every mode is timed at every corner, one scene each (func_slow,
+# shift_fast and so on). Each mode reads the SDC afresh, and once the
+# tree is built the SDC sees ::clock_tree_built, propagates the clock
+# and moves the port budgets to the mean clock arrival.
+proc open_routed {name {corners {slow fast}} {modes {func shift}} {tree_built 1}} {
+    set read {}
+    foreach corner $corners {
+        foreach file [corner_libraries $corner] {
+            if {$file ni $read} {
+                read_liberty $file
+                lappend read $file
+            }
+        }
+    }
+
+    read_db $::results/$name.odb
+
+    set ::clock_tree_built $tree_built
+    foreach mode $modes {
+        set_mode $mode
+        set ::SIGNOFF_MODE $mode
+        read_sdc $::env(FLOW_SDC)
+    }
+    foreach mode $modes {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+    }
+    set_mode [lindex $modes 0]
+
+    source $::platform/setRC.tcl
+    set_dont_use $::env(FLOW_DONT_USE)
+    set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+}
+
+# ------------------------------------------------------------------
+# Stage figures
+# ------------------------------------------------------------------
+
+# One line a figure, in the log and in reports/NAME.txt. Times in ps.
+proc open_figures {name} {
+    set ::figures [open $::reports/$name.txt w]
+}
+
+proc figure {name value} {
+    puts $::figures [format "%-28s %s" $name $value]
+    puts [format "%-28s %s" $name $value]
+}
+
+proc close_figures {} {
+    close $::figures
+}
+
+# Cells, taps, fill and decap, and macros by their masters.
+proc cell_kind {master} {
+    set name [$master getName]
+    if {[$master isBlock]} {
+        return macro
+    } elseif {[string match TAPCELL* $name]} {
+        return tap
+    } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+        return fill
+    }
+    return cell
+}
+
+# Timing over every scene, then the cell count and area without taps,
+# fill and macros.
+proc stage_figures {} {
+    figure setup_wns_ps [format %.1f [worst_slack -max]]
+    figure setup_tns_ps [format %.1f [total_negative_slack -max]]
+    figure hold_wns_ps  [format %.1f [worst_slack -min]]
+    figure hold_tns_ps  [format %.1f [total_negative_slack -min]]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        figure setup_${scene}_ps [format %.1f [worst_slack -max -scene $scene]]
+        figure hold_${scene}_ps  [format %.1f [worst_slack -min -scene $scene]]
+    }
+
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[cell_kind $master] eq "cell"} {
+            incr count
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        }
+    }
+    figure cells $count
+    figure cell_area_um2 [format %.1f $area]
+}
+
+# Parasitics of the routed wires, for every scene. The timer takes an
+# extraction only through a SPEF, which is kept as NAME.spef.
+proc time_extracted {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::results/$name.spef
+    read_spef $::results/$name.spef
+}
+
+# Pins over the slew, capacitance or fanout limits of Liberty and SDC.
+proc limit_faults {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+          + [sta::max_fanout_violation_count]}
+}
+
+# Violations in a report of the router, one "violation type" line each.
+# A missing report counts as unread, never as clean.
+proc drc_markers {file} {
+    if {![file exists $file]} {
+        return unread
+    }
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}

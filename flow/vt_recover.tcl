@@ -1,0 +1,167 @@
+# ------------------------------------------------------------------
+# vt_recover.tcl : threshold voltage raised where slack allows
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/route_setup.tcl
+open_routed 14_eco
+
+# Swaps keep every wire, so this extraction serves the whole stage.
+# Here it leaves the router's patches in the database (a DEF written
+# before and after it is the same), so the result is saved from this
+# session.
+time_extracted 15_vt_recover
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+open_figures 15_vt_recover_before
+stage_figures
+close_figures
+
+# ------------------------------------------------------------------
+# Limits kept
+# ------------------------------------------------------------------
+
+# No swap may take a scene below these slacks, or below where it
+# already stands if that is lower.
+set setup_floor [expr {min($::env(VT_SETUP_KEEP_PS), [worst_slack -max])}]
+set hold_floor  [expr {min($::env(VT_HOLD_KEEP_PS),  [worst_slack -min])}]
+set faults_before [limit_faults]
+puts [format "vt_recover: setup kept above %.1f ps, hold above %.1f ps, %d limit faults now" \
+          $setup_floor $hold_floor $faults_before]
+
+proc timing_holds {} {
+    expr {[worst_slack -max] >= $::setup_floor && [worst_slack -min] >= $::hold_floor
+          && [limit_faults] <= $::faults_before}
+}
+
+# ------------------------------------------------------------------
+# Candidates
+# ------------------------------------------------------------------
+
+# The worst setup slack over the outputs of a cell, which every path
+# through it reaches, and for a register the worst hold slack over its
+# inputs. A slower gate only helps hold, but a register of another Vt
+# has another hold time.
+proc cell_slacks {cell} {
+    set setup ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {$value ne "" && ($setup eq "" || $value < $setup)} {
+            set setup $value
+        }
+    }
+    set hold ""
+    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set value [get_property $pin slack_min]
+            if {$value ne "" && ($hold eq "" || $value < $hold)} {
+                set hold $value
+            }
+        }
+    }
+    list $setup $hold
+}
+
+# Cells of one flavour, off the clock network, whose twin of the next
+# higher Vt exists and whose slack leaves room for the slower twin.
+# The twins differ only in the implant, so a swap needs no new routing.
+# Returns {cell master twin slack}, most slack first.
+proc candidates {from to} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[cell_kind $master] ne "cell" || ![regsub "_$from\$" $name "_$to" twin]} {
+            continue
+        }
+        if {[$::db findMaster $twin] eq "NULL"} {
+            continue
+        }
+        set cell [get_cells [$inst getName]]
+        set clocked 0
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $pin]} {
+                set clocked 1
+            }
+        }
+        lassign [cell_slacks $cell] setup hold
+        if {!$clocked && $setup ne "" && $setup > $::local_floor + $::env(VT_GUARD_PS)} {
+            lappend found [list $cell $name $twin $setup]
+        }
+    }
+    lsort -real -decreasing -index 3 $found
+}
+
+# ------------------------------------------------------------------
+# Swaps by slack
+# ------------------------------------------------------------------
+
+# Each swap is timed at once on the pins of its own cell, and taken
+# back if a path through it falls under the floor. The local floor
+# keeps a margin for what a swap does to its neighbours, whose drivers
+# see a new input capacitance.
+set local_floor [expr {$setup_floor + $::env(VT_LOCAL_MARGIN_PS)}]
+set swapped [dict create]
+
+foreach {from to} {SL L L R} {
+    set entries [candidates $from $to]
+    set kept 0
+    foreach entry $entries {
+        lassign $entry cell master twin
+        replace_cell $cell [get_lib_cells */$twin]
+        lassign [cell_slacks $cell] setup hold
+        if {$setup < $local_floor || ($hold ne "" && $hold < $hold_floor)} {
+            replace_cell $cell [get_lib_cells */$master]
+            continue
+        }
+        set name [get_full_name $cell]
+        if {![dict exists $swapped $name]} {
+            dict set swapped $name $master
+        }
+        incr kept
+    }
+    puts [format "vt_recover: %s to %s, %d of %d candidates swapped" $from $to $kept [llength $entries]]
+}
+
+# ------------------------------------------------------------------
+# Whole design
+# ------------------------------------------------------------------
+
+# Where a path still ends under the setup floor, every swapped cell on
+# it goes back to its first master. Swaps only slow cells down, so a
+# hold miss has no swap to take back and stops the stage.
+proc restore_paths {} {
+    set restored 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::setup_floor \
+                          -group_path_count 100 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $::swapped $name]} {
+                replace_cell [get_cells $name] [get_lib_cells */[dict get $::swapped $name]]
+                dict unset ::swapped $name
+                incr restored
+            }
+        }
+    }
+    return $restored
+}
+
+while {![timing_holds]} {
+    set restored [restore_paths]
+    puts "vt_recover: $restored cells restored on paths under the floor"
+    if {!$restored} {
+        error "vt_recover: hold or a limit fails, or setup on a path without swaps"
+    }
+}
+
+# ------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------
+
+save_stage 15_vt_recover
+
+open_figures 15_vt_recover
+stage_figures
+figure limit_faults [limit_faults]
+close_figures
