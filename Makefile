@@ -38,6 +38,7 @@ $(BUILD)/stamps/rtl.sha: FORCE
 
 include tools/tools.mk
 include tools/checks.mk
+include flow/settings.mk
 include flow/flow.mk
 include flow/route.mk
 

@@ -8,57 +8,10 @@
 OPENROAD ?= openroad
 
 # ------------------------------------------------------------------
-# Common settings
-# ------------------------------------------------------------------
-
-PNR_DIR ?= build/pnr
-
-export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
-export FLOW_NETLIST  ?= build/synth/fhtx.v
-export FLOW_SDC      ?= flow/fhtx.sdc
-export FLOW_RESULTS  ?= $(PNR_DIR)
-export FLOW_REPORTS  ?= $(PNR_DIR)/reports
-export FLOW_THREADS  ?= 4
-export SIGNOFF_MODE  ?= func
-
-# Signals route on M2 to M7 (M1 holds the cell pins), clocks from M4 up.
-# M8 and M9 carry only the supply mesh.
-export FLOW_SIGNAL_LAYERS = M2-M7
-export FLOW_CLOCK_LAYERS  = M4-M7
-export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* \
-                            DFFLQ*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-
-# ------------------------------------------------------------------
-# Floorplan settings
-# ------------------------------------------------------------------
-
-# The height sets the whole L: the box is 1.5 times as wide, and the
-# notch takes 40% of the width and 45% of the height at the northeast.
-# 156.6 um is the lowest height on the row grid whose notch floor
-# (0.55 H = 86.13 um) clears the 84 um weight macros at the south edge.
-# The placed cells alone would ask for about 144 um at 54%.
-export FLOOR_HEIGHT_UM      = 156.6
-export FLOOR_NOTCH_WIDTH    = 0.40
-export FLOOR_NOTCH_HEIGHT   = 0.45
-export FLOOR_CORE_MARGIN_UM = 1.08
-export FLOOR_UTILIZATION    = 54
-
-# Clock tree, hold and repair buffers that come after placement, from
-# the architecture's estimate. The outline leaves room for them.
-export FLOOR_TREE_ALLOWANCE_UM2 = 650
-
-# ------------------------------------------------------------------
-# Placement settings
-# ------------------------------------------------------------------
-
-export PLACE_DENSITY = 0.62
-export PLACE_CHAINS  = 16
-
-# ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
 
-FLOW_COMMON = flow/flow.mk flow/setup.tcl flow/outline.tcl
+FLOW_COMMON = flow/settings.mk flow/setup.tcl flow/outline.tcl
 
 # Each stage reads the database of the one before, so a run starts again
 # at the first stage whose script or input changed.
@@ -184,4 +137,11 @@ floorplan: $(PNR_DIR)/4_pdn.odb
 
 place: $(PNR_DIR)/8_detail_place.odb $(FLOW_REPORTS)/place_timing.rpt
 
-picture: $(PNR_DIR)/placed.png
+# The routed picture shows the upper signal layers beside the M9 straps.
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 PICTURE_LAYERS="M6 M7 M9" \
+	QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_final.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/picture_final.log; exit 1; }
+
+picture: $(PNR_DIR)/placed.png $(PNR_DIR)/final.png

@@ -15,11 +15,15 @@ read_def $::env(PICTURE_DEF)
 # wiring, so that the picture stays readable at a few hundred pixels.
 # The display controls exist only inside the viewer, which runs here
 # without a window.
+set layers [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : "M9"}]
 gui::show {
     gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/M9" visible true
+    foreach layer $layers {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -resolution $::env(PICTURE_UM_PER_PIXEL) $::env(PICTURE_PNG)
 } false

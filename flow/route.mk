@@ -16,7 +16,7 @@ GDS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 # commands alone.
 export ROUTE_HOOKS ?= tools/hooks
 
-ROUTE_COMMON = flow/route.mk flow/route_setup.tcl $(FLOW_SDC) \
+ROUTE_COMMON = flow/settings.mk flow/route_setup.tcl $(FLOW_SDC) \
                $(wildcard $(ROUTE_HOOKS)/*.tcl)
 
 # Like run_stage, with the thread count of the stage passed to the
@@ -29,61 +29,6 @@ define route_stage
 	    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
 	echo "stage $(2) took $$(( $$(date +%s) - start )) s"
 endef
-
-# ------------------------------------------------------------------
-# Clock tree settings
-# ------------------------------------------------------------------
-
-# The tree is built of LVT buffers and estimated on M5. Its skew bound
-# keeps the port registers within the 5% of the period around the mean
-# arrival that sign-off allows.
-export CTS_BUFFERS  = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ROOT     = BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW = 30
-
-# ------------------------------------------------------------------
-# Repair settings
-# ------------------------------------------------------------------
-
-# Hold is repaired with a margin at both corners, because extraction
-# and the sign-off timer read hold a few ps worse than the estimates.
-export REPAIR_SETUP_MARGIN = 10
-export REPAIR_HOLD_MARGIN  = 10
-
-# ------------------------------------------------------------------
-# Routing settings
-# ------------------------------------------------------------------
-
-# The filler placer matches each gap to the Vt implant of its
-# neighbours, so every flavour of filler is offered.
-export ROUTE_END_ITERATIONS = 64
-export FILL_MASTERS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
-                              FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-
-# ------------------------------------------------------------------
-# ECO settings
-# ------------------------------------------------------------------
-
-# The routed database is repaired only where a scene misses these
-# slacks on extracted wires.
-export ECO_SETUP_TARGET_PS = 0
-export ECO_HOLD_TARGET_PS  = 0
-
-# ------------------------------------------------------------------
-# Vt recovery settings
-# ------------------------------------------------------------------
-
-# Cells move to a higher Vt only where every scene keeps this much
-# slack, and the limits of the mix are checked on the result. Each
-# swap is judged on its own paths with a further local margin, and a
-# cell is tried only if its slack exceeds the local floor by the guard.
-export VT_SETUP_KEEP_PS   = 15
-export VT_HOLD_KEEP_PS    = 5
-export VT_LOCAL_MARGIN_PS = 5
-export VT_GUARD_PS        = 5
-export VT_SLVT_MAX_PCT    = 32
-export VT_RVT_MIN_PCT     = 30
 
 # ------------------------------------------------------------------
 # Stages

@@ -1,0 +1,108 @@
+# ------------------------------------------------------------------
+# settings.mk : layout settings by stage of the flow
+# ------------------------------------------------------------------
+
+# Every stage's stamp includes this file, so a changed setting reruns
+# the layout from the floorplan on.
+
+# ------------------------------------------------------------------
+# Common settings
+# ------------------------------------------------------------------
+
+PNR_DIR ?= build/pnr
+
+export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_NETLIST  ?= build/synth/fhtx.v
+export FLOW_SDC      ?= flow/fhtx.sdc
+export FLOW_RESULTS  ?= $(PNR_DIR)
+export FLOW_REPORTS  ?= $(PNR_DIR)/reports
+export FLOW_THREADS  ?= 4
+export SIGNOFF_MODE  ?= func
+
+# Signals route on M2 to M7 (M1 holds the cell pins), clocks from M4 up.
+# M8 and M9 carry only the supply mesh.
+export FLOW_SIGNAL_LAYERS = M2-M7
+export FLOW_CLOCK_LAYERS  = M4-M7
+export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* \
+                            DFFLQ*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+
+# ------------------------------------------------------------------
+# Floorplan settings
+# ------------------------------------------------------------------
+
+# The height sets the whole L: the box is 1.5 times as wide, and the
+# notch takes 40% of the width and 45% of the height at the northeast.
+# 156.6 um is the lowest height on the row grid whose notch floor
+# (0.55 H = 86.13 um) clears the 84 um weight macros at the south edge.
+# The placed cells alone would ask for about 144 um at 54%.
+export FLOOR_HEIGHT_UM      = 156.6
+export FLOOR_NOTCH_WIDTH    = 0.40
+export FLOOR_NOTCH_HEIGHT   = 0.45
+export FLOOR_CORE_MARGIN_UM = 1.08
+export FLOOR_UTILIZATION    = 54
+
+# Clock tree, hold and repair buffers that come after placement, from
+# the architecture's estimate. The outline leaves room for them.
+export FLOOR_TREE_ALLOWANCE_UM2 = 650
+
+# ------------------------------------------------------------------
+# Placement settings
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.62
+export PLACE_CHAINS  = 16
+
+# ------------------------------------------------------------------
+# Clock tree settings
+# ------------------------------------------------------------------
+
+# The tree is built of LVT buffers and estimated on M5. Its skew bound
+# keeps the port registers within the 5% of the period around the mean
+# arrival that sign-off allows.
+export CTS_BUFFERS  = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT     = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+
+# ------------------------------------------------------------------
+# Repair settings
+# ------------------------------------------------------------------
+
+# Hold is repaired with a margin at both corners, because extraction
+# and the sign-off timer read hold a few ps worse than the estimates.
+export REPAIR_SETUP_MARGIN = 10
+export REPAIR_HOLD_MARGIN  = 10
+
+# ------------------------------------------------------------------
+# Routing settings
+# ------------------------------------------------------------------
+
+# The filler placer matches each gap to the Vt implant of its
+# neighbours, so every flavour of filler is offered.
+export ROUTE_END_ITERATIONS = 64
+export FILL_MASTERS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                              FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ------------------------------------------------------------------
+# ECO settings
+# ------------------------------------------------------------------
+
+# The routed database is repaired only where a scene misses these
+# slacks on extracted wires.
+export ECO_SETUP_TARGET_PS = 0
+export ECO_HOLD_TARGET_PS  = 0
+
+# ------------------------------------------------------------------
+# Vt recovery settings
+# ------------------------------------------------------------------
+
+# Cells move to a higher Vt only where every scene keeps this much
+# slack, and the limits of the mix are checked on the result. Each
+# swap is judged on its own paths with a further local margin, and a
+# cell is tried only if its slack exceeds the local floor by the guard.
+export VT_SETUP_KEEP_PS   = 15
+export VT_HOLD_KEEP_PS    = 5
+export VT_LOCAL_MARGIN_PS = 5
+export VT_GUARD_PS        = 5
+export VT_SLVT_MAX_PCT    = 32
+export VT_RVT_MIN_PCT     = 30
