@@ -43,7 +43,11 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Port drive and load
 # ------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view of the block leaves the drive of its inputs to the level
+# above, which times its own drivers into the ports.
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------
