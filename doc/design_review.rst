@@ -61,8 +61,9 @@ has passed on the current design.
        in ``shift``; it is never registered (datasheet 2 and 9).
      - early sign-off in both modes; scan shift simulation of all sixteen
        chains on the routed netlist
-     - open: the early sign-off passes in both modes; the scan shift
-       check has not run on a routed netlist
+     - closed: the early sign-off passes in both modes, and the scan shift
+       check passes on all sixteen chains of the routed netlist
+       (run signoff-01)
    * - 5
      - Under a long framer stall the beam indices and exponents of PRB
        ``n+1`` overwrote those of PRB ``n`` while it was still being sent,
@@ -80,8 +81,8 @@ has passed on the current design.
      - Registers after butterflies 1 and 2, after the product in carry-save
        form, and after the final add (datasheet 7).
      - placed timing at SS with the worst DFT and statistics paths recorded
-     - closed at placement: DFT +30.9 ps, statistics -13.4 ps (run
-       place-lanes-5); open until routed
+     - closed: DFT +30.9 ps and statistics -13.4 ps at placement (run
+       place-lanes-5); setup +18.5 ps at SS after routing (run signoff-01)
    * - 7
      - An outline taken from the synthesized area put the notch floor at
        83.9 um, under the 84 um tops of the weight macros.
@@ -89,7 +90,8 @@ has passed on the current design.
      - Outline from the placed area after the tree and repair, notch floor at
        least 86 um (datasheet 12.1).
      - notch keep-out check on every layout; outline derivation
-     - closed for the placed layout; utilization stays pending
+     - closed: the notch holds nothing on the placed and the final
+       layout; the utilization of 54% stays pending
    * - 8
      - The limits give 100,000 cells while the plan estimates 50,000, so the
        size check passes twice the planned netlist.

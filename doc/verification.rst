@@ -82,8 +82,10 @@ the twelve runs.
 The figures below come from ``signoff run --only design,bench,coverage,
 mutants`` at commit cc234e6. Coverage reached 99.6% of lines and 99.5% of
 branches, against 90%. Of 30 mutants drawn over all modules, 28 were caught
-(bar 26), and of 20 in control logic, 19 (bar 14). The table below gives
-each survivor and why no test can catch it.
+(bar 26), and of 20 in control logic, 19 (bar 14). In the whole sign-off
+run signoff-01 the first survivor below was set aside by the command's rule
+for idle logic and redrawn, which gave 29 of 30. The table below gives each
+survivor and why no test can catch it.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ PRB and sends them to the fronthaul framer as block floating point. It is a
 flat ASAP7 block at 1105.92 MHz (904 ps) with eight SRAM macros, an L-shaped
 outline, full scan and clock gating.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/final.png)
 
 The datasheet is [spec/fhtx.rst](spec/fhtx.rst). The ports and handshake
 rules are in [doc/interface.rst](doc/interface.rst), the review findings and
@@ -18,35 +18,60 @@ their tests in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-The design is **not signed off**. The RTL, the model, the testbench and the layout through
-detailed placement are complete at full size and pass CI (`make ci`, 9 of 9
-steps at commit 6b9d282). The layout after placement (clock tree, routing,
-GDS) and the whole sign-off run are in progress. The items that do not meet
-their target are listed in [signoff/pending](signoff/pending).
+The whole sign-off gives **SIGNOFF PASS** (run signoff-01, 28 checks passed
+on the layout of commit c2a7f8d; the command's own figures are in
+[runs/signoff.csv](runs/signoff.csv)). The design is **not signed off**,
+because one target that the project's own scripts measure is missed: the
+utilization over the L-shaped core is 46.0% against 54%. It stays listed in
+[signoff/pending](signoff/pending) with its cause (datasheet, section 12.1):
+the outline that 54% asks for would put the 84 um weight macros into the
+notch, and three arrangements that keep them out were tried. Every other own
+check passes on the final netlist: scan shift through all sixteen chains,
+the four-state reset check, equivalence to the RTL, the Vt mix, the clock
+arrival at the SRAM pins and port registers, and the notch keep-out.
+
+The block is one flat level, so its timing is flat: one netlist and one set
+of parasitics hold every register, clock gate and SRAM pin.
+
+### RTL freeze
+
+The RTL is frozen at commit e2b401a, the last change of rtl/, which set `LANES` to 5. A later change of the RTL
+needs a reason from a report, a review or a failing test, named in its
+commit.
+
+The outline that 54% would set for the frozen netlist (4,219 um2 of cells,
+125 um2 of taps and 9,129 um2 of macros, over a core 1.08 um inside the die)
+is an L of 216.9 x 144.6 um, 25,727 um2 of die, with the notch corner at
+x = 130.16 um, y = 79.54 um. That notch floor lies under the weight macro
+tops, so the outline is frozen instead at the lowest one that clears them:
+an L of 234.9 x 156.6 um, 30,164 um2 of die, with the notch corner at
+x = 140.94 um, y = 86.13 um.
 
 ## Targets and results
 
 The table below gives each target of the requirements against the figure
-measured, with the run that gave it. Figures at placement use ideal clocks
-and estimated wires.
+measured, with the run that gave it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock at SS | 904 ps, setup met | WNS -36.4 ps at placement | place-lanes-5, commit e2b401a |
-| Hold at FF | met | not yet measured | |
-| Throughput | at least 92 REs per us | 132.86 | bench workload, commit cc234e6 |
-| PRB latency | at most 36 cycles | 31 | bench workload, commit cc234e6 |
-| Size | about 50,000 placed cells | 26,540 placed (plan corrected to about 30,000) | place-lanes-5 |
-| Utilization over the L | 54% | 45.5%, pending | place-lanes-5 |
-| Outline | L, 1.5:1, notch 40% x 45% at the northeast | 234.9 x 156.6 um, notch above x 140.94, y 86.13 | place-outline |
-| Static IR drop | 3% per rail | 1.22% VDD, 1.25% VSS, estimated with a toggle rate of 0.2 | place-lanes-5 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | 12.3% SLVT, 22.1% LVT, 65.7% RVT after synthesis, before recovery | synthesis, commit e2b401a |
-| Leakage at TT | reported | not yet measured | |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | commit cc234e6 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | commit cc234e6 |
-| Early sign-off | lock, sdc, constrained, exceptions, taps in both modes | SIGNOFF PARTIAL, all passed | placed DEF, commit e2b401a |
-| Equivalence | placed netlist equal to the RTL | proved | commit e2b401a |
-| Sign-off | SIGNOFF PASS | not yet run | |
+| Setup at SS | 904 ps, met in both modes | +18.5 ps in func | signoff-01 |
+| Hold at FF | met in both modes | +4.7 ps | signoff-01 |
+| Throughput | at least 92 REs per us | 132.86 | signoff-01, bench workload |
+| PRB latency | at most 36 cycles | 31 | signoff-01, bench workload |
+| Size | about 50,000 placed cells | 27,685 placed (plan corrected to about 30,000, datasheet section 11) | signoff-01 |
+| Utilization over the L | 54% | 46.0%, pending | signoff-01, floorplan check |
+| Outline | L, 1.5:1, notch 40% x 45% at the northeast | 234.9 x 156.6 um, notch corner at 140.94, 86.13 | route-04 |
+| Static IR drop | 3% per rail | 0.62% VDD, 0.73% VSS | signoff-01 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.70%, LVT 26.98%, RVT 69.32% (before: 14.56%, 35.14%, 50.30%) | route-04 |
+| Leakage at TT | reported | cells 22.3 uW after recovery (49.2 uW before); SRAMs 1,031 uW by their typical view | route-04 |
+| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-01 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-01 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-01 |
+| Equivalence | routed netlist equal to the RTL | proved | signoff-01 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; utilization pending | signoff-01 |
+
+Figures that depend on the SRAMs rest on their typical-only views and are
+estimates.
 
 ## Build and test
 
@@ -56,9 +81,13 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, the regeneration check of the test cases, the
 testbench with coverage and mutants, synthesis, the layout through detailed
-placement, the floorplan check and its planted fault, the equivalence check
-of the placed netlist, and the early sign-off. `make signoff` rebuilds the
-layout to GDS and runs the whole sign-off.
+placement, the floorplan check, the scan shift and four-state reset checks
+with their planted faults, the equivalence check of the placed netlist, and
+the early sign-off. `make signoff` rebuilds the layout to GDS from the
+committed files, runs the whole sign-off and then the own checks on the
+final netlist. `make views` writes the hand-off views (GDS, LEF, Liberty at
+SS, FF and TT, netlist, SPEF, SDC); [doc/integration.rst](doc/integration.rst)
+describes them.
 
 Tools needed on the machine: `signoff` (the project's sign-off command;
 only its SIGNOFF PASS signs the design off), OpenROAD, Yosys, KLayout,
