@@ -11,10 +11,12 @@ outline, full scan and clock gating.
 
 ![Routed layout](runs/final.png)
 
-The datasheet is [spec/fhtx.rst](spec/fhtx.rst). The ports and handshake
-rules are in [doc/interface.rst](doc/interface.rst), the review findings and
-their tests in [doc/design_review.rst](doc/design_review.rst), and the runs in
-[runs/](runs/).
+The design is specified in the [Vihuela-FHTX engine datasheet](spec/fhtx.rst),
+with its ports, handshakes and reset in the
+[Vihuela-FHTX interface specification](doc/interface.rst). The review
+findings and their tests are in the [design review table](doc/design_review.rst),
+the test plan in the [verification plan](doc/verification.rst), and the runs
+in [runs/](runs/).
 
 ## Status
 
@@ -23,12 +25,16 @@ on the layout of commit c2a7f8d; the command's own figures are in
 [runs/signoff.csv](runs/signoff.csv)). The design is **not signed off**,
 because one target that the project's own scripts measure is missed: the
 utilization over the L-shaped core is 46.0% against 54%. It stays listed in
-[signoff/pending](signoff/pending) with its cause (datasheet, section 12.1):
+[signoff/pending](signoff/pending) with its cause (Vihuela-FHTX engine datasheet, section 12.1):
 the outline that 54% asks for would put the 84 um weight macros into the
 notch, and three arrangements that keep them out were tried. Every other own
 check passes on the final netlist: scan shift through all sixteen chains,
 the four-state reset check, equivalence to the RTL, the Vt mix, the clock
 arrival at the SRAM pins and port registers, and the notch keep-out.
+
+By class, run signoff-01 has no failing item in setup, hold, electrical,
+clocks, routing, DRC, LVS, IR, power or function; the one miss is the
+utilization above.
 
 The block is one flat level, so its timing is flat: one netlist and one set
 of parasitics hold every register, clock gate and SRAM pin.
@@ -86,8 +92,8 @@ with their planted faults, the equivalence check of the placed netlist, and
 the early sign-off. `make signoff` rebuilds the layout to GDS from the
 committed files, runs the whole sign-off and then the own checks on the
 final netlist. `make views` writes the hand-off views (GDS, LEF, Liberty at
-SS, FF and TT, netlist, SPEF, SDC); [doc/integration.rst](doc/integration.rst)
-describes them.
+SS, FF and TT, netlist, SPEF, SDC), which the
+[integration notes](doc/integration.rst) describe.
 
 Tools needed on the machine: `signoff` (the project's sign-off command;
 only its SIGNOFF PASS signs the design off), OpenROAD, Yosys, KLayout,
@@ -105,7 +111,7 @@ tool runs each step. `build/` may be a link to a cache folder.
 | `tests/cases/` | generated test vectors |
 | `flow/` | constraints and the layout stages |
 | `signoff/` | sign-off configuration, locked limits and pending list |
-| `scripts/` | small helpers of the own checks |
+| `scripts/` | small scripts of the own checks |
 | `tools/` | everything that names the team's tools |
 | `doc/`, `spec/` | documents |
 | `runs/` | run table, run records, layout picture and report excerpts |
