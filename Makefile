@@ -101,6 +101,7 @@ FINAL_NETLIST := $(BUILD)/pnr/final.v
 signoff: route
 	signoff run signoff/fhtx.toml --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final
+	$(MAKE) --no-print-directory check-vt-fault check-clock-fault
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(FINAL_NETLIST)

@@ -123,11 +123,33 @@ $(FLOW_REPORTS)/vt_15_vt_recover.txt: flow/check_vt.tcl $(ROUTE_COMMON) $(PNR_DI
 $(FLOW_REPORTS)/clock_15_vt_recover.txt: flow/check_clock.tcl $(ROUTE_COMMON) $(PNR_DIR)/15_vt_recover.odb
 	$(call route_check,check_clock,15_vt_recover)
 
+# Each check must fail on a copy of the layout with a planted fault: every
+# RVT cell made SLVT, or one SRAM clocked straight from the port.
+define route_check_fault
+	@mkdir -p $(PNR_DIR)/logs
+	STAGE_THREADS=$(FLOW_THREADS) $(PNR) -no_splash -threads $(FLOW_THREADS) \
+	    -exit flow/$(2).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/$(2).log; exit 1; }
+	@status=0; \
+	CHECK_STAGE=$(2) STAGE_THREADS=$(FLOW_THREADS) $(PNR) -no_splash -threads $(FLOW_THREADS) \
+	    -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1)_$(2).log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(PNR_DIR)/logs/$(1)_$(2).log || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL $(3)' $(PNR_DIR)/logs/$(1)_$(2).log; then \
+	    echo "$(1) did not fail its $(3) item on $(2)"; exit 1; fi; \
+	echo "$(1) fails on $(2) as it must"
+endef
+
+check-vt-fault: $(PNR_DIR)/15_vt_recover.odb flow/vt_fault.tcl flow/check_vt.tcl
+	$(call route_check_fault,check_vt,vt_fault,slvt)
+
+check-clock-fault: $(PNR_DIR)/9_cts.odb flow/clock_fault.tcl flow/check_clock.tcl
+	$(call route_check_fault,check_clock,clock_fault,srams)
+
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: cts eco final gds route check-vt check-clock
+.PHONY: cts eco final gds route check-vt check-clock check-vt-fault check-clock-fault
 
 cts: $(PNR_DIR)/10_repair.odb
 
