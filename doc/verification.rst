@@ -117,11 +117,37 @@ uncopied list is therefore closed twice over, and the runs with
 5. Own checks
 =============
 
-The sign-off command does not trace scan chains or start a simulation from
-unknown values, so the project's own checks cover them. ``make check-scan``
-shifts a pseudo-random pattern through each of the sixteen chains of a
-netlist that starts from X and checks each ``scan_out``; ``make
-check-reset`` starts the RTL and the netlists from X, applies the reset and
-checks that every output is known and that a short workload matches the
-model. Each has a target that plants a fault and passes only when the check
-fails on it.
+The sign-off command does not trace scan chains, start a simulation from
+unknown values, or measure the targets below, so the project's own checks
+cover them. Each has a target that plants a fault and passes only when the
+check fails on it. The table below lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Target
+     - Check
+     - Planted fault
+   * - ``check-scan``
+     - traces each of the sixteen chains from ``scan_out`` to ``scan_in``
+       and shifts a pseudo-random pattern through it from an all-X start,
+       with one capture cycle between two shifts
+     - two scan inputs of one chain swapped
+   * - ``check-reset``
+     - starts the RTL and a netlist from X, applies 2- and 16-cycle
+       resets, checks ``lm_ready`` and ``fh_valid`` known and low through
+       the reset window, then compares 64 beats with the model
+     - the reset of the start-up counter behind ``lm_ready`` removed
+   * - ``check-floorplan``
+     - utilization over the L, nothing in the notch, pin sides, macro
+       channels, chains, the scan enable tree, supplies and layers
+     - a cell moved into the notch
+   * - ``check-vt``
+     - SLVT at most 32% and RVT at least 30% of cells, and leakage at TT,
+       before and after recovery
+     - every RVT cell made SLVT
+   * - ``check-clock``
+     - every register and SRAM clock pin reached, SRAM pins and port
+       registers within 5% of the period of the mean arrival
+     - one weight SRAM clocked straight from the port
