@@ -14,3 +14,4 @@ route-02,gds,24824,234.9x156.6,0.62,C,15.7,0.0,7.6,0,138,4219.3,45.95,route_02.r
 route-03,gds,24824,234.9x156.6,0.62,C,15.4,0.0,6.5,0,138,4219.3,45.95,route_03.rst
 route-04,gds,24824,234.9x156.6,0.62,C,15.4,0.0,6.5,0,138,4219.3,45.95,route_04.rst
 signoff-01,signoff,24816,234.9x156.6,0.62,C,18.5,0.0,4.7,0,0,4219.3,45.95,signoff_01.rst
+signoff-02,signoff,24816,234.9x156.6,0.62,C,18.5,0.0,4.7,0,0,4219.3,45.95,signoff_02.rst

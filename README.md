@@ -20,9 +20,11 @@ in [runs/](runs/).
 
 ## Status
 
-The whole sign-off gives **SIGNOFF PASS** (run signoff-01, 28 checks passed
-on the layout of commit c2a7f8d; the command's own figures are in
-[runs/signoff.csv](runs/signoff.csv)). The design is **not signed off**,
+The whole sign-off gives **SIGNOFF PASS**: run signoff-01 recorded it on
+the layout of commit c2a7f8d (figures in [runs/signoff.csv](runs/signoff.csv)),
+and run signoff-02, `make signoff` at commit e0e68ae, gave it again with
+the record check (29 checks passed) after a rebuild from the committed files
+had reproduced the same layout bit for bit. The design is **not signed off**,
 because one target that the project's own scripts measure is missed: the
 utilization over the L-shaped core is 46.0% against 54%. It stays listed in
 [signoff/pending](signoff/pending) with its cause (Vihuela-FHTX engine datasheet, section 12.1):
