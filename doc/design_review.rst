@@ -132,3 +132,41 @@ were fixed in the datasheet before the RTL was written.
        (datasheet 3.7).
      - bench run ``extremes`` and model unit tests
      - closed: both pass
+
+3. Review of the later decisions
+================================
+
+The decisions taken in the datasheet after the plan (five lanes, discarded
+partial PRBs and REs past 3275, the bank flip on a discarded ``lm_slot`` RE,
+the one-stage reset tree, the two interlocks, the sorter's valid bits and
+unspecified output data while ``fh_valid`` is low) were reviewed in the same
+way, by someone with no part in them. Two faults were shown and fixed; the
+other decisions held for the cases worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - With the reset flop at the pin as the only reset of ``lm_ready``, a
+       beat offered in the cycle after the first edge that samples
+       ``rst_n`` low was transferred at the second edge and dropped, while
+       the input was in reset; ``fh_valid`` likewise.
+     - medium
+     - ``lm_ready`` and ``fh_valid`` also take the pin, so both fall at the
+       first edge (interface specification, section 5).
+     - the testbench's reset window from the first edge in all reset runs,
+       and the four-state reset check; both fail on the earlier RTL
+   * - L2
+     - ``fh_last``, ``fh_sym`` and ``fh_slot`` came from an output register
+       that reset does not clear, so they stayed unknown after reset.
+     - medium
+     - The three flags of the output register are reset.
+     - the four-state reset check holds the flags known from the second
+       edge; it fails on the earlier RTL
+

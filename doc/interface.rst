@@ -171,7 +171,6 @@ one beat every three cycles, the rate of three grid reads a beat.
 5. Reset
 ========
 
-
 ``rst_n`` is synchronous and active low. It is registered at its pin by one
 flop for each group of units (input, weight fetch, lanes, lane sum, beam
 path), and each of these flops drives its group through a buffer tree, so
@@ -180,9 +179,14 @@ leaves no partial transfer between units. Reset clears the
 control state (counters, valid bits, bank select, sorter, interlocks,
 handshakes) and not the datapath registers or the SRAMs.
 
-``lm_ready`` and ``fh_valid`` are low from the second rising edge that
-samples ``rst_n`` low until at least four cycles after the first edge that
-samples it high again. A reset in mid-traffic drops every RE, PRB and output
+``lm_ready`` and ``fh_valid`` take the pin itself as well, so they are low
+from the first rising edge that samples ``rst_n`` low until at least four
+cycles after the first edge that samples it high again, and no beat is
+transferred on either stream while the logic behind it is in reset. A beat
+transferred at that first edge is in flight. ``fh_last``, ``fh_sym`` and
+``fh_slot`` are low from the second edge that samples ``rst_n`` low until
+the first beat after reset, and ``fh_data`` is unspecified while
+``fh_valid`` is low. A reset in mid-traffic drops every RE, PRB and output
 beat in flight, and the weight banks keep their contents. The mapper is not
 reset with the engine, so after reset the engine knows neither its place in
 the symbol nor which bank holds complete weights. It therefore accepts REs at
@@ -227,7 +231,8 @@ address or resource, and the outcome.
    * - a PRB cut short and the next PRB in the grid and statistics
      - The next PRB overwrites the cut one, which produces no output.
    * - a reset and a beat in flight
-     - The beat is dropped (section 5).
+     - A beat transferred at the first edge that samples ``rst_n`` low
+       is dropped; none is transferred after it (section 5).
 
 7. Port timing
 ==============

@@ -37,7 +37,7 @@ with the committed files.
 
 The testbench checks, in every run, every output beat against the model,
 the prefix rule around a reset, the reset window of ``lm_ready`` and
-``fh_valid``, the rule that ``lm_ready`` once high stays high until a
+``fh_valid`` (low from the first edge that samples ``rst_n`` low), the rule that ``lm_ready`` once high stays high until a
 transfer, the stability of a stalled output beat, the 8-cycle spacing of
 accepted REs, the 36-cycle latency of every PRB that arrives after the
 framer has been ready for 400 cycles, and a watchdog. The table below lists
@@ -137,7 +137,8 @@ check fails on it. The table below lists them.
    * - ``check-reset``
      - starts the RTL and a netlist from X, applies 2- and 16-cycle
        resets, checks ``lm_ready`` and ``fh_valid`` known and low through
-       the reset window, then compares 64 beats with the model
+       the reset window from its first edge and the three flags known from
+       the second, then compares 64 beats with the model
      - the reset of the start-up counter behind ``lm_ready`` removed
    * - ``check-floorplan``
      - utilization over the L, nothing in the notch, pin sides, macro

@@ -73,6 +73,7 @@ module fhtx #(
   ) u_input (
     .clk            (clk),
     .rst            (rst_input),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .lm_valid       (lm_valid),
     .lm_ready       (lm_ready),
@@ -217,6 +218,7 @@ module fhtx #(
   fhtx_beam_path u_beam_path (
     .clk            (clk),
     .rst            (rst_beam),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .re_valid       (re_valid),
     .re_index       (re_index),

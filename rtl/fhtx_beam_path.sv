@@ -5,6 +5,7 @@
 module fhtx_beam_path (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_n,
   input  logic          scan_en,
 
   input  logic          re_valid,
@@ -181,6 +182,7 @@ module fhtx_beam_path (
   fhtx_output u_output (
     .clk       (clk),
     .rst       (rst),
+    .rst_n     (rst_n),
     .in_valid  (beat_valid),
     .in_data   (beat_data),
     .in_last   (beat_last),

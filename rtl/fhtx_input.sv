@@ -7,6 +7,7 @@ module fhtx_input #(
 ) (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_n,
   input  logic          scan_en,
 
   input  logic          lm_valid,
@@ -241,9 +242,12 @@ module fhtx_input #(
   assign can_rise = !in_re && gap == 4'd0 && startup == 3'd4 && grids_held != 2'd2
                     && !(list_pending && next_re == 4'd11 && !next_beyond);
 
-  // Only an RE drops lm_ready, because a configuration beat leaves the lanes free
+  // Only an RE drops lm_ready, because a configuration beat leaves the lanes free.
+  // The pin's reset clears it at the first edge that samples rst_n low, a
+  // cycle before the registered reset, so no beat is taken while the input
+  // is in reset.
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || !rst_n)
       lm_ready <= 1'b0;
     else if (lm_ready)
       lm_ready <= !lm_valid || lm_cfg;

@@ -5,6 +5,7 @@
 module fhtx_output (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_n,
 
   input  logic          in_valid,
   input  logic [63:0]   in_data,
@@ -77,16 +78,26 @@ module fhtx_output (
       skid[1] <= stay[2];
     else if (stay_valid[1] && in_valid)
       skid[1] <= incoming;
+    if (rst) begin
+      head.last <= 1'b0;
+      head.sym  <= 1'b0;
+      head.slot <= 1'b0;
+    end
   end
+
+  // fh_valid also falls at the first edge that samples the pin's reset low.
+  always_ff @(posedge clk)
+    if (rst || !rst_n)
+      fh_valid <= 1'b0;
+    else
+      fh_valid <= stay_valid[0] || in_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fh_valid      <= 1'b0;
       skid_valid[0] <= 1'b0;
       skid_valid[1] <= 1'b0;
       sent          <= 1'b0;
     end else begin
-      fh_valid      <= stay_valid[0] || in_valid;
       skid_valid[0] <= stay_valid[1] || (stay_valid[0] && in_valid);
       skid_valid[1] <= stay_valid[2] || (stay_valid[1] && in_valid);
       sent          <= pop;

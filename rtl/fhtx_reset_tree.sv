@@ -13,9 +13,8 @@ module fhtx_reset_tree (
 );
 
   // Every branch is registered once at the pin, so all units enter and
-  // leave reset on the same edge and lm_ready and fh_valid fall on the
-  // second edge that samples rst_n low. Each branch drives only the
-  // control state of its unit.
+  // leave reset on the same edge. Each branch drives only the control
+  // state of its unit; lm_ready and fh_valid also take the pin itself.
   logic  [4:0]  branch;
 
   always_ff @(posedge clk)

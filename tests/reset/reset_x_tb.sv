@@ -111,7 +111,8 @@ module reset_x_tb;
   endtask
 
   function automatic string outputs_text();
-    return $sformatf("edge %0d: lm_ready %b fh_valid %b", edge_count, lm_ready, fh_valid);
+    return $sformatf("edge %0d: lm_ready %b fh_valid %b fh_last %b fh_sym %b fh_slot %b",
+                     edge_count, lm_ready, fh_valid, fh_last, fh_sym, fh_slot);
   endfunction
 
   // ----------------------------------------------------------------
@@ -149,22 +150,27 @@ module reset_x_tb;
   // Output checks, at the falling edge after rising edge edge_count
   // ----------------------------------------------------------------
 
-  // lm_ready and fh_valid are low from the second edge that samples
-  // rst_n low to four edges after the first that samples it high, and
-  // known from then on. The data outputs come from the output register,
-  // which reset does not clear, so they are judged only on valid beats.
+  // lm_ready and fh_valid are low from the first edge that samples rst_n
+  // low to four edges after the first that samples it high, and known from
+  // then on. fh_last, fh_sym and fh_slot are known from the second edge.
+  // fh_data comes from the output register, which reset does not clear, so
+  // it is judged only on valid beats.
   task automatic check_outputs();
     logic [66:0] beat;
     logic [71:0] want;
 
-    if (edge_count >= 2 && edge_count <= reset_cycles + QUIET_AFTER) begin
+    if (edge_count >= 1 && edge_count <= reset_cycles + QUIET_AFTER) begin
       low_checked++;
       if ((lm_ready !== 1'b0 || fh_valid !== 1'b0) && low_error == "") low_error = outputs_text();
     end
 
-    if (edge_count >= 2) begin
+    if (edge_count >= 1) begin
       known_checked++;
       if ($isunknown({lm_ready, fh_valid}) && known_error == "") known_error = outputs_text();
+    end
+
+    if (edge_count >= 2) begin
+      if ($isunknown({fh_last, fh_sym, fh_slot}) && known_error == "") known_error = outputs_text();
       scan_checked++;
       if (!scan_out_free && scan_out !== 16'h0 && scan_error == "")
         scan_error = $sformatf("edge %0d: scan_out %b", edge_count, scan_out);
@@ -290,14 +296,14 @@ module reset_x_tb;
     // ----------------------------------------------------------------
 
     item(start_unknown, "x_start", start_text);
-    item(low_error == "" && low_checked == reset_cycles + QUIET_AFTER - 1, "reset_low",
-         low_error == "" ? $sformatf("lm_ready and fh_valid low after edges 2 to %0d", reset_cycles + QUIET_AFTER)
+    item(low_error == "" && low_checked == reset_cycles + QUIET_AFTER, "reset_low",
+         low_error == "" ? $sformatf("lm_ready and fh_valid low after edges 1 to %0d", reset_cycles + QUIET_AFTER)
                          : $sformatf("not low at %s", low_error));
     item(rise_edge > 0 && rise_edge <= reset_cycles + QUIET_AFTER + RISE_LIMIT, "ready_rise",
          rise_edge > 0 ? $sformatf("lm_ready rose after edge %0d, %0d edges after release", rise_edge, rise_edge - reset_cycles - 1)
                        : "lm_ready never rose after reset");
     item(known_error == "", "control_known",
-         known_error == "" ? $sformatf("lm_ready and fh_valid known on %0d edges from edge 2", known_checked)
+         known_error == "" ? $sformatf("lm_ready and fh_valid known on %0d edges from edge 1, fh_last, fh_sym and fh_slot from edge 2", known_checked)
                            : $sformatf("unknown at %s", known_error));
     if (scan_out_free) begin
       $display("NOTE %s.scan_out not checked: the chains are stitched, so scan_out shows chain-end flops that reset does not clear",
