@@ -9,6 +9,11 @@ open_stage 7_scan_stitch
 # Repair
 # ------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, so that no port
+# meets logic directly, scan outputs included once the chains are
+# stitched. scan_en, held by case analysis in func, is left to its tree.
+buffer_ports
+
 # Slew, load and fanout limits of the slow corner. The scan enable and
 # the stitched chains get their buffers here too.
 estimate_parasitics -placement

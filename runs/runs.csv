@@ -15,3 +15,5 @@ route-03,gds,24824,234.9x156.6,0.62,C,15.4,0.0,6.5,0,138,4219.3,45.95,route_03.r
 route-04,gds,24824,234.9x156.6,0.62,C,15.4,0.0,6.5,0,138,4219.3,45.95,route_04.rst
 signoff-01,signoff,24816,234.9x156.6,0.62,C,18.5,0.0,4.7,0,0,4219.3,45.95,signoff_01.rst
 signoff-02,signoff,24816,234.9x156.6,0.62,C,18.5,0.0,4.7,0,0,4219.3,45.95,signoff_02.rst
+signoff-03,signoff,24755,234.9x156.6,0.62,C,15.7,0.0,5.3,0,0,4269.9,46.12,signoff_03.rst
+signoff-04,signoff,24747,234.9x156.6,0.62,C,21.7,0.0,2.9,0,0,4288.5,46.18,signoff_04.rst

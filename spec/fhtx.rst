@@ -557,8 +557,8 @@ holds 29,323 um2.
 
 The utilization target is 54%, counted as standard cells, taps and macros
 over the L-shaped core. With 26,540 placed cells (4,090 um2), 4,285 taps and
-9,129 um2 of macros the utilization is 45.5% after placement, and 46.0% with
-the 27,685 cells (4,219 um2) of the routed layout. At 54% the placed area would
+9,129 um2 of macros the utilization is 45.5% after placement, and 46.2% with
+the 28,181 cells (4,289 um2) of the routed layout. At 54% the placed area would
 ask for a height of 147.3 um, whose notch floor at 81.0 um lies under the
 macro tops. The macros cannot be turned on their side, because their pins
 would then lie across the M4 tracks with no access point, and the three

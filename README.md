@@ -20,13 +20,11 @@ in [runs/](runs/).
 
 ## Status
 
-The whole sign-off gives **SIGNOFF PASS**: run signoff-01 recorded it on
-the layout of commit c2a7f8d (figures in [runs/signoff.csv](runs/signoff.csv)),
-and run signoff-02, `make signoff` at commit e0e68ae, gave it again with
-the record check (29 checks passed) after a rebuild from the committed files
-had reproduced the same layout bit for bit. The design is **not signed off**,
+The whole sign-off gives **SIGNOFF PASS**: run signoff-04 recorded it on
+the layout of the RTL change of commit 1017205 with port buffers (figures
+in [runs/signoff.csv](runs/signoff.csv)). The design is **not signed off**,
 because one target that the project's own scripts measure is missed: the
-utilization over the L-shaped core is 46.0% against 54%. It stays listed in
+utilization over the L-shaped core is 46.2% against 54%. It stays listed in
 [signoff/pending](signoff/pending) with its cause (Vihuela-FHTX engine datasheet, section 12.1):
 the outline that 54% asks for would put the 84 um weight macros into the
 notch, and three arrangements that keep them out were tried. Every other own
@@ -34,7 +32,7 @@ check passes on the final netlist: scan shift through all sixteen chains,
 the four-state reset check, equivalence to the RTL, the Vt mix, the clock
 arrival at the SRAM pins and port registers, and the notch keep-out.
 
-By class, run signoff-01 has no failing item in setup, hold, electrical,
+By class, run signoff-04 has no failing item in setup, hold, electrical,
 clocks, routing, DRC, LVS, IR, power or function; the one miss is the
 utilization above.
 
@@ -43,17 +41,20 @@ of parasitics hold every register, clock gate and SRAM pin.
 
 ### RTL freeze
 
-The RTL is frozen at commit e2b401a, the last change of rtl/, which set `LANES` to 5. A later change of the RTL
-needs a reason from a report, a review or a failing test, named in its
-commit.
+The RTL was frozen at commit e2b401a, which set `LANES` to 5. A later
+change of the RTL needs a reason from a report, a review or a failing test,
+named in its commit. One change followed, at commit 1017205, for the two
+faults of the review of the later decisions (design review table, L1 and
+L2): `lm_ready` and `fh_valid` now fall at the first edge that samples
+`rst_n` low, and the output flags are reset.
 
-The outline that 54% would set for the frozen netlist (4,219 um2 of cells,
-125 um2 of taps and 9,129 um2 of macros, over a core 1.08 um inside the die)
-is an L of 216.9 x 144.6 um, 25,727 um2 of die, with the notch corner at
-x = 130.16 um, y = 79.54 um. That notch floor lies under the weight macro
-tops, so the outline is frozen instead at the lowest one that clears them:
-an L of 234.9 x 156.6 um, 30,164 um2 of die, with the notch corner at
-x = 140.94 um, y = 86.13 um.
+The outline that 54% would set for the frozen netlist (4,289 um2 of cells,
+125 um2 of taps and 9,129 um2 of macros in run signoff-04, over a core
+1.08 um inside the die) is an L of 217.5 x 145.0 um, 25,857 um2 of die,
+with the notch corner at x = 130.49 um, y = 79.74 um. That notch floor lies
+under the weight macro tops, so the outline is frozen instead at the lowest
+one that clears them: an L of 234.9 x 156.6 um, 30,164 um2 of die, with the
+notch corner at x = 140.94 um, y = 86.13 um.
 
 ## Targets and results
 
@@ -62,21 +63,21 @@ measured, with the run that gave it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS | 904 ps, met in both modes | +18.5 ps in func | signoff-01 |
-| Hold at FF | met in both modes | +4.7 ps | signoff-01 |
-| Throughput | at least 92 REs per us | 132.86 | signoff-01, bench workload |
-| PRB latency | at most 36 cycles | 31 | signoff-01, bench workload |
-| Size | about 50,000 placed cells | 27,685 placed (plan corrected to about 30,000, datasheet section 11) | signoff-01 |
-| Utilization over the L | 54% | 46.0%, pending | signoff-01, floorplan check |
+| Setup at SS | 904 ps, met in both modes | +21.7 ps in func | signoff-04 |
+| Hold at FF | met in both modes | +2.9 ps | signoff-04 |
+| Throughput | at least 92 REs per us | 132.86 | signoff-04, bench workload |
+| PRB latency | at most 36 cycles | 31 | signoff-04, bench workload |
+| Size | about 50,000 placed cells | 28,181 placed (plan corrected to about 30,000, datasheet section 11) | signoff-04 |
+| Utilization over the L | 54% | 46.2%, pending | signoff-04, floorplan check |
 | Outline | L, 1.5:1, notch 40% x 45% at the northeast | 234.9 x 156.6 um, notch corner at 140.94, 86.13 | route-04 |
-| Static IR drop | 3% per rail | 0.62% VDD, 0.73% VSS | signoff-01 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.70%, LVT 26.98%, RVT 69.32% (before: 14.56%, 35.14%, 50.30%) | route-04 |
-| Leakage at TT | reported | cells 22.3 uW after recovery (49.2 uW before); SRAMs 1,031 uW by their typical view | route-04 |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-01 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-01 |
-| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-01 |
-| Equivalence | routed netlist equal to the RTL | proved | signoff-01 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; utilization pending | signoff-01 |
+| Static IR drop | 3% per rail | 0.62% VDD, 0.72% VSS | signoff-04 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.20%, LVT 24.01%, RVT 72.78% (before: 20.78%, 27.06%, 52.16%) | signoff-04 |
+| Leakage at TT | reported | cells 21.0 uW after recovery (68.1 uW before); SRAMs 1,031 uW by their typical view | signoff-04 |
+| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-04 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-04 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-04 |
+| Equivalence | routed netlist equal to the RTL | proved | signoff-04 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; utilization pending | signoff-04 |
 
 Figures that depend on the SRAMs rest on their typical-only views and are
 estimates.
