@@ -65,7 +65,7 @@ synth-units: tools/synth.tcl $(SDC_FILE) $(DESIGN_JSON) $(RTL_FILES)
 # The last netlist of the layout flow, or the synthesized one before the
 # layout has run.
 EQUIV_NETLIST ?= $(firstword $(wildcard build/pnr/placed.v) $(SYNTH_DIR)/fhtx.v)
-EQUIV_DIR     ?= build/eqcheck
+EQUIV_DIR     ?= build/equiv
 EQUIV_WALL_S  ?= 1800
 
 # The checker refuses paths through a link and inputs in its working
@@ -96,8 +96,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST)
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top fhtx $(if $(LANES),-G LANES=$(LANES)) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
