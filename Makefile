@@ -82,7 +82,7 @@ early: $(BUILD)/pnr/placed.def
 # ------------------------------------------------------------------------------
 
 .PHONY: ci signoff
-CI_STEPS := model-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault eqcheck early
+CI_STEPS := model-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
 
 # Every step runs, and the summary line counts the steps that failed.
 ci:
@@ -99,9 +99,9 @@ ci:
 FINAL_NETLIST := $(BUILD)/pnr/final.v
 
 signoff: route
-	signoff run signoff/fhtx.toml --out $(BUILD)/signoff
+	signoff run signoff/fhtx.toml --record --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final
 	$(MAKE) --no-print-directory check-vt-fault check-clock-fault
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST)
