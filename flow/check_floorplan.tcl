@@ -24,13 +24,12 @@ set failed 0
 # Targets
 # ------------------------------------------------------------------
 
-# From the requirements and the architecture plan. The notch floor keeps
-# 2 um over the 84 um weight macros.
+# From the requirements and the architecture plan.
 set target_aspect       1.5
 set target_notch_width  0.40
 set target_notch_height 0.45
-set target_notch_floor  86.0
 set target_utilization  54.0
+set target_channel      $::env(FLOOR_WEIGHT_CHANNEL_UM)
 set target_chains       16
 set target_top_layer    M7
 
@@ -84,8 +83,7 @@ set notch_height [expr {($height - $notch_y) / $height}]
 verdict outline [expr {
     [near [expr {$width / $height}] $target_aspect 0.005] &&
     [near $notch_width $target_notch_width 0.005] &&
-    [near $notch_height $target_notch_height 0.005] &&
-    $notch_y >= $target_notch_floor
+    [near $notch_height $target_notch_height 0.005]
 }] [format "%.3f x %.3f um, notch %.3f of the width and %.3f of the height, floor at %.3f um" \
         $width $height $notch_width $notch_height $notch_y]
 
@@ -93,11 +91,10 @@ verdict outline [expr {
 # Utilization over the L
 # ------------------------------------------------------------------
 
-# Cells, taps and macros over the L-shaped core. The clock tree and hold
-# buffers still to come add about two points after placement, so the
-# placed figure may lie up to three points under the target and one
-# over it.
-# Fill and decap cells of a routed layout do not count.
+# Cells, taps and macros over the L-shaped core. The clock tree and
+# hold buffers still to come add about a point after placement, so the
+# placed figure may lie up to three points under the target. The routed
+# figure must reach it. Fill and decap cells do not count.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -108,11 +105,12 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 set utilization [expr {100.0 * $used / [core_area $margin]}]
-set low  [expr {$target_utilization - 3.0}]
-set high [expr {$target_utilization + 1.0}]
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+set low  [expr {$routed ? $target_utilization : $target_utilization - 3.0}]
+set high [expr {$target_utilization + 2.0}]
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.2f%% of the L-shaped core, target %g%% (from %g to %g%% after placement)" \
-         $utilization $target_utilization $low $high]
+    [format "%.2f%% of the L-shaped core, target %g%% (from %g to %g%% %s)" \
+         $utilization $target_utilization $low $high [expr {$routed ? "routed" : "placed"}]]
 
 # ------------------------------------------------------------------
 # Notch keep-out
@@ -185,10 +183,12 @@ verdict notch [expr {[llength $intruders] == 0}] \
 # Pin sides
 # ------------------------------------------------------------------
 
-# The layer stream on the west edge, the framer stream on the notch's
-# vertical edge, clock, reset and scan on the south edge west of the
-# weight macro row, the supplies on M9 only.
-set row_west [expr {round([macro_row_west] * $units)}]
+# The layer stream on the free stretch of the west edge, the framer
+# stream on the notch's vertical edge on M6, clock, reset and scan on
+# the free stretch of the south edge, the supplies on M9 only. The
+# spans come from the macros in the layout, not from the pin script.
+lassign [free_span west] west_low west_high
+lassign [free_span south] south_low south_high
 set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -207,11 +207,11 @@ foreach bterm [$block getBTerms] {
             if {[$bterm getSigType] in {POWER GROUND}} {
                 set ok [expr {$layer eq "M9"}]
             } elseif {[string match lm_* $name]} {
-                set ok [expr {$x0 == 0 && $y >= 20 && $y <= 100 && $layer in {M4 M6}}]
+                set ok [expr {$x0 == 0 && $y >= $west_low && $y <= $west_high && $layer in {M4 M6}}]
             } elseif {[string match fh_* $name]} {
-                set ok [expr {$x1 == [lindex $notch 0] && $y >= max(90, $notch_y) && $y <= 150 && $layer in {M4 M6}}]
+                set ok [expr {$x1 == [lindex $notch 0] && $y >= $notch_y && $y <= $height && $layer eq "M6"}]
             } elseif {$name in {clk rst_n} || [string match scan_* $name]} {
-                set ok [expr {$y0 == 0 && $x1 <= $row_west && $layer in {M5 M7}}]
+                set ok [expr {$y0 == 0 && $x >= $south_low && $x <= $south_high && $layer in {M5 M7}}]
             } else {
                 set ok 0
             }
@@ -230,10 +230,10 @@ verdict pins [expr {[llength $misplaced] == 0}] \
 # ------------------------------------------------------------------
 
 # Each SRAM pair stands mirrored (MY) then unmirrored (R0), so both pin
-# edges face the channel between them. Weight pairs stand on the south
-# edge under the notch floor with a 12 um channel, the grid pair at the
-# north edge west of the notch with an 8 um channel.
-proc pair_faults {master count channel at_north} {
+# edges face the channel between them. The weight pairs stand in a row
+# at the north edge west of the notch, the grid pair at the north edge
+# of the strip under the notch, east of the notch edge.
+proc pair_faults {master count channel top west east} {
     global block units notch margin
     set found {}
     foreach inst [$block getInsts] {
@@ -260,11 +260,8 @@ proc pair_faults {master count channel at_north} {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             lappend faults "[$inst getName] is not fixed"
         }
-        if {$at_north} {
-            set edge_ok [expr {$x1 <= [lindex $notch 0] && [microns [lindex $notch 3]] - [microns $y1] <= $margin + 0.1}]
-        } else {
-            set edge_ok [expr {$y1 <= [lindex $notch 1] && [microns $y0] <= $margin + 0.1}]
-        }
+        set edge_ok [expr {[microns $y1] <= $top && $top - [microns $y1] <= 0.5 &&
+                           [microns $x0] >= $west && [microns $x1] <= $east}]
         if {!$edge_ok} {
             lappend faults "[$inst getName] off its edge"
         }
@@ -272,7 +269,9 @@ proc pair_faults {master count channel at_north} {
     return $faults
 }
 
-set faults [concat [pair_faults fakeram_256x128 6 12.0 0] [pair_faults fakeram7_256x32 2 8.0 1]]
+set faults [concat \
+    [pair_faults fakeram_256x128 6 $target_channel [expr {$height - $margin}] $margin [expr {$notch_x - $margin}]] \
+    [pair_faults fakeram7_256x32 2 8.0 [expr {$notch_y - $margin}] $notch_x [expr {$width - $margin}]]]
 verdict macros [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [some $faults] : "three weight pairs and one grid pair face their channels"}]
 
@@ -301,7 +300,7 @@ proc reached {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -385,11 +384,11 @@ while {[llength $queue]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
             incr repeaters
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
-                    lappend queue [$output getNet] [expr {$inverted ^ [string match INV* $master]}]
+                    lappend queue [$output getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]
                 }
             }
         } elseif {[[$iterm getMTerm] getName] eq "SE" && [regexp {^(SDFH|ICG)} $master] && !$inverted} {

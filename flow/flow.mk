@@ -77,7 +77,7 @@ $(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v &: $(PNR
 	$(call run_stage,detail_place,8_detail_place)
 
 $(PNR_DIR)/stamps/9_report_place.sha: FORCE $(PNR_DIR)/stamps/8_detail_place.sha
-	$(call content_stamp,flow/report_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/8_detail_place.sha)
+	$(call content_stamp,flow/report_place.tcl flow/channels.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/8_detail_place.sha)
 
 $(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha | $(PNR_DIR)/8_detail_place.odb
 	$(call run_stage,report_place,9_report_place)
@@ -90,7 +90,7 @@ $(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha | $(PNR_D
 # sign-off, where it also sees the wires, fill and supply shapes.
 define floorplan_check
 	@status=0; \
-	CHECK_DEF=$(1) $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	CHECK_DEF=$(1) CHECK_ROUTED=$(3) $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
 	    > $(PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|check_floorplan:)' $(PNR_DIR)/logs/$(2).log || true; \
 	if ! grep -q '^check_floorplan:' $(PNR_DIR)/logs/$(2).log; then \
@@ -99,10 +99,10 @@ define floorplan_check
 endef
 
 check-floorplan: $(PNR_DIR)/placed.def flow/check_floorplan.tcl flow/outline.tcl
-	$(call floorplan_check,$(PNR_DIR)/placed.def,check_floorplan)
+	$(call floorplan_check,$(PNR_DIR)/placed.def,check_floorplan,0)
 
 check-floorplan-final: $(PNR_DIR)/final.def flow/check_floorplan.tcl flow/outline.tcl
-	$(call floorplan_check,$(PNR_DIR)/final.def,check_floorplan_final)
+	$(call floorplan_check,$(PNR_DIR)/final.def,check_floorplan_final,1)
 
 # The check must fail on a copy of the placed DEF in which the first
 # placed component stands 5 um inside the notch from the die's
@@ -114,13 +114,28 @@ $(PNR_DIR)/notch_fault.def: $(PNR_DIR)/placed.def
 	         sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \)/, "+ PLACED ( " right - 5000 " " top - 5000 " )"); moved = 1 } \
 	     { print }' $< > $@
 
-check-floorplan-fault: $(PNR_DIR)/notch_fault.def flow/check_floorplan.tcl flow/outline.tcl
+# The pin of lm_data[0] moves up the west edge to the die's north-west
+# corner, beside the weight macros and off the free stretch.
+$(PNR_DIR)/pin_fault.def: $(PNR_DIR)/placed.def
+	awk '/^DIEAREA/ { for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/ && n++ % 2) { if ($$i > top) top = $$i } } \
+	     /^ *- lm_data\[0\] / { pin = 1 } \
+	     pin && /\+ PLACED \( / { sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \)/, "+ PLACED ( 50 " top - 5000 " )"); pin = 0; moved = 1 } \
+	     { print } END { if (!moved) exit 1 }' $< > $@
+
+# $(1) faulty DEF, $(2) item that must fail, $(3) what was planted
+define floorplan_fault
 	@status=0; \
-	CHECK_DEF=$(PNR_DIR)/notch_fault.def $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
-	    > $(PNR_DIR)/logs/check_floorplan_fault.log 2>&1 || status=$$?; \
-	grep -E '^FAIL' $(PNR_DIR)/logs/check_floorplan_fault.log || true; \
-	if [ $$status -eq 0 ] || ! grep -q '^FAIL notch' $(PNR_DIR)/logs/check_floorplan_fault.log; then \
-	    echo "check-floorplan did not fail on a cell in the notch"; exit 1; fi
+	CHECK_DEF=$(1) CHECK_ROUTED=0 $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	    > $(1:.def=.log) 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(1:.def=.log) || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL $(2)' $(1:.def=.log); then \
+	    echo "check-floorplan did not fail on $(3)"; exit 1; fi; \
+	echo "check-floorplan fails on $(3) as it must"
+endef
+
+check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def flow/check_floorplan.tcl flow/outline.tcl
+	$(call floorplan_fault,$(PNR_DIR)/notch_fault.def,notch,a cell in the notch)
+	$(call floorplan_fault,$(PNR_DIR)/pin_fault.def,pins,a pin off its edge)
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 QT_QPA_PLATFORM=offscreen \

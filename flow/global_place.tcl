@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     }
 }
 set register_x [expr {$sum / $count / $units}]
-lassign [clock_span] clock_low clock_high
+lassign [south_spans] - - clock_low clock_high
 set clock_x [expr {min(max($register_x, $clock_low), $clock_high)}]
 place_edge clk {M7} horizontal 0.0 +1 $clock_x $clock_x
 puts [format "clock pin at x %.3f um, flops centred at x %.3f um" $clock_x $register_x]

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/route_setup.tcl
+source [file dirname [info script]]/channels.tcl
 open_routed 10_repair
 
 # ------------------------------------------------------------------
@@ -33,6 +34,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental \
     -congestion_report_file $reports/11_groute_congestion.rpt
+report_channels $reports/11_groute_congestion.rpt $reports/11_groute_channels.rpt
 
 # ------------------------------------------------------------------
 # Figures

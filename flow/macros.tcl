@@ -40,33 +40,48 @@ proc place_pair {first second x y channel} {
 # Weight banks
 # ------------------------------------------------------------------
 
-# Three pairs along the south edge, under the notch. Sorted by name,
-# bank A's macros come before bank B's, so macro k of both banks holds
-# the same antennas and shares a pair. Its channel keeps the address,
-# write and read registers beside the pins. The row ends at the east
-# edge of the core and leaves the west to the lanes.
+# Three pairs side by side west of the notch, the backs of neighbouring
+# pairs abutting. Sorted by name, bank A's macros come before bank B's,
+# so macro k of both banks holds the same antennas and shares a pair,
+# whose channel keeps the address, write and read registers beside the
+# pins. The row stands at the north, read pins at its south end, so the
+# band below it and the strip under the notch form one region. The
+# south row exists only to compare the two at placement.
 set weight [macros_of fakeram_256x128]
 if {[llength $weight] != 6} {
     error "macros: expected 6 fakeram_256x128, found [llength $weight]"
 }
 
-set weight_width   [lindex [size_of [lindex $weight 0]] 0]
-set weight_channel 12.0
-set pair_gap       2.16
-set pair_width     [expr {2 * $weight_width + $weight_channel}]
-set row_x [expr {$width - $margin - 3 * $pair_width - 2 * $pair_gap}]
+lassign [size_of [lindex $weight 0]] weight_width weight_height
+set weight_channel $::env(FLOOR_WEIGHT_CHANNEL_UM)
+set pair_width [expr {2 * $weight_width + $weight_channel}]
+set row_x $margin
+set row_east [expr {$row_x + 3 * $pair_width}]
+if {$row_east > $notch_x - $margin} {
+    error [format "macros: the weight row ends at %.3f um, past the notch edge at %.3f um" \
+               $row_east [expr {$notch_x - $margin}]]
+}
+
+set row_height 0.27
+if {$::env(FLOOR_SRAM_ROW) eq "north"} {
+    set rows_below [expr {int(($height - 2 * $margin - $weight_height) / $row_height)}]
+    set row_y [expr {$margin + $rows_below * $row_height}]
+} else {
+    set row_y $margin
+}
 
 for {set pair 0} {$pair < 3} {incr pair} {
-    set x [expr {$row_x + $pair * ($pair_width + $pair_gap)}]
-    place_pair [lindex $weight $pair] [lindex $weight [expr {$pair + 3}]] $x $margin $weight_channel
+    set x [expr {$row_x + $pair * $pair_width}]
+    place_pair [lindex $weight $pair] [lindex $weight [expr {$pair + 3}]] $x $row_y $weight_channel
 }
 
 # ------------------------------------------------------------------
 # Beam grid
 # ------------------------------------------------------------------
 
-# One pair at the north edge of the output corner, clear of the notch
-# edge so the scaler and output register sit between it and the pins.
+# One pair at the north edge of the strip under the notch, clear of the
+# notch edge so that the scaler and output register sit between it and
+# the framer pins.
 set grid [macros_of fakeram7_256x32]
 if {[llength $grid] != 2} {
     error "macros: expected 2 fakeram7_256x32, found [llength $grid]"
@@ -75,8 +90,8 @@ if {[llength $grid] != 2} {
 lassign [size_of [lindex $grid 0]] grid_width grid_height
 set grid_channel 8.0
 set output_room  14.0
-set grid_x [expr {$notch_x - $margin - $output_room - 2 * $grid_width - $grid_channel}]
-set grid_y [expr {$height - $margin - $grid_height}]
+set grid_x [expr {$notch_x + $output_room}]
+set grid_y [expr {$margin + int(($notch_y - 2 * $margin - $grid_height) / $row_height) * $row_height}]
 place_pair {*}$grid $grid_x $grid_y $grid_channel
 
 # ------------------------------------------------------------------
@@ -86,8 +101,14 @@ place_pair {*}$grid $grid_x $grid_y $grid_channel
 set halo 1.08
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 2.16
 
+# The row must end west of the notch edge after place_macro has put
+# the pins on their tracks.
+set core_east [expr {round(($notch_x - $margin) * $units)}]
 foreach name [concat $weight $grid] {
     set box [[$block findInst $name] getBBox]
+    if {[$box xMax] > $core_east && [$box yMax] > round(($notch_y - $margin) * $units)} {
+        error "macros: $name reaches past the notch edge"
+    }
     puts [format "macro %-40s %-3s at %8.3f %8.3f" $name [[$block findInst $name] getOrient] \
               [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
 }

@@ -46,21 +46,63 @@ proc core_area {margin} {
     expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}
 }
 
-# West edge of the weight macro row in microns.
-proc macro_row_west {} {
+# The longest stretch of the west or south edge that no macro stands
+# against, within the core. A macro blocks an edge when it lies within
+# a halo of it. Returns microns as {low high}.
+proc free_span {edge} {
     set block [ord::get_db_block]
-    set west [[$block getDieArea] xMax]
+    set units [$block getDbUnitsPerMicron]
+    set margin $::env(FLOOR_CORE_MARGIN_UM)
+    set halo 1.08
+    lassign [die_outline] width height
+    if {$edge eq "west"} {
+        set extent [list $margin [expr {$height - $margin}]]
+    } else {
+        set extent [list $margin [expr {$width - $margin}]]
+    }
+
+    set blocked {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-            set west [expr {min($west, [[$inst getBBox] xMin])}]
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $units}]
+        set y0 [expr {double([$box yMin]) / $units}]
+        set x1 [expr {double([$box xMax]) / $units}]
+        set y1 [expr {double([$box yMax]) / $units}]
+        if {$edge eq "west" && $x0 <= $margin + $halo} {
+            lappend blocked [list [expr {$y0 - $halo}] [expr {$y1 + $halo}]]
+        } elseif {$edge eq "south" && $y0 <= $margin + $halo} {
+            lappend blocked [list [expr {$x0 - $halo}] [expr {$x1 + $halo}]]
         }
     }
-    expr {double($west) / [$block getDbUnitsPerMicron]}
+
+    set best {0 0}
+    set low [lindex $extent 0]
+    foreach interval [concat [lsort -real -index 0 $blocked] [list [list [lindex $extent 1] inf]]] {
+        lassign $interval start end
+        set high [expr {min($start, [lindex $extent 1])}]
+        if {$high - $low > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $low $high]
+        }
+        if {$end ne "inf"} {
+            set low [expr {max($low, $end)}]
+        }
+    }
+    return $best
 }
 
-# The south pins stay west of the weight macro row, and the clock keeps
-# the east part of that stretch. Returns microns as {low high}.
-proc clock_span {} {
-    set west [macro_row_west]
-    list [expr {0.7 * $west}] [expr {$west - 2.0}]
+# The south pins take the west part of the free south edge, the clock
+# the rest, where it moves to the register mass once cells are placed.
+# Returns microns as {test_low test_high clock_low clock_high}.
+proc south_spans {} {
+    lassign [free_span south] low high
+    set split [expr {$low + 0.35 * ($high - $low)}]
+    list [expr {$low + 3.0}] [expr {$split - 2.0}] [expr {$split + 2.0}] [expr {$high - 3.0}]
+}
+
+# Framer pins stand on the notch's vertical edge, clear of its corner
+# and of the die's north edge. Returns microns as {low high}.
+proc framer_span {} {
+    lassign [die_outline] width height notch_x notch_y
+    list [expr {$notch_y + 6.0}] [expr {$height - 3.0}]
 }

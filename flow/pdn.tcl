@@ -65,8 +65,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAM supply pins run east to west on M4 and meet the M5 straps
 # of the core grid that pass over them.
+# The grid is defined for every orientation in which an SRAM stands,
+# since one defined for fewer leaves the others unconnected.
+set sram_orients {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in {fakeram_256x128 fakeram7_256x32}} {
+        lappend sram_orients [$inst getOrient]
+    }
+}
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} \
-    -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+    -orient [lsort -unique $sram_orients] -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

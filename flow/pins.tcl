@@ -19,37 +19,38 @@ proc bus {name width {first 0}} {
 # Layer stream, west edge
 # ------------------------------------------------------------------
 
-# The spans stay half a micron inside the planned ones, so that snapping
-# to a track keeps every pin within them.
+# Every span comes from the free stretch of its edge, and stays a few
+# microns inside it so that snapping to a track keeps each pin there.
 set layer_ports [concat [bus lm_data 64] {lm_valid lm_ready lm_cfg lm_sym lm_slot} [bus lm_data 64 64]]
-place_edge $layer_ports {M4 M6} vertical 0.0 +1 20.5 99.5
+lassign [free_span west] west_low west_high
+place_edge $layer_ports {M4 M6} vertical 0.0 +1 [expr {$west_low + 3.0}] [expr {$west_high - 3.0}]
 
 # ------------------------------------------------------------------
 # Framer stream, notch edge
 # ------------------------------------------------------------------
 
 # The notch edge is part of the die boundary, so these are boundary
-# pins of the L like those on the outer edges.
+# pins of the L like those on the outer edges. The easternmost weight
+# macro stands a micron behind this edge and blocks M4, so the pins
+# are on M6 and their wires cross the macro on M5 to M7.
 set framer_ports [concat [bus fh_data 32] {fh_valid fh_ready fh_last fh_sym fh_slot} [bus fh_data 32 32]]
-set framer_low  [expr {max(90.5, $notch_y + 2.0)}]
-set framer_high [expr {min(149.5, $height - 2.0)}]
-place_edge $framer_ports {M4 M6} vertical $notch_x -1 $framer_low $framer_high
+place_edge $framer_ports {M6} vertical $notch_x -1 {*}[framer_span]
 
 # ------------------------------------------------------------------
 # Clock, reset and scan, south edge
 # ------------------------------------------------------------------
 
-# All of them stay west of the weight macro row, and the scan pins of
-# one chain sit side by side. The clock takes the east end of its
-# stretch here and is moved to the register mass once cells are placed.
+# The scan pins of one chain sit side by side. The clock takes the east
+# end of its stretch here and is moved to the register mass once cells
+# are placed.
 set test_ports {}
 for {set chain 0} {$chain < $::env(PLACE_CHAINS)} {incr chain} {
     lappend test_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lappend test_ports rst_n scan_en
 
-lassign [clock_span] clock_low clock_high
-place_edge $test_ports {M5 M7} horizontal 0.0 +1 10.0 [expr {$clock_low - 4.0}]
+lassign [south_spans] test_low test_high clock_low clock_high
+place_edge $test_ports {M5 M7} horizontal 0.0 +1 $test_low $test_high
 place_edge clk {M7} horizontal 0.0 +1 $clock_high $clock_high
 
 save_stage 3_pins

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/channels.tcl
 open_stage 8_detail_place
 
 set block  [ord::get_db_block]
@@ -43,6 +44,21 @@ foreach unit {u_input u_weight_fetch u_lanes u_lane_sum u_beam_path.u_dft
     }
     set path [lindex [find_timing_paths -to $ends -path_delay max -group_path_count 1] 0]
     puts $unit_report [format "%-28s %8.1f ps  %s -> %s" $unit \
+        [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
+# Paths between units that the floorplan stretches
+foreach {from to} {u_lane_sum u_beam_path.u_dft u_beam_path.u_serializer u_beam_path.u_stats
+                   u_weight_fetch u_lanes u_beam_path.u_scaler u_beam_path.u_output} {
+    set path [lindex [find_timing_paths -from [get_pins -quiet $from.*/CLK] -to [get_pins -quiet $to.*/D] \
+                          -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+        puts $unit_report [format "%-28s no path to %s" $from $to]
+        continue
+    }
+    puts $unit_report [format "%-28s %8.1f ps  %s -> %s" "$from > $to" \
         [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
@@ -145,5 +161,6 @@ foreach net {VDD VSS} {
 # shows where the channels and the inner corner crowd.
 global_route -allow_congestion -congestion_iterations 20 -verbose \
     -congestion_report_file $reports/place_congestion.rpt
+report_channels $reports/place_congestion.rpt $reports/place_channels.rpt
 
 close $summary

@@ -51,7 +51,7 @@ $(PNR_DIR)/10_repair.odb: $(PNR_DIR)/stamps/10_repair.sha | $(PNR_DIR)/9_cts.odb
 	$(call route_stage,repair_timing,10_repair,$(FLOW_THREADS))
 
 $(PNR_DIR)/stamps/11_groute.sha: FORCE $(PNR_DIR)/stamps/10_repair.sha
-	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/10_repair.sha)
+	$(call content_stamp,flow/global_route.tcl flow/channels.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/10_repair.sha)
 
 $(PNR_DIR)/11_groute.odb: $(PNR_DIR)/stamps/11_groute.sha | $(PNR_DIR)/10_repair.odb
 	$(call route_stage,global_route,11_groute,$(ROUTE_THREADS))

@@ -32,18 +32,21 @@ export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t
 
 # The height sets the whole L: the box is 1.5 times as wide, and the
 # notch takes 40% of the width and 45% of the height at the northeast.
-# 156.6 um is the lowest height on the row grid whose notch floor
-# (0.55 H = 86.13 um) clears the 84 um weight macros at the south edge.
-# The placed cells alone would ask for about 144 um at 54%.
-export FLOOR_HEIGHT_UM      = 156.6
-export FLOOR_NOTCH_WIDTH    = 0.40
-export FLOOR_NOTCH_HEIGHT   = 0.45
-export FLOOR_CORE_MARGIN_UM = 1.08
-export FLOOR_UTILIZATION    = 54
+# 534 rows (144.18 um) is the tallest outline on the row grid at which
+# the cells after the tree and repair fill 54% of the L-shaped core.
+# The weight macros stand west of the notch in a row at the north, and
+# the 127.6 um there leave channels of up to 9.09 um.
+export FLOOR_HEIGHT_UM          = 144.18
+export FLOOR_NOTCH_WIDTH        = 0.40
+export FLOOR_NOTCH_HEIGHT       = 0.45
+export FLOOR_CORE_MARGIN_UM     = 1.08
+export FLOOR_UTILIZATION        = 54
+export FLOOR_SRAM_ROW          ?= north
+export FLOOR_WEIGHT_CHANNEL_UM  = 9.05
 
-# Clock tree, hold and repair buffers that come after placement, from
-# the architecture's estimate. The outline leaves room for them.
-export FLOOR_TREE_ALLOWANCE_UM2 = 650
+# Clock tree and repair buffers that come after placement: 102 um2 at
+# 537 rows, rounded up.
+export FLOOR_TREE_ALLOWANCE_UM2 = 110
 
 # ------------------------------------------------------------------
 # Placement settings
@@ -88,9 +91,10 @@ export FILL_MASTERS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
 # ------------------------------------------------------------------
 
 # The routed database is repaired only where a scene misses these
-# slacks on extracted wires.
+# slacks on extracted wires. Hold inside a block reads 4 to 6 ps worse
+# in the flat timing of a top than alone, so hold is repaired to 8 ps.
 export ECO_SETUP_TARGET_PS = 0
-export ECO_HOLD_TARGET_PS  = 0
+export ECO_HOLD_TARGET_PS  = 8
 
 # ------------------------------------------------------------------
 # Vt recovery settings
