@@ -9,6 +9,10 @@ open_routed 11_groute
 # Detailed routing
 # ------------------------------------------------------------------
 
+# Access points of every cell pin, counted ahead of the route; the
+# log keeps the counts.
+pin_access
+
 detailed_route \
     -output_drc      $reports/12_droute_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITERATIONS) \

@@ -50,4 +50,8 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
     report_checks -scenes $scene -path_delay min -group_path_count 10 -endpoint_path_count 1 \
         -fields {fanout capacitance slew} -digits 1 > $reports/final_${scene}_hold.rpt
 }
+# The framer pins' wires cross the easternmost weight macro to the
+# output register.
+report_checks -scenes func_slow -path_delay max -to [get_ports fh_*] -group_path_count 5 \
+    -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $reports/final_func_slow_framer.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
