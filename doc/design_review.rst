@@ -170,3 +170,72 @@ other decisions held for the cases worked.
      - the four-state reset check holds the flags known from the second
        edge; it fails on the earlier RTL
 
+
+4. Floorplan at the 54% outline
+===============================
+
+The floorplan with all six weight macros west of the notch was reviewed
+before it was built, and five cases were found. The table gives each with its
+fix, the test or run that covers it, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 20 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - F1
+     - With the weight row along the south edge, the easternmost macro
+       separates the band above the row from the strip under the notch, so
+       the beam path is split across it and the lane sum to DFT and
+       serializer to statistics paths gain 40 um or more of wire.
+     - high
+     - The row stands at the north of the west part, so the band below it
+       and the strip form one region (datasheet 12.2).
+     - both rows placed on the same outline; placed WNS at SS and the two
+       paths of each
+     - closed: north +17.5 ps, south -62.1 ps; lane sum to DFT +48.9 and
+       +28.8 ps, serializer to statistics +17.5 and +6.6 ps (runs place-54)
+   * - F2
+     - Under a south row the south edge has rows behind it only at the
+       channel mouths, and a pin script that counts from the row's west end
+       puts ``clk`` off the die.
+     - medium
+     - The pin script and the floorplan check both take the spans from the
+       free stretches of the edges in the layout (datasheet 12.3).
+     - the floorplan check's pin item on the layout, and on a copy with
+       ``lm_data[0]`` moved to the north-west corner
+     - closed: 257 pins pass; the moved pin fails the check
+   * - F3
+     - At 537 rows each channel can be at most 9.35 um, and a macro origin
+       snapped east would push the easternmost macro into the notch.
+     - low
+     - Channels derived from the core's width west of the notch, the macro
+       row placed from the west, and the macro stage stops if a macro
+       reaches past the notch edge. At 534 rows the channels are 9.05 um.
+     - the channel report of the global route, and the notch keep-out check
+     - closed: no overflow in any channel, at most 28.8% of the M3 tracks in
+       the middle channel (run groute-54); the notch holds nothing
+   * - F4
+     - The easternmost macro stands 1.2 um behind the notch edge, and M4 is
+       inside its obstruction, so an M4 framer pin there has no access.
+     - low
+     - The framer pins are on M6 only, and their wires cross the macro on
+       M5 to M7.
+     - pin access ahead of routing, the routed framer paths at SS, and the
+       floorplan check's pin item (M6 only)
+     - closed: no cell pin without access, every framer net routed, worst
+       framer output +207.4 ps at SS (run route-05)
+   * - F5
+     - A supply connection written for ``R0`` and ``MY`` leaves an SRAM that
+       is flipped about the x axis unconnected.
+     - low
+     - The SRAM grid is defined for every orientation found in the layout
+       (R0 and MY in this floorplan).
+     - the floorplan check's supply item in CI, and the sign-off power grid
+       check
+     - closed: every supply pin on its net; IR drop in run signoff-05

@@ -118,8 +118,9 @@ $(PNR_DIR)/notch_fault.def: $(PNR_DIR)/placed.def
 # corner, beside the weight macros and off the free stretch.
 $(PNR_DIR)/pin_fault.def: $(PNR_DIR)/placed.def
 	awk '/^DIEAREA/ { for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/ && n++ % 2) { if ($$i > top) top = $$i } } \
-	     /^ *- lm_data\[0\] / { pin = 1 } \
-	     pin && /\+ PLACED \( / { sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \)/, "+ PLACED ( 50 " top - 5000 " )"); pin = 0; moved = 1 } \
+	     /^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	     pins && /^ *- lm_data\[0\] / { pin = 1 } \
+	     pin && /\+ (PLACED|FIXED) \( / { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 50 " top - 5000 " )"); pin = 0; moved = 1 } \
 	     { print } END { if (!moved) exit 1 }' $< > $@
 
 # $(1) faulty DEF, $(2) item that must fail, $(3) what was planted

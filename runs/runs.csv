@@ -17,3 +17,9 @@ signoff-01,signoff,24816,234.9x156.6,0.62,C,18.5,0.0,4.7,0,0,4219.3,45.95,signof
 signoff-02,signoff,24816,234.9x156.6,0.62,C,18.5,0.0,4.7,0,0,4219.3,45.95,signoff_02.rst
 signoff-03,signoff,24755,234.9x156.6,0.62,C,15.7,0.0,5.3,0,0,4269.9,46.12,signoff_03.rst
 signoff-04,signoff,24747,234.9x156.6,0.62,C,21.7,0.0,2.9,0,0,4288.5,46.18,signoff_04.rst
+place-54-north-537,place,24747,217.5x145.0,0.62,C,4.3,0.0,,0,,4084.6,53.12,place_54.rst
+place-54-south-537,place,24747,217.5x145.0,0.62,C,-36.2,-241.5,,0,,4097.6,53.22,place_54.rst
+place-54-north-534,place,24747,216.3x144.2,0.62,C,17.5,0.0,,0,,4077.3,53.67,place_54.rst
+place-54-south-534,place,24747,216.3x144.2,0.62,C,-62.1,-208.8,,0,,4109.8,53.85,place_54.rst
+groute-54,groute,24747,216.3x144.2,0.62,C,21.7,0.0,10.2,0,,4219.6,54.25,place_54.rst
+signoff-05,signoff,24747,216.3x144.2,0.62,C,19.3,0.0,8.8,0,0,4219.6,54.25,signoff_05.rst

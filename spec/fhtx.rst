@@ -546,59 +546,120 @@ function.
 The outline is an L: a bounding box 1.5 wide to 1 high, with a notch at the
 northeast corner 40% of the width by 45% of the height, left for the
 framer's packet buffer. The notch holds no row, cell, wire or supply shape.
-For a height ``H`` the L covers 1.23 ``H`` squared and the notch floor lies
-at 0.55 ``H``. The core lies 1.08 um inside the die on every edge of the L.
-
-The weight macros stand 84 um tall along the south edge, so the notch floor
-must lie at least 86 um up, and ``H`` must be at least 156.4 um. The outline
-is 234.9 x 156.6 um, the lowest height on the row grid that clears the
-macros, with the notch above x = 140.94 um and y = 86.13 um. The L's core
-holds 29,323 um2.
+For a height ``H`` and a core margin ``m`` of 1.08 um, the core of the L
+covers 1.23 ``H`` squared less 5 ``m H`` plus 4 ``m`` squared, and the notch
+floor lies at 0.55 ``H``. The die's corners are snapped to the site width
+(0.054 um) in x and to the row height (0.27 um) in y.
 
 The utilization target is 54%, counted as standard cells, taps and macros
-over the L-shaped core. With 26,540 placed cells (4,090 um2), 4,285 taps and
-9,129 um2 of macros the utilization is 45.5% after placement, and 46.2% with
-the 28,181 cells (4,289 um2) of the routed layout. At 54% the placed area would
-ask for a height of 147.3 um, whose notch floor at 81.0 um lies under the
-macro tops. The macros cannot be turned on their side, because their pins
-would then lie across the M4 tracks with no access point, and the three
-pairs cannot stand west of the notch, which would need a height of 157.4 um
-and would cover the west edge where the layer stream enters. The
-utilization target is therefore not met and is listed as pending.
+over the L-shaped core, and the outline is derived from the area after the
+clock tree and timing repair. On this floorplan that area is 4,175.6 um2 of
+standard cells, 106.1 um2 of taps and 9,129.1 um2 of macros, 13,410.8 um2 in
+all, which at 54% asks for a core of 24,835 um2 and so a height of
+144.29 um. The height is rounded down to the row grid, so that utilization
+is not below the target, which gives 534 rows. The table below gives the
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Figure
+     - Value
+   * - height, 534 rows
+     - 144.18 um
+   * - width
+     - 216.27 um
+   * - bounding box
+     - 31,182 um2
+   * - notch corner (x, y)
+     - 129.762, 79.380 um
+   * - core of the L
+     - 24,802 um2
+   * - utilization after the tree and repair
+     - 54.07%
+
+One row more (144.45 um) puts the same area at 53.9%, so 534 rows is the
+tallest outline that meets the target. Routing and repair on the routed
+database only add cells.
 
 12.2 Macros and regions
 -----------------------
 
-The floorplan follows the data flow from the west pins to the notch, as the
-table below shows.
+The notch floor at 79.4 um lies under the 84 um height of the weight macros,
+so none of them stands under the notch, and turned on their side their M4
+pins have no access point. All six stand west of the notch edge, where the
+core is 127.60 um wide. The macros take 100.32 um of that width, which leaves
+27.28 um for three pin channels, one for each facing pair, with the backs of
+neighbouring pairs abutting. The channels are 9.05 um wide, which ends the
+row 0.13 um west of the core's edge at the notch. The macros block M1 to M4
+only, so M5 to M7 route over them.
+
+The weight row stands at the north of the west part, with the read pins at
+its south end, so that the band below it and the strip under the notch form
+one region along the south of the L. A row along the south edge was placed
+once to compare: its easternmost macro separates the band above it from the
+strip under the notch, and its placed setup slack at SS was -62.1 ps against
++17.5 ps for the north row. The floorplan follows the data flow from the west
+pins to the notch edge, as the table below shows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 74
 
    * - Region
      - Contents
-   * - macro row, south, x 93 to 234
+   * - weight row, x 1.1 to 128.6, y 58.9 to 142.9
      - six weight macros in three facing pairs (bank A mirrored, bank B not),
-       pins toward a 12 um channel that holds each pair's address, write and
-       read registers
-   * - west, below the notch line
-     - input register near the west pins, weight fetch, lanes, lane sum
-   * - north of the macro row
-     - DFT, serializer, block statistics
-   * - output corner, x 101 to 139, y 113 to 156
-     - two grid macros as a facing pair with an 8 um channel, sorter,
-       scaler, output register beside the notch edge
+       pins toward a 9.05 um channel that holds each pair's address, write
+       and read registers
+   * - west band, below the row
+     - input register at the west pins, weight fetch, lanes and lane sum
+       below the channel mouths
+   * - inner corner
+     - DFT, serializer, block statistics, sorter and scaler
+   * - strip under the notch
+     - the two grid macros as a facing pair with an 8 um channel at the
+       strip's north edge (x 143.8 to 168.5, y 36.2 to 78.2), 14 um east of
+       the notch edge, and the output register between them and the framer
+       pins
 
 12.3 Pins
 ---------
 
-Pins are placed by script. The layer stream (133 pins) lies on the west edge
-between y = 20 and 100 um on M4 and M6. The framer stream (69 pins) lies on
-the notch's vertical edge (x = 140.94 um) between y = 90 and 150 um on M4 and
-M6. Clock, reset and scan lie on the south edge west of the macro row on M5
-and M7, with ``clk`` moved after global placement to the mean x of the
-flops.
+Pins are placed by script on the free stretches of their edges, found from
+the macros in the layout, and 3 um inside them. The table below gives the
+spans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - Ports
+     - Edge
+     - Span
+     - Layers
+   * - ``lm_*`` (133)
+     - west, below the weight row
+     - y 4.08 to 54.82 um
+     - M4 and M6
+   * - ``fh_*`` (69)
+     - notch's vertical edge, x 129.762 um
+     - y 85.38 to 141.18 um
+     - M6
+   * - ``scan_*``, ``rst_n``, ``scan_en``
+     - south
+     - x 4.08 to 74.02 um
+     - M5 and M7
+   * - ``clk``
+     - south
+     - x 78.02 to 212.19 um
+     - M7
+
+The easternmost weight macro stands 1.2 um behind the notch edge over the
+whole span of the framer pins and blocks M4 there, so these pins are on M6
+and their wires cross the macro on M5 to M7 to the output register. ``clk``
+is moved after global placement to the mean x of the flops (104.71 um).
 
 12.4 Power grid
 ---------------
