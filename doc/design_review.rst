@@ -239,3 +239,86 @@ fix, the test or run that covers it, and its state.
      - the floorplan check's supply item in CI, and the sign-off power grid
        check
      - closed: every supply pin on its net; IR drop in run signoff-05
+
+5. Review of the settled floorplan
+==================================
+
+Where the layout scripts settled the floorplan differently from the plan (534
+rows instead of 537, narrower channels, the grid pair's place and the pin
+spans), the scripts, the datasheet's floorplan section and the requirements
+were reviewed by someone with no part in them, against the first layout at
+the 54% outline (run signoff-05). Six faults were shown, and the table gives
+them in the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 20 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - The channels were a fixed 9.05 um, so 534 rows was also the lowest
+       outline on which the row fitted. A netlist 18 um2 smaller asks for 533
+       rows, where the macro stage stopped with the row past the notch edge.
+     - high
+     - The channels share the width west of the notch, rounded down to the
+       site width, with a stated minimum of 8 um, and the floorplan check
+       expects the same width.
+     - floorplan and macro stages at 533, 534 and 535 rows
+     - closed: channels of 9.018, 9.072 and 9.180 um, every row placed
+   * - R2
+     - The datasheet rounds the height down to the row grid, but the
+       floorplan stage rounded to the nearest row, so a derived 144.355 um
+       gave 535 rows and 53.9%.
+     - medium
+     - The outline is computed once, rounding the height down, for the
+       floorplan stage, the check and the placement report, which also
+       gives the row count.
+     - the floorplan stage with a height of 144.355 um
+     - closed: 534 rows
+   * - R3
+     - The floorplan check passed any placed utilization from 51 to 56%,
+       so it passed the 537-row outline that missed 54% after the tree.
+     - medium
+     - A placed layout must reach 54% with the allowance for the tree and
+       repair buffers, and fall under it with one row more. A routed layout
+       must reach 54%.
+     - the floorplan check on the placed and the routed layout
+     - closed: placed 54.12% with the allowance and 53.93% one row taller;
+       routed in run signoff-06
+   * - R4
+     - All framer pins faced the easternmost weight macro, between y = 85.4
+       and 141.2 um, so the placer put some port buffers in the east channel
+       and ``fh_valid`` took a 76 um detour. The router's 138 markers at the
+       notch edge would also hide a new marker there.
+     - medium
+     - The framer pins are packed two M6 tracks apart from just above the
+       notch corner (y = 80.6 to 89.3 um). The stage figures count the
+       router's markers off the notch edge apart.
+     - the port buffers' places, the routed framer paths at SS and the
+       markers off the notch edge
+     - closed: every framer port buffer in the strip (x 129.8 um), markers
+       in run signoff-06
+   * - R5
+     - The floorplan check's supply item looked only at net assignment, so
+       an SRAM whose orientation the supply grid missed still passed.
+     - medium
+     - The item also checks that the VDD and VSS grids reach every
+       instance.
+     - the floorplan check, and a copy of the placed layout without the
+       M4 to M5 vias over the mirrored SRAMs
+     - closed: the copy fails on both grids, the layout passes
+   * - R6
+     - The check did not test the room for the output register beside the
+       grid pair, accepted framer pins at the notch corner, and the pin
+       script would have placed pins off an edge with no free stretch.
+     - low
+     - The check tests the grid pair's 14 um from the notch edge and pin
+       spans inset from their free stretches, and the pin stage stops on a
+       free stretch under 6 um.
+     - the floorplan check on the layout
+     - closed: 10 items pass

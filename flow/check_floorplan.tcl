@@ -29,7 +29,7 @@ set target_aspect       1.5
 set target_notch_width  0.40
 set target_notch_height 0.45
 set target_utilization  54.0
-set target_channel      $::env(FLOOR_WEIGHT_CHANNEL_UM)
+set target_output_room  $::env(FLOOR_OUTPUT_ROOM_UM)
 set target_chains       16
 set target_top_layer    M7
 
@@ -91,10 +91,11 @@ verdict outline [expr {
 # Utilization over the L
 # ------------------------------------------------------------------
 
-# Cells, taps and macros over the L-shaped core. The clock tree and
-# hold buffers still to come add about a point after placement, so the
-# placed figure may lie up to three points under the target. The routed
-# figure must reach it. Fill and decap cells do not count.
+# Cells, taps and macros over the L-shaped core, fill and decap cells
+# left out. The routed figure must reach the target. A placed layout
+# must reach it with the allowance for the tree and repair buffers
+# still to come, and fall under it with one row more, so that the
+# outline is the tallest on the row grid that meets the target.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -105,12 +106,17 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 set utilization [expr {100.0 * $used / [core_area $margin]}]
-set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
-set low  [expr {$routed ? $target_utilization : $target_utilization - 3.0}]
-set high [expr {$target_utilization + 2.0}]
-verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.2f%% of the L-shaped core, target %g%% (from %g to %g%% %s)" \
-         $utilization $target_utilization $low $high [expr {$routed ? "routed" : "placed"}]]
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    verdict utilization [expr {$utilization >= $target_utilization}] \
+        [format "%.2f%% of the L-shaped core routed, target %g%%" $utilization $target_utilization]
+} else {
+    set expected [expr {$used + $::env(FLOOR_TREE_ALLOWANCE_UM2)}]
+    set at_outline [expr {100.0 * $expected / [core_area $margin]}]
+    set at_next_row [expr {100.0 * $expected / [core_area $margin [l_outline [expr {$height + 0.27}]]]}]
+    verdict utilization [expr {$at_outline >= $target_utilization && $at_next_row < $target_utilization}] \
+        [format "%.2f%% of the L-shaped core placed, %.2f%% with the tree allowance, %.2f%% one row taller, target %g%%" \
+             $utilization $at_outline $at_next_row $target_utilization]
+}
 
 # ------------------------------------------------------------------
 # Notch keep-out
@@ -207,11 +213,11 @@ foreach bterm [$block getBTerms] {
             if {[$bterm getSigType] in {POWER GROUND}} {
                 set ok [expr {$layer eq "M9"}]
             } elseif {[string match lm_* $name]} {
-                set ok [expr {$x0 == 0 && $y >= $west_low && $y <= $west_high && $layer in {M4 M6}}]
+                set ok [expr {$x0 == 0 && $y >= $west_low + 2.5 && $y <= $west_high - 2.5 && $layer in {M4 M6}}]
             } elseif {[string match fh_* $name]} {
-                set ok [expr {$x1 == [lindex $notch 0] && $y >= $notch_y && $y <= $height && $layer eq "M6"}]
+                set ok [expr {$x1 == [lindex $notch 0] && $y >= $notch_y + 1.0 && $y <= $height - 1.0 && $layer eq "M6"}]
             } elseif {$name in {clk rst_n} || [string match scan_* $name]} {
-                set ok [expr {$y0 == 0 && $x >= $south_low && $x <= $south_high && $layer in {M5 M7}}]
+                set ok [expr {$y0 == 0 && $x >= $south_low + 2.5 && $x <= $south_high - 2.5 && $layer in {M5 M7}}]
             } else {
                 set ok 0
             }
@@ -231,8 +237,10 @@ verdict pins [expr {[llength $misplaced] == 0}] \
 
 # Each SRAM pair stands mirrored (MY) then unmirrored (R0), so both pin
 # edges face the channel between them. The weight pairs stand in a row
-# at the north edge west of the notch, the grid pair at the north edge
-# of the strip under the notch, east of the notch edge.
+# at the north edge west of the notch with the channel that the width
+# there leaves, the grid pair at the north edge of the strip under the
+# notch, with room for the output register between it and the notch
+# edge.
 proc pair_faults {master count channel top west east} {
     global block units notch margin
     set found {}
@@ -251,7 +259,7 @@ proc pair_faults {master count channel top west east} {
         if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
             lappend faults "[$left getName] [$left getOrient] and [$right getName] [$right getOrient] do not face"
         }
-        if {![near $gap $channel 0.5]} {
+        if {![near $gap $channel 0.01]} {
             lappend faults "channel of [format %.2f $gap] um beside [$left getName]"
         }
     }
@@ -261,7 +269,7 @@ proc pair_faults {master count channel top west east} {
             lappend faults "[$inst getName] is not fixed"
         }
         set edge_ok [expr {[microns $y1] <= $top && $top - [microns $y1] <= 0.5 &&
-                           [microns $x0] >= $west && [microns $x1] <= $east}]
+                           [microns $x0] >= $west - 0.001 && [microns $x1] <= $east}]
         if {!$edge_ok} {
             lappend faults "[$inst getName] off its edge"
         }
@@ -269,9 +277,10 @@ proc pair_faults {master count channel top west east} {
     return $faults
 }
 
+set weight_width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $units}]
 set faults [concat \
-    [pair_faults fakeram_256x128 6 $target_channel [expr {$height - $margin}] $margin [expr {$notch_x - $margin}]] \
-    [pair_faults fakeram7_256x32 2 8.0 [expr {$notch_y - $margin}] $notch_x [expr {$width - $margin}]]]
+    [pair_faults fakeram_256x128 6 [weight_channel $weight_width] [expr {$height - $margin}] $margin [expr {$notch_x - $margin}]] \
+    [pair_faults fakeram7_256x32 2 8.0 [expr {$notch_y - $margin}] [expr {$notch_x + $target_output_room}] [expr {$width - $margin}]]]
 verdict macros [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [some $faults] : "three weight pairs and one grid pair face their channels"}]
 
@@ -424,8 +433,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The grid itself must reach every instance, the SRAMs through their own
+# vias, which a net assignment alone does not show.
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend floating "$net grid does not reach every instance ([string trim $message])"
+    }
+}
 verdict supplies [expr {[llength $floating] == 0}] \
-    [expr {[llength $floating] ? "[llength $floating] supply pins off their nets: [some $floating]" : "every supply pin on its net"}]
+    [expr {[llength $floating] ? "[some $floating]" : "every supply pin on its net, and both grids reach every instance"}]
 
 # ------------------------------------------------------------------
 # Routing layers

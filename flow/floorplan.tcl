@@ -22,17 +22,9 @@ link_design fhtx
 # Outline
 # ------------------------------------------------------------------
 
-# The die is an L, a 1.5 to 1 box less its northeast corner. Corners
-# are snapped to the site width in x and to the row height in y.
-set site_width 0.054
-set row_height 0.27
-proc snap {value step} { expr {round($value / $step) * $step} }
-
-set height  [snap $::env(FLOOR_HEIGHT_UM) $row_height]
-set width   [snap [expr {1.5 * $height}] $site_width]
-set notch_x [snap [expr {$width * (1.0 - $::env(FLOOR_NOTCH_WIDTH))}] $site_width]
-set notch_y [snap [expr {$height * (1.0 - $::env(FLOOR_NOTCH_HEIGHT))}] $row_height]
-set margin  $::env(FLOOR_CORE_MARGIN_UM)
+# The die is an L, a 1.5 to 1 box less its northeast corner.
+lassign [l_outline $::env(FLOOR_HEIGHT_UM)] width height notch_x notch_y
+set margin $::env(FLOOR_CORE_MARGIN_UM)
 
 set die [list \
     0        0 \

@@ -121,7 +121,11 @@ $(PNR_DIR)/pin_fault.def: $(PNR_DIR)/placed.def
 	     /^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
 	     pins && /^ *- lm_data\[0\] / { pin = 1 } \
 	     pin && /\+ (PLACED|FIXED) \( / { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 50 " top - 5000 " )"); pin = 0; moved = 1 } \
-	     { print } END { if (!moved) exit 1 }' $< > $@
+	     { print } END { if (!moved) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
+
+$(PNR_DIR)/supply_fault.def: $(PNR_DIR)/placed.def flow/supply_fault.tcl
+	CHECK_DEF=$< FAULT_DEF=$@ $(OPENROAD) -no_splash -exit flow/supply_fault.tcl \
+	    > $(PNR_DIR)/logs/supply_fault.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/supply_fault.log; rm -f $@; exit 1; }
 
 # $(1) faulty DEF, $(2) item that must fail, $(3) what was planted
 define floorplan_fault
@@ -134,9 +138,11 @@ define floorplan_fault
 	echo "check-floorplan fails on $(3) as it must"
 endef
 
-check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def flow/check_floorplan.tcl flow/outline.tcl
+check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def $(PNR_DIR)/supply_fault.def \
+                       flow/check_floorplan.tcl flow/outline.tcl
 	$(call floorplan_fault,$(PNR_DIR)/notch_fault.def,notch,a cell in the notch)
 	$(call floorplan_fault,$(PNR_DIR)/pin_fault.def,pins,a pin off its edge)
+	$(call floorplan_fault,$(PNR_DIR)/supply_fault.def,supplies,mirrored SRAMs without supply vias)
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 QT_QPA_PLATFORM=offscreen \

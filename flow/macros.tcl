@@ -53,7 +53,12 @@ if {[llength $weight] != 6} {
 }
 
 lassign [size_of [lindex $weight 0]] weight_width weight_height
-set weight_channel $::env(FLOOR_WEIGHT_CHANNEL_UM)
+set weight_channel [weight_channel $weight_width]
+if {$weight_channel < $::env(FLOOR_WEIGHT_CHANNEL_MIN_UM)} {
+    error [format "macros: channels of %.3f um, under the %.1f um minimum" \
+               $weight_channel $::env(FLOOR_WEIGHT_CHANNEL_MIN_UM)]
+}
+puts [format "macros: weight channels of %.3f um" $weight_channel]
 set pair_width [expr {2 * $weight_width + $weight_channel}]
 set row_x $margin
 set row_east [expr {$row_x + 3 * $pair_width}]
@@ -89,8 +94,7 @@ if {[llength $grid] != 2} {
 
 lassign [size_of [lindex $grid 0]] grid_width grid_height
 set grid_channel 8.0
-set output_room  14.0
-set grid_x [expr {$notch_x + $output_room}]
+set grid_x [expr {$notch_x + $::env(FLOOR_OUTPUT_ROOM_UM)}]
 set grid_y [expr {$margin + int(($notch_y - 2 * $margin - $grid_height) / $row_height) * $row_height}]
 place_pair {*}$grid $grid_x $grid_y $grid_channel
 

@@ -39,11 +39,38 @@ proc die_outline {} {
     lmap value [list [$box xMax] [$box yMax] {*}$inner] { expr {double($value) / $units} }
 }
 
+# The L for a height in microns: the height rounded down to the row
+# grid, so that utilization is never below the target, the width 1.5
+# times it and the notch corner snapped to the site and row grid.
+# Returns microns as {width height notch_x notch_y}.
+proc l_outline {height} {
+    set site_width 0.054
+    set row_height 0.27
+    set height  [expr {floor($height / $row_height + 1e-6) * $row_height}]
+    set width   [expr {round(1.5 * $height / $site_width) * $site_width}]
+    set notch_x [expr {round($width * (1.0 - $::env(FLOOR_NOTCH_WIDTH)) / $site_width) * $site_width}]
+    set notch_y [expr {round($height * (1.0 - $::env(FLOOR_NOTCH_HEIGHT)) / $row_height) * $row_height}]
+    list $width $height $notch_x $notch_y
+}
+
 # Area of the L-shaped core, the die less the core margin on every
-# edge, in square microns.
-proc core_area {margin} {
-    lassign [die_outline] width height notch_x notch_y
+# edge, in square microns, for the die or for an outline of l_outline.
+proc core_area {margin {outline {}}} {
+    if {$outline eq {}} {
+        set outline [die_outline]
+    }
+    lassign $outline width height notch_x notch_y
     expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}
+}
+
+# The weight row takes the core's width west of the notch: six macros
+# and three equal channels, rounded down to the site width so that the
+# row ends short of the notch edge.
+proc weight_channel {macro_width} {
+    lassign [die_outline] width height notch_x notch_y
+    set margin $::env(FLOOR_CORE_MARGIN_UM)
+    set free [expr {$notch_x - 2 * $margin - 6 * $macro_width}]
+    expr {floor($free / 3.0 / 0.054 + 1e-6) * 0.054}
 }
 
 # The longest stretch of the west or south edge that no macro stands
@@ -100,9 +127,11 @@ proc south_spans {} {
     list [expr {$low + 3.0}] [expr {$split - 2.0}] [expr {$split + 2.0}] [expr {$high - 3.0}]
 }
 
-# Framer pins stand on the notch's vertical edge, clear of its corner
-# and of the die's north edge. Returns microns as {low high}.
-proc framer_span {} {
+# Framer pins stand on the notch's vertical edge from just above its
+# corner, two M6 tracks apart, so that their wires reach the strip
+# under the notch by the shortest way. Returns microns as {low high}.
+proc framer_span {count} {
     lassign [die_outline] width height notch_x notch_y
-    list [expr {$notch_y + 6.0}] [expr {$height - 3.0}]
+    set low [expr {$notch_y + 1.2}]
+    list $low [expr {$low + ($count - 1) * 0.128}]
 }

@@ -116,6 +116,7 @@ set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 
 figure outline_height_um         [format %.3f [lindex [die_outline] 1]]
 figure height_for_target_um      [format %.3f $height]
+figure rows_for_target           [expr {int(floor($height / 0.27 + 1e-6))}]
 figure notch_floor_for_target_um [format %.3f [expr {(1.0 - $notch_height) * $height}]]
 
 # ------------------------------------------------------------------

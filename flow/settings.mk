@@ -35,17 +35,19 @@ export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t
 # 534 rows (144.18 um) is the tallest outline on the row grid at which
 # the cells after the tree and repair fill 54% of the L-shaped core.
 # The weight macros stand west of the notch in a row at the north, and
-# the 127.6 um there leave channels of up to 9.09 um.
+# their channels share the width that is left there. A channel under
+# 8 um would leave less than 6 um of rows between the halos.
 export FLOOR_HEIGHT_UM          = 144.18
 export FLOOR_NOTCH_WIDTH        = 0.40
 export FLOOR_NOTCH_HEIGHT       = 0.45
 export FLOOR_CORE_MARGIN_UM     = 1.08
 export FLOOR_UTILIZATION        = 54
 export FLOOR_SRAM_ROW          ?= north
-export FLOOR_WEIGHT_CHANNEL_UM  = 9.05
+export FLOOR_WEIGHT_CHANNEL_MIN_UM = 8.0
+export FLOOR_OUTPUT_ROOM_UM     = 14.0
 
-# Clock tree and repair buffers that come after placement: 102 um2 at
-# 537 rows, rounded up.
+# Clock tree and repair buffers that come after placement: 98 um2 at
+# 534 rows, rounded up.
 export FLOOR_TREE_ALLOWANCE_UM2 = 110
 
 # ------------------------------------------------------------------

@@ -553,10 +553,10 @@ floor lies at 0.55 ``H``. The die's corners are snapped to the site width
 
 The utilization target is 54%, counted as standard cells, taps and macros
 over the L-shaped core, and the outline is derived from the area after the
-clock tree and timing repair. On this floorplan that area is 4,175.6 um2 of
-standard cells, 106.1 um2 of taps and 9,129.1 um2 of macros, 13,410.8 um2 in
-all, which at 54% asks for a core of 24,835 um2 and so a height of
-144.29 um. The height is rounded down to the row grid, so that utilization
+clock tree and timing repair. On this floorplan that area is 4,197.6 um2 of
+standard cells, 106.1 um2 of taps and 9,129.1 um2 of macros, 13,432.8 um2 in
+all, which at 54% asks for a core of 24,876 um2 and so a height of
+144.41 um. The height is rounded down to the row grid, so that utilization
 is not below the target, which gives 534 rows. The table below gives the
 outline.
 
@@ -577,9 +577,9 @@ outline.
    * - core of the L
      - 24,802 um2
    * - utilization after the tree and repair
-     - 54.07%
+     - 54.16%
 
-One row more (144.45 um) puts the same area at 53.9%, so 534 rows is the
+One row more (144.45 um) puts the same area at 53.97%, so 534 rows is the
 tallest outline that meets the target. Routing and repair on the routed
 database only add cells.
 
@@ -591,16 +591,18 @@ so none of them stands under the notch, and turned on their side their M4
 pins have no access point. All six stand west of the notch edge, where the
 core is 127.60 um wide. The macros take 100.32 um of that width, which leaves
 27.28 um for three pin channels, one for each facing pair, with the backs of
-neighbouring pairs abutting. The channels are 9.05 um wide, which ends the
-row 0.13 um west of the core's edge at the notch. The macros block M1 to M4
+neighbouring pairs abutting. The channels share that width, rounded down to
+the site width, which gives 9.072 um and ends the row 0.066 um west of the
+core's edge at the notch. A channel under 8 um would leave less than 6 um of
+rows between the halos, and the macro stage stops there. The macros block M1 to M4
 only, so M5 to M7 route over them.
 
 The weight row stands at the north of the west part, with the read pins at
 its south end, so that the band below it and the strip under the notch form
 one region along the south of the L. A row along the south edge was placed
-once to compare: its easternmost macro separates the band above it from the
-strip under the notch, and its placed setup slack at SS was -62.1 ps against
-+17.5 ps for the north row. The floorplan follows the data flow from the west
+once to compare, with 9.05 um channels: its easternmost macro separates the
+band above it from the strip under the notch, and its placed setup slack at
+SS was -62.1 ps against +17.5 ps for the north row. The floorplan follows the data flow from the west
 pins to the notch edge, as the table below shows.
 
 .. list-table::
@@ -611,7 +613,7 @@ pins to the notch edge, as the table below shows.
      - Contents
    * - weight row, x 1.1 to 128.6, y 58.9 to 142.9
      - six weight macros in three facing pairs (bank A mirrored, bank B not),
-       pins toward a 9.05 um channel that holds each pair's address, write
+       pins toward a 9.072 um channel that holds each pair's address, write
        and read registers
    * - west band, below the row
      - input register at the west pins, weight fetch, lanes and lane sum
@@ -645,7 +647,7 @@ spans.
      - M4 and M6
    * - ``fh_*`` (69)
      - notch's vertical edge, x 129.762 um
-     - y 85.38 to 141.18 um
+     - y 80.58 to 89.28 um
      - M6
    * - ``scan_*``, ``rst_n``, ``scan_en``
      - south
@@ -656,10 +658,12 @@ spans.
      - x 78.02 to 212.19 um
      - M7
 
-The easternmost weight macro stands 1.2 um behind the notch edge over the
-whole span of the framer pins and blocks M4 there, so these pins are on M6
-and their wires cross the macro on M5 to M7 to the output register. ``clk``
-is moved after global placement to the mean x of the flops (104.71 um).
+The easternmost weight macro stands 1.1 um behind the notch edge above the
+notch corner and blocks M4 there, so the framer pins are on M6. They are
+packed two M6 tracks apart from 1.2 um above the notch corner, so that their
+port buffers and the output register sit in the strip under the notch, under
+10 um from the pins. ``clk`` is moved after global placement to the mean x of
+the flops.
 
 12.4 Power grid
 ---------------
