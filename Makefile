@@ -41,6 +41,8 @@ include tools/checks.mk
 include flow/settings.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
+
 
 # ------------------------------------------------------------------------------
 # Model and test cases

@@ -18,27 +18,54 @@ level whose budgets must add up.
 ========
 
 ``make views`` writes the hand-off views into ``build/views`` from the
-signed-off layout. The table below lists them.
+routed files of the layout, and then reads each one back. It never reruns a
+layout stage, so ``make route`` must come first. The table below lists the
+views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
    * - File
      - Contents
    * - ``fhtx.gds``
-     - layout, cells as instances, SRAMs as the kit's abstracts
+     - layout as sign-off reads it, cells as instances of the kit's
+       layouts, SRAMs as empty cells
    * - ``fhtx.lef``
-     - abstract with the L-shaped outline, pins and obstructions
+     - abstract: outline box with the notch obstructed on every layer but
+       an M6 strip in front of the framer pins, signal pins on M4 to M7,
+       VDD and VSS on M9, obstructions over the routed area
    * - ``fhtx_slow.lib``, ``fhtx_fast.lib``, ``fhtx_typ.lib``
-     - timing views at SS, FF and TT, each written in a session of its
-       own and without the input driver, which the level above times
+     - timing views in ``func`` at SS, FF and TT, with the block's
+       leakage, each written in a session of its own and without the
+       input driver, which the level above times
    * - ``fhtx.v``
      - final netlist, taps and fill left out
-   * - ``fhtx.spef``
-     - parasitics of the final layout
-   * - ``fhtx.sdc``
-     - constraints of both modes
+   * - ``fhtx_slow.spef``, ``fhtx_fast.spef``, ``fhtx_typ.spef``
+     - parasitics of the final layout for each corner
+   * - ``fhtx_func.sdc``, ``fhtx_shift.sdc``
+     - constraints of each mode as signed off, written flat at SS
+   * - ``readback.txt``
+     - result of the readback
+
+The LEF macro is a rectangle, and the kit's technology has no overlap layer
+to draw an L, so the notch is given as an obstruction on every layer rather
+than as a cut-out. On M6 a strip of the notch stays open in front of the
+framer pins, from the notch floor to a micron above the highest pin, so that
+the framer's wires reach them from the notch.
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same values, as in sign-off, which extracts the routed layout once for SS,
+TT and FF. In the SDC files the port budgets count from the register that
+lies nearest the mean clock arrival at SS.
+
+The readback loads the LEF and Liberty in OpenROAD, links the netlist
+against the kit's LEF and Liberty of each corner, and checks that each SPEF
+annotates every net with a load. It also holds the abstract's pins to the
+netlist's ports and the die's edges, the timing views' arcs to the ports
+that the ``func`` budgets name, and the GDS's outline and cells to the
+routed DEF. ``make views-fault`` breaks a copy of the fast SPEF and passes
+only if the readback then fails.
 
 The SRAM macros have a typical timing view only. Figures that depend on
 them, at every corner, are estimates, and the constraints derate them by

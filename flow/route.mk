@@ -165,26 +165,3 @@ route: final gds
 check-vt: $(FLOW_REPORTS)/vt_14_eco.txt $(FLOW_REPORTS)/vt_15_vt_recover.txt
 
 check-clock: $(FLOW_REPORTS)/clock_15_vt_recover.txt
-
-# ------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------
-
-VIEW_DIR ?= build/views
-
-# Each corner's timing view is written in a session of its own.
-$(VIEW_DIR)/fhtx_%.lib: $(PNR_DIR)/final.spef flow/views.tcl $(FLOW_SDC)
-	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) STAGE_THREADS=4 \
-	    $(PNR) -no_splash -threads 4 -exit flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/logs/views_$*.log; exit 1; }
-
-$(VIEW_DIR)/fhtx.lef: $(VIEW_DIR)/fhtx_slow.lib
-
-.PHONY: views
-views: $(VIEW_DIR)/fhtx_slow.lib $(VIEW_DIR)/fhtx_fast.lib $(VIEW_DIR)/fhtx_typ.lib \
-       $(VIEW_DIR)/fhtx.lef $(PNR_DIR)/final.gds
-	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/fhtx.gds
-	cp $(PNR_DIR)/final.v $(VIEW_DIR)/fhtx.v
-	cp $(PNR_DIR)/final.spef $(VIEW_DIR)/fhtx.spef
-	cp $(FLOW_SDC) $(VIEW_DIR)/fhtx.sdc

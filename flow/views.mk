@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------
+# views.mk : hand-off views of the routed block and their readback
+# ------------------------------------------------------------------
+
+# Included by the Makefile after route.mk. It uses PNR_DIR, the exports
+# of settings.mk, OPENROAD and GDS_PYTHON of the flow includes and the
+# content stamps of the Makefile.
+
+# ------------------------------------------------------------------
+# Common settings
+# ------------------------------------------------------------------
+
+VIEW_DIR     ?= build/views
+VIEW_THREADS ?= 4
+VIEW_CORNERS  = slow fast typ
+VIEW_MODES    = func shift
+
+VIEW_FILES = fhtx.gds fhtx.lef fhtx.v \
+             $(foreach corner,$(VIEW_CORNERS),fhtx_$(corner).lib fhtx_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),fhtx_$(mode).sdc)
+
+VIEW_COMMON = flow/views.tcl flow/route_setup.tcl flow/outline.tcl $(FLOW_SDC)
+
+# The views take the routed files as they stand and never rerun a layout
+# stage, so `make route` must come first. A stamp of their content stands
+# in for them as the prerequisite, because the files themselves would
+# pull in the stage rules of route.mk.
+VIEW_ROUTED = $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+
+$(VIEW_DIR)/stamps/routed.sha: FORCE
+	@for file in $(VIEW_ROUTED); do \
+	    test -f $$file || { echo "views: no $$file, run make route first"; exit 1; }; \
+	done
+	$(call content_stamp,$(VIEW_ROUTED))
+
+# One router session a step, with VIEW_STEP and the corner or mode. A
+# failed step removes the files $(3), which it may have left half done.
+define view_session
+	@mkdir -p $(VIEW_DIR)/logs
+	@echo "views $(2)"
+	@start=$$(date +%s); \
+	$(1) VIEW_DIR=$(VIEW_DIR) STAGE_THREADS=$(VIEW_THREADS) \
+	    $(PNR) -no_splash -threads $(VIEW_THREADS) -exit flow/views.tcl > $(VIEW_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/logs/$(2).log; rm -f $(3); exit 1; }; \
+	grep -h '^views:' $(VIEW_DIR)/logs/$(2).log || true; \
+	echo "views $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# SPEF and timing view of each corner, one session each
+$(VIEW_DIR)/fhtx_%.lib $(VIEW_DIR)/fhtx_%.spef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
+	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$*,timing_$*,$(VIEW_DIR)/fhtx_$*.lib $(VIEW_DIR)/fhtx_$*.spef)
+
+# Each mode's constraints at the slow corner, on its SPEF
+$(VIEW_DIR)/fhtx_%.sdc: $(VIEW_DIR)/fhtx_slow.spef $(VIEW_COMMON)
+	$(call view_session,VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=$*,constraints_$*,$@)
+
+$(VIEW_DIR)/fhtx.lef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
+	$(call view_session,VIEW_STEP=abstract VIEW_CORNER=slow,abstract,$@)
+
+$(VIEW_DIR)/fhtx.gds: $(VIEW_DIR)/stamps/routed.sha
+	cp $(PNR_DIR)/final.gds $@
+
+$(VIEW_DIR)/fhtx.v: $(VIEW_DIR)/stamps/routed.sha
+	cp $(PNR_DIR)/final.v $@
+
+# ------------------------------------------------------------------
+# Readback
+# ------------------------------------------------------------------
+
+# Reads the views in folder $(1) with OpenROAD and KLayout, and keeps
+# their PASS, FAIL and note lines in $(1)/readback.log. It sets status
+# to 1 on any FAIL, and on a script that stops before its summary. The
+# routed DEF gives the outline and the cell count that the views are
+# held to.
+view_readback = \
+	mkdir -p $(1)/logs; \
+	READ_DIR=$(1) READ_DEF=$(PNR_DIR)/final.def STAGE_THREADS=$(VIEW_THREADS) \
+	    $(OPENROAD) -no_splash -threads $(VIEW_THREADS) -exit flow/read_views.tcl \
+	    > $(1)/logs/read_views.log 2>&1 || status=1; \
+	$(GDS_PYTHON) flow/read_gds.py --gds $(1)/fhtx.gds --def $(PNR_DIR)/final.def \
+	    > $(1)/logs/read_gds.log 2>&1 || status=1; \
+	for log in read_views read_gds; do \
+	    grep -E '^(PASS|FAIL|note|read_views:|read_gds:)' $(1)/logs/$$log.log || true; \
+	    grep -q "^$$log:" $(1)/logs/$$log.log || { tail -n 20 $(1)/logs/$$log.log; status=1; }; \
+	done > $(1)/readback.log
+
+$(VIEW_DIR)/readback.txt: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) flow/read_views.tcl flow/read_gds.py
+	@echo "views readback"
+	@start=$$(date +%s); status=0; \
+	$(call view_readback,$(VIEW_DIR)); \
+	cat $(VIEW_DIR)/readback.log; \
+	echo "views readback took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi; \
+	cp $(VIEW_DIR)/readback.log $@
+
+# The readback must fail on a copy of the views whose fast SPEF lacks
+# its first net. The other views are links to the good ones.
+VIEW_FAULT_DIR = $(VIEW_DIR)/fault
+
+views-fault: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) flow/read_views.tcl flow/read_gds.py
+	@rm -rf $(VIEW_FAULT_DIR)
+	@mkdir -p $(VIEW_FAULT_DIR)
+	@for file in $(VIEW_FILES); do ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_FAULT_DIR)/$$file; done
+	@rm $(VIEW_FAULT_DIR)/fhtx_fast.spef
+	@awk '/^\*NAME_MAP/ { mapped = 1 } \
+	     mapped && /^\*[0-9]+ / { names[$$1] = $$2 } \
+	     /^\*D_NET/ && !done { skip = 1; print "views-fault: fhtx_fast.spef without net " names[$$2] } \
+	     !skip { print > "$(VIEW_FAULT_DIR)/fhtx_fast.spef" } \
+	     skip && /^\*END/ { skip = 0; done = 1 }' $(VIEW_DIR)/fhtx_fast.spef
+	@status=0; \
+	$(call view_readback,$(VIEW_FAULT_DIR)); \
+	grep -E '^(FAIL|read_views:|read_gds:)' $(VIEW_FAULT_DIR)/readback.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL spef_fast' $(VIEW_FAULT_DIR)/readback.log; then \
+	    echo "the readback did not fail its spef_fast item on the broken SPEF"; exit 1; fi; \
+	echo "the readback fails on the broken SPEF as it must"
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: views views-fault
+
+# Every view, then the readback of each
+views: $(VIEW_DIR)/readback.txt

@@ -95,8 +95,8 @@ with their planted faults, the equivalence check of the placed netlist, and
 the early sign-off. `make signoff` rebuilds the layout to GDS from the
 committed files, runs the whole sign-off and then the own checks on the
 final netlist. `make views` writes the hand-off views (GDS, LEF, Liberty at
-SS, FF and TT, netlist, SPEF, SDC), which the
-[integration notes](doc/integration.rst) describe.
+SS, FF and TT, netlist, SPEF, SDC) from the routed layout and reads each one
+back, as the [integration notes](doc/integration.rst) describe.
 
 Tools needed on the machine: `signoff` (the project's sign-off command;
 only its SIGNOFF PASS signs the design off), OpenROAD, Yosys, KLayout,
