@@ -42,6 +42,7 @@ include flow/settings.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
+include flow/picture.mk
 
 
 # ------------------------------------------------------------------------------
