@@ -71,29 +71,179 @@ The SRAM macros have a typical timing view only. Figures that depend on
 them, at every corner, are estimates, and the constraints derate them by
 10% each way.
 
-3. Placement at the top
-=======================
+3. Outline and pins
+===================
 
-The outline is an L whose notch at the northeast corner is left for the
-framer's packet buffer. The framer stream's pins lie on the notch's vertical
-edge, the layer stream's on the west edge, and the clock, reset and scan
-pins on the south edge. The block routes signals on M1 to M7; M8 and M9
-carry only its supply mesh, whose M9 straps are the block's VDD and VSS
-pins. The top joins them from above.
+The block is an L: a bounding box of 216.27 x 144.18 um with a notch at the
+northeast corner above x = 129.762 um and y = 79.380 um, left for the
+framer's packet buffer. The notch holds no row, cell, wire or supply shape.
+The core lies 1.08 um inside the die. The block routes signals on M1 to M7,
+and M8 and M9 carry only its supply mesh. The table below gives the pins by
+side and layer.
 
-4. Clock and reset
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 24 20
+
+   * - Ports
+     - Edge
+     - Span (um)
+     - Layers
+   * - ``lm_*`` (133)
+     - west
+     - y 4.08 to 54.82
+     - M4 and M6, alternating
+   * - ``fh_*`` (69)
+     - notch's vertical edge, x 129.762
+     - y 80.58 to 89.28
+     - M6
+   * - ``scan_in``, ``scan_out`` (32), ``rst_n``, ``scan_en``
+     - south
+     - x 4.08 to 74.02
+     - M5 and M7, alternating
+   * - ``clk``
+     - south
+     - x 104.7
+     - M7
+   * - ``VDD``, ``VSS`` (10 straps each)
+     - M9 straps over the L
+     - 1.6 um wide, 21.6 um pitch
+     - M9
+
+The framer pins are packed at the foot of the notch edge, two M6 tracks
+apart, with their port buffers and the output register in the strip under
+the notch. The level above reaches them on M6 from the notch, where the
+abstract leaves a strip open.
+
+4. Supply
+=========
+
+VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
+straps, an M8 and M9 mesh), and the top joins them from above. The
+requirements allow 3% of static drop per rail. Run signoff-06 measured 0.61%
+on VDD and 0.73% on VSS at the workload, fed at the M9 straps as ideal
+sources, with 6 mW for each 256x128 SRAM and 2 mW for each 256x32. This is
+the block's own drop: in a hierarchy the drops of the levels add, so the top
+must hold its own share of the supply budget outside this figure.
+
+5. Clock and reset
 ==================
 
 ``clk`` is the only clock: 904 ps in ``func`` and 10 ns in ``shift``. The
-block's tree is built from the south-edge pin, and the port registers lie
-within a few picoseconds of the mean clock arrival, which the port budgets
-of the interface specification count from. ``rst_n`` is synchronous and is
-registered at its pin, so the top distributes it as data with 450 ps of
-budget outside the block.
+block's tree is built from the south-edge pin. The table below gives its
+arrival at the 4,034 register and 8 SRAM clock pins from the routed layout of
+run signoff-06, which the timing views carry as the clock pin's latency.
 
-5. Supply
-=========
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
 
-The limit of 3% static drop per rail is the block's alone. In a hierarchy
-the drops of the levels add, so the top must keep its own share of the
-supply budget outside this figure.
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - SS
+     - 182.6
+     - 196.6
+     - 188.8
+     - 14.0
+   * - FF
+     - 108.6
+     - 118.9
+     - 114.5
+     - 10.3
+
+The port budgets count from the mean arrival, and the port registers lie
+within 6.5 ps of it at SS. ``rst_n`` is synchronous and registered at its
+pin, so the top distributes it as data. ``lm_ready`` and ``fh_valid`` are
+low from the first edge that samples ``rst_n`` low until at least four
+cycles after its release, and the engine discards REs until the second
+``lm_slot`` RE after reset (Vihuela-FHTX interface specification,
+section 5).
+
+6. Port budgets
+===============
+
+Each budget is the delay that the level above takes outside the block, from
+or to the clock edge at the pin, as the table below gives. The block meets
+the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Ports
+     - Mode
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``lm_*``
+     - ``func``
+     - 0 and 0.490
+     - 0 and 0.490
+   * - ``fh_*``
+     - ``func``
+     - 0 and 0.320
+     - 0 and 0.320
+   * - ``rst_n``
+     - ``func``
+     - 0 and 0.450
+     - none
+   * - ``scan_*``
+     - ``func``
+     - 0 and 0.450
+     - 0 and 0.450
+   * - every port but ``clk``
+     - ``shift``
+     - 0 and 4.0
+     - 0 and 4.0
+
+Every input is driven by a BUFx2 in RVT and every output drives 4 fF. In
+``func``, ``scan_en`` is 0 by case analysis.
+
+7. Scan
+=======
+
+Every flop is a scan flop, in 16 chains of 251 or 252 flops from
+``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` on every scan enable and
+clock gate. The scan flop has only an inverted output, so data is inverted
+at each flop along a chain. Shift runs in mode ``shift`` at 10 ns.
+
+8. Timing views
+===============
+
+The timing views are written in mode ``func`` at SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C), and at TT (0.70 V, 25 C) for power, each in a session of its
+own. The SRAM macros have a typical timing view only, read at every corner
+and derated by 10% each way, so every figure that rests on them is an
+estimate. The views carry the block's leakage at each corner, SRAMs
+included.
+
+9. Vt mix and leakage
+=====================
+
+The routed layout is recovered to higher Vt where every scene keeps its
+slack, and the recovered database is the one signed off. The table below
+gives the cell count by Vt and the leakage of the standard cells at TT
+before and after recovery, from run signoff-06. The SRAMs add 1,031.2 uW by
+their typical view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Database
+     - SLVT
+     - LVT
+     - RVT
+     - Cell leakage
+   * - before recovery
+     - 3,366 (12.15%)
+     - 9,466 (34.17%)
+     - 14,872 (53.68%)
+     - 45.9 uW
+   * - after recovery
+     - 974 (3.52%)
+     - 6,682 (24.12%)
+     - 20,048 (72.37%)
+     - 20.4 uW

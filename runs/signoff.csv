@@ -1,15 +1,15 @@
 name,figure,value
 fhtx,bench_msps,132.86
 fhtx,bench_prb_latency_cycles,31
-fhtx,cell_area_um2,4219.57
+fhtx,cell_area_um2,4224.04
 fhtx,core_area_um2,30407.9
 fhtx,die_area_um2,31181.8
 fhtx,excepted_endpoints,0
 fhtx,exceptions,1
-fhtx,hold_slack_ns,0.008766
+fhtx,hold_slack_ns,0.007819
 fhtx,period_ns,0.904
-fhtx,power_mw,78.6716
-fhtx,setup_slack_ns,0.019292
+fhtx,power_mw,78.7538
+fhtx,setup_slack_ns,0.020997
 fhtx,synth_cells,24747
 fhtx,timed_endpoints,21745
-fhtx,wire_length_um,171552
+fhtx,wire_length_um,167920

@@ -462,7 +462,9 @@ clock gates behind a wrapper, with ``scan_en`` on their test enable.
 The first synthesis and placement counted the cells at each lane count, and
 ``LANES`` was set to the value whose placed count comes nearest the planned
 50,000. The table below gives the counts, from the synthesis at SS with
-SLVT, LVT and RVT and from the placement on the outline of section 12.
+SLVT, LVT and RVT and from the placement on the first outline of the plan
+(234.9 x 156.6 um). On the outline of section 12 the routed block has 27,704
+cells (run signoff-06).
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +674,38 @@ Signals route on M1 to M7, and M8 and M9 carry only the supplies. The grid
 has M1 and M2 rails, straps on M5 (2.7 um pitch), M6 (5.4 um) and M7
 (10.8 um), and a mesh on M8 (10.8 um) and M9 (21.6 um) whose M9 straps are
 the block's supply pins. The M6 to M7 and M7 to M8 vias use a cut pitch of
-0.078 um and the M8 to M9 vias 0.114 um, which the design rules need.
-Static IR drop is at most 3% per rail at the workload's power, with 6 mW for
-each 256x128 macro and 2 mW for each 256x32.
+0.078 um and the M8 to M9 vias 0.114 um, which the design rules need. The
+SRAMs' M4 supply pins meet the M5 straps that pass over them, and this
+connection is made for every orientation in which an SRAM stands (R0 and MY
+here). Static IR drop is at most 3% per rail at the workload's power, with
+6 mW for each 256x128 macro and 2 mW for each 256x32. Run signoff-06
+measured 0.61% on VDD and 0.73% on VSS.
 
+12.5 Vt mix and leakage
+-----------------------
+
+The routed layout is recovered to higher Vt where every scene keeps 15 ps of
+setup and 5 ps of hold slack. The table below gives the cell count by Vt and
+the leakage of the standard cells at TT before and after recovery, from run
+signoff-06. The limits are at most 32% SLVT and at least 30% RVT by count,
+after recovery. The SRAMs add 1,031.2 uW by their typical view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Database
+     - SLVT
+     - LVT
+     - RVT
+     - Cell leakage
+   * - before recovery
+     - 3,366 (12.15%)
+     - 9,466 (34.17%)
+     - 14,872 (53.68%)
+     - 45.9 uW
+   * - after recovery
+     - 974 (3.52%)
+     - 6,682 (24.12%)
+     - 20,048 (72.37%)
+     - 20.4 uW

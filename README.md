@@ -9,35 +9,40 @@ PRB and sends them to the fronthaul framer as block floating point. It is a
 flat ASAP7 block at 1105.92 MHz (904 ps) with eight SRAM macros, an L-shaped
 outline, full scan and clock gating.
 
-![Routed layout](runs/final.png)
+![Routed layout, cells coloured by unit](runs/final_units.png)
 
 The design is specified in the [Vihuela-FHTX engine datasheet](spec/fhtx.rst),
 with its ports, handshakes and reset in the
 [Vihuela-FHTX interface specification](doc/interface.rst). The review
 findings and their tests are in the [design review table](doc/design_review.rst),
-the test plan in the [verification plan](doc/verification.rst), and the runs
-in [runs/](runs/).
+the test plan in the [verification plan](doc/verification.rst), the notes
+for the level above in the [integration notes](doc/integration.rst), and the
+runs in [runs/](runs/).
 
 ## Status
 
-The whole sign-off gives **SIGNOFF PASS**: run signoff-04 recorded it on
-the layout of the RTL change of commit 1017205 with port buffers (figures
-in [runs/signoff.csv](runs/signoff.csv)). The design is **not signed off**,
-because one target that the project's own scripts measure is missed: the
-utilization over the L-shaped core is 46.2% against 54%. It stays listed in
-[signoff/pending](signoff/pending) with its cause (Vihuela-FHTX engine datasheet, section 12.1):
-the outline that 54% asks for would put the 84 um weight macros into the
-notch, and three arrangements that keep them out were tried. Every other own
-check passes on the final netlist: scan shift through all sixteen chains,
-the four-state reset check, equivalence to the RTL, the Vt mix, the clock
-arrival at the SRAM pins and port registers, and the notch keep-out.
-
-By class, run signoff-04 has no failing item in setup, hold, electrical,
-clocks, routing, DRC, LVS, IR, power or function; the one miss is the
-utilization above.
+The block is **signed off**. The whole sign-off gives **SIGNOFF PASS** in
+both modes at SS, TT and FF (run signoff-06, layout of commit 5851508,
+figures in [runs/signoff.csv](runs/signoff.csv)), and every own check
+passes on the final netlist and DEF: the floorplan check (utilization
+54.27% of the L-shaped core, the notch empty, pin sides, SRAM orientation
+and pairs), scan shift through all sixteen chains, the four-state reset
+check, equivalence to the RTL, the Vt mix and the clock arrival at the SRAM
+pins and port registers. [signoff/pending](signoff/pending) is empty.
 
 The block is one flat level, so its timing is flat: one netlist and one set
-of parasitics hold every register, clock gate and SRAM pin.
+of parasitics hold every register, clock gate and SRAM pin. Figures that
+depend on the SRAMs rest on their typical-only views and are estimates.
+
+### Outline
+
+The outline is an L of 216.27 x 144.18 um (534 rows, 31,182 um2 of
+bounding box against a limit of 31,600 um2) with the notch corner at
+x = 129.762 um, y = 79.380 um. It is the tallest L on the row grid at which
+the cells after the tree and repair fill 54% of the core (datasheet,
+section 12.1). The six weight SRAMs stand west of the notch in a row at the
+north, in three facing pairs with 9.072 um channels, and the band below them
+joins the strip under the notch (section 12.2).
 
 ### RTL freeze
 
@@ -45,16 +50,7 @@ The RTL was frozen at commit e2b401a, which set `LANES` to 5. A later
 change of the RTL needs a reason from a report, a review or a failing test,
 named in its commit. One change followed, at commit 1017205, for the two
 faults of the review of the later decisions (design review table, L1 and
-L2): `lm_ready` and `fh_valid` now fall at the first edge that samples
-`rst_n` low, and the output flags are reset.
-
-The outline that 54% would set for the frozen netlist (4,289 um2 of cells,
-125 um2 of taps and 9,129 um2 of macros in run signoff-04, over a core
-1.08 um inside the die) is an L of 217.5 x 145.0 um, 25,857 um2 of die,
-with the notch corner at x = 130.49 um, y = 79.74 um. That notch floor lies
-under the weight macro tops, so the outline is frozen instead at the lowest
-one that clears them: an L of 234.9 x 156.6 um, 30,164 um2 of die, with the
-notch corner at x = 140.94 um, y = 86.13 um.
+L2). The re-floorplan at the 54% outline changed no RTL.
 
 ## Targets and results
 
@@ -63,24 +59,22 @@ measured, with the run that gave it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS | 904 ps, met in both modes | +21.7 ps in func | signoff-04 |
-| Hold at FF | met in both modes | +2.9 ps | signoff-04 |
-| Throughput | at least 92 REs per us | 132.86 | signoff-04, bench workload |
-| PRB latency | at most 36 cycles | 31 | signoff-04, bench workload |
-| Size | about 50,000 placed cells | 28,181 placed (plan corrected to about 30,000, datasheet section 11) | signoff-04 |
-| Utilization over the L | 54% | 46.2%, pending | signoff-04, floorplan check |
-| Outline | L, 1.5:1, notch 40% x 45% at the northeast | 234.9 x 156.6 um, notch corner at 140.94, 86.13 | route-04 |
-| Static IR drop | 3% per rail | 0.62% VDD, 0.72% VSS | signoff-04 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.20%, LVT 24.01%, RVT 72.78% (before: 20.78%, 27.06%, 52.16%) | signoff-04 |
-| Leakage at TT | reported | cells 21.0 uW after recovery (68.1 uW before); SRAMs 1,031 uW by their typical view | signoff-04 |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-04 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-04 |
-| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-04 |
-| Equivalence | routed netlist equal to the RTL | proved | signoff-04 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; utilization pending | signoff-04 |
-
-Figures that depend on the SRAMs rest on their typical-only views and are
-estimates.
+| Setup at SS | 904 ps, met in both modes | +21.0 ps in func | signoff-06 |
+| Hold at FF | met in both modes | +7.8 ps (ECO target 8 ps) | signoff-06 |
+| Throughput | at least 92 REs per us | 132.86 | signoff-06, bench workload |
+| PRB latency | at most 36 cycles | 31 | signoff-06, bench workload |
+| Size | about 50,000 placed cells | 27,704 placed (plan corrected to about 30,000, datasheet section 11) | signoff-06 |
+| Utilization over the L | 54% | 54.27% | signoff-06, floorplan check |
+| Die area | at most 31,600 um2 | 31,182 um2 | signoff-06 |
+| Outline | L, 1.5:1, notch 40% x 45% at the northeast | 216.27 x 144.18 um, notch corner at 129.762, 79.380 | signoff-06, floorplan check |
+| Static IR drop | 3% per rail | 0.61% VDD, 0.73% VSS | signoff-06 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.52%, LVT 24.12%, RVT 72.37% (before: 12.15%, 34.17%, 53.68%) | signoff-06 |
+| Leakage at TT | reported | cells 20.4 uW after recovery (45.9 uW before); SRAMs 1,031 uW by their typical view | signoff-06 |
+| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-06 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-06 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-06 |
+| Equivalence | routed netlist equal to the RTL | proved | signoff-06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-06 |
 
 ## Build and test
 
