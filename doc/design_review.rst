@@ -229,7 +229,8 @@ fix, the test or run that covers it, and its state.
      - pin access ahead of routing, the routed framer paths at SS, and the
        floorplan check's pin item (M6 only)
      - closed: no cell pin without access, every framer net routed, worst
-       framer output +207.4 ps at SS (run route-05)
+       framer output +327.3 ps at SS (run signoff-06; +207.4 ps before the
+       pins were packed, run signoff-05)
    * - F5
      - A supply connection written for ``R0`` and ``MY`` leaves an SRAM that
        is flipped about the x axis unconnected.
@@ -238,7 +239,8 @@ fix, the test or run that covers it, and its state.
        (R0 and MY in this floorplan).
      - the floorplan check's supply item in CI, and the sign-off power grid
        check
-     - closed: every supply pin on its net; IR drop in run signoff-05
+     - closed: every supply pin on its net; IR drop 0.61% and 0.73% (run
+       signoff-06)
 
 5. Review of the settled floorplan
 ==================================
@@ -289,7 +291,7 @@ them in the same form as above.
        must reach 54%.
      - the floorplan check on the placed and the routed layout
      - closed: placed 54.12% with the allowance and 53.93% one row taller;
-       routed in run signoff-06
+       routed 54.27% (run signoff-06)
    * - R4
      - All framer pins faced the easternmost weight macro, between y = 85.4
        and 141.2 um, so the placer put some port buffers in the east channel
@@ -301,8 +303,8 @@ them in the same form as above.
        router's markers off the notch edge apart.
      - the port buffers' places, the routed framer paths at SS and the
        markers off the notch edge
-     - closed: every framer port buffer in the strip (x 129.8 um), markers
-       in run signoff-06
+     - closed: every framer port buffer in the strip (x 129.8 um); of the
+       router's 138 markers none lies off the notch edge (run signoff-06)
    * - R5
      - The floorplan check's supply item looked only at net assignment, so
        an SRAM whose orientation the supply grid missed still passed.

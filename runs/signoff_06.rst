@@ -84,6 +84,10 @@ outline.
      - 171,552 um
      - 167,920 um
 
+The worst path to a framer output has +327.3 ps at SS in the flow's final
+timing, against +207.4 ps in run signoff-05, where the pins reached up the
+notch edge and some port buffers stood in the east channel.
+
 The router's checker left 138 markers, all at the framer pins on the notch
 edge, where it takes the notch for an obstruction, and none elsewhere. The
 sign-off's routing and DRC checks found no violation.
