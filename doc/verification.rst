@@ -141,9 +141,13 @@ check fails on it. The table below lists them.
        the second, then compares 64 beats with the model
      - the reset of the start-up counter behind ``lm_ready`` removed
    * - ``check-floorplan``
-     - utilization over the L, nothing in the notch, pin sides, macro
-       channels, chains, the scan enable tree, supplies and layers
-     - a cell moved into the notch
+     - utilization over the L (placed with the tree allowance and falling
+       under the target one row taller, routed at the target), nothing in
+       the notch, pins on the free stretches of their edges, SRAM pairs and
+       channels, chains, the scan enable tree, supplies and both grids
+       reaching every instance, and layers
+     - a cell moved into the notch; ``lm_data[0]`` moved to the north-west
+       corner; the supply vias over the mirrored SRAMs taken out
    * - ``check-vt``
      - SLVT at most 32% and RVT at least 30% of cells, and leakage at TT,
        before and after recovery
@@ -152,3 +156,8 @@ check fails on it. The table below lists them.
      - every register and SRAM clock pin reached, SRAM pins and port
        registers within 5% of the period of the mean arrival
      - one weight SRAM clocked straight from the port
+   * - ``views``
+     - reads back every hand-off view: LEF and Liberty load, the netlist
+       links against each corner, each SPEF annotates every loaded net,
+       pins on their edges, the GDS's outline and cells against the DEF
+     - the first net dropped from a copy of the fast SPEF

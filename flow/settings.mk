@@ -106,8 +106,10 @@ export ECO_HOLD_TARGET_PS  = 8
 # slack, and the limits of the mix are checked on the result. Each
 # swap is judged on its own paths with a further local margin, and a
 # cell is tried only if its slack exceeds the local floor by the guard.
+# Hold keeps the ECO's target and a picosecond more, because sign-off
+# read hold 0.2 ps under the flow on the recovered layout.
 export VT_SETUP_KEEP_PS   = 15
-export VT_HOLD_KEEP_PS    = 5
+export VT_HOLD_KEEP_PS    = 9
 export VT_LOCAL_MARGIN_PS = 5
 export VT_GUARD_PS        = 5
 export VT_SLVT_MAX_PCT    = 32

@@ -6,7 +6,7 @@ fhtx,core_area_um2,30407.9
 fhtx,die_area_um2,31181.8
 fhtx,excepted_endpoints,0
 fhtx,exceptions,1
-fhtx,hold_slack_ns,0.007819
+fhtx,hold_slack_ns,0.009084
 fhtx,period_ns,0.904
 fhtx,power_mw,78.7538
 fhtx,setup_slack_ns,0.020997
