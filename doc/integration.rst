@@ -9,8 +9,8 @@ fhtx integration notes
 1. Block
 ========
 
-These notes describe release 1.0, whose figures come from run signoff-07, a
-clean checkout of commit 54b948a.
+These notes describe release 1.0, whose figures come from run signoff-09, a
+clean checkout of commit 48a931b.
 
 fhtx is one flat hardened block with the top module ``fhtx``. Its timing
 inside the block is flat: every register, clock gate and SRAM pin is timed
@@ -123,7 +123,7 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-07 measured 0.61%
+requirements allow 3% of static drop per rail. Run signoff-09 measured 0.61%
 on VDD and 0.73% on VSS at the workload, fed at the M9 straps as ideal
 sources, with 6 mW for each 256x128 SRAM and 2 mW for each 256x32. This is
 the block's own drop: in a hierarchy the drops of the levels add, so the top
@@ -135,7 +135,7 @@ must hold its own share of the supply budget outside this figure.
 ``clk`` is the only clock: 904 ps in ``func`` and 10 ns in ``shift``. The
 block's tree is built from the south-edge pin. The table below gives its
 arrival at the 4,034 register and 8 SRAM clock pins from the routed layout of
-run signoff-07, which the timing views carry as the clock pin's latency.
+run signoff-09, which the timing views carry as the clock pin's latency.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, from run signoff-07. The SRAMs add 1,031.2 uW by
+before and after recovery, from run signoff-09. The SRAMs add 1,031.2 uW by
 their typical view.
 
 .. list-table::

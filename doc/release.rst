@@ -14,8 +14,8 @@ engine: one flat hardened ASAP7 block at 1105.92 MHz (904 ps) with eight
 SRAM macros, an L-shaped outline of 216.27 x 144.18 um with the notch at the
 northeast, full scan in 16 chains and clock gating. Release 1.0 is the
 commit tagged ``v1.0`` on main. Its layout, sign-off and views come from
-a clean checkout of commit 54b948a with an empty build folder, run
-signoff-07, whose record is runs/signoff_07.rst. The tagged commit adds only
+a clean checkout of commit 48a931b with an empty build folder, run
+signoff-09, whose record is runs/signoff_09.rst. The tagged commit adds only
 documents and run records to it.
 
 2. Signed off
@@ -23,7 +23,7 @@ documents and run records to it.
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` in modes ``func``
 and ``shift`` at SS, TT and FF, and every own check passes on the final
-netlist and DEF. The table below gives the main figures of run signoff-07.
+netlist and DEF. The table below gives the main figures of run signoff-09.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +31,13 @@ netlist and DEF. The table below gives the main figures of run signoff-07.
 
    * - Figure
      - Limit
-     - Run signoff-07
+     - Run signoff-09
    * - setup slack, func at SS
      - at least 0
      - +21.0 ps
    * - hold slack at FF, both modes
      - at least 0
-     - +7.8 ps
+     - +9.1 ps
    * - static IR drop, VDD and VSS
      - at most 3%
      - 0.61% and 0.73%
@@ -63,9 +63,10 @@ netlist and DEF. The table below gives the main figures of run signoff-07.
 No item of the sign-off or of the own checks fails, and the pending list is
 empty. The points below are weaker than the figures above suggest.
 
-- Hold at FF is 7.8 ps in sign-off, 0.2 ps under the ECO stage's target of
-  8 ps, which allows for the 4 to 6 ps that flat timing at a top may lose.
-  The Vt recovery after the ECO stage keeps only 5 ps of hold.
+- Hold at FF is 9.1 ps in sign-off, against the ECO stage's target of 8 ps,
+  which allows for the 4 to 6 ps that flat timing at a top may lose. That
+  loss is taken from the sign-off notes, not measured: no flat timing of a
+  top was run.
 - The SRAMs have typical-only timing views, so SRAM paths, the SRAMs' power
   and the IR drop near them are estimates at every corner.
 - The router's own checker leaves 138 markers on the framer pins at the

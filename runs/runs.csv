@@ -26,3 +26,4 @@ signoff-05,signoff,24747,216.3x144.2,0.62,C,19.3,0.0,8.8,0,0,4219.6,54.25,signof
 signoff-06,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,7.8,0,0,4224.0,54.27,signoff_06.rst
 signoff-07,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,7.8,0,0,4224.0,54.27,signoff_07.rst
 signoff-08,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_08.rst
+signoff-09,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_09.rst

@@ -130,6 +130,8 @@ flat timing at a top reads hold inside a block 4 to 6 ps worse than the block
 alone. The routed database already had 9.2 ps, so the ECO stage changed
 nothing, and the Vt recovery, which keeps 5 ps of hold, left 8.0 ps in the
 flow and 7.8 ps in sign-off: 0.2 ps under the stated target, with hold met.
+Run signoff-08 raised the hold that the recovery keeps and restored the
+target.
 The thinnest hold paths, from the flow's report at FF in ``func``, are all
 scan shift paths from a flop's output to the next flop's scan input, as the
 table below shows.

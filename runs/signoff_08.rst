@@ -49,7 +49,7 @@ their planted faults. The table below compares it with run signoff-06.
      - 0.61% and 0.73%
      - 0.61% and 0.73%
 
-The recovery kept the register of the thinnest path at its Vt and swapped
-another of the same count instead. The thinnest hold paths at FF in the
+The counts by Vt are the same as in run signoff-06, and the leakage differs
+by 2 nW, so only a few swaps changed. The thinnest hold paths at FF in the
 flow's report are the same scan shift paths as before, the worst now at
 +9.2 ps.

@@ -464,7 +464,7 @@ The first synthesis and placement counted the cells at each lane count, and
 50,000. The table below gives the counts, from the synthesis at SS with
 SLVT, LVT and RVT and from the placement on the first outline of the plan
 (234.9 x 156.6 um). On the outline of section 12 the routed block has 27,704
-cells (run signoff-06).
+cells (run signoff-09).
 
 .. list-table::
    :header-rows: 1
@@ -678,16 +678,16 @@ the block's supply pins. The M6 to M7 and M7 to M8 vias use a cut pitch of
 SRAMs' M4 supply pins meet the M5 straps that pass over them, and this
 connection is made for every orientation in which an SRAM stands (R0 and MY
 here). Static IR drop is at most 3% per rail at the workload's power, with
-6 mW for each 256x128 macro and 2 mW for each 256x32. Run signoff-06
+6 mW for each 256x128 macro and 2 mW for each 256x32. Run signoff-09
 measured 0.61% on VDD and 0.73% on VSS.
 
 12.5 Vt mix and leakage
 -----------------------
 
 The routed layout is recovered to higher Vt where every scene keeps 15 ps of
-setup and 5 ps of hold slack. The table below gives the cell count by Vt and
+setup and 9 ps of hold slack. The table below gives the cell count by Vt and
 the leakage of the standard cells at TT before and after recovery, from run
-signoff-06. The limits are at most 32% SLVT and at least 30% RVT by count,
+signoff-09. The limits are at most 32% SLVT and at least 30% RVT by count,
 after recovery. The SRAMs add 1,031.2 uW by their typical view.
 
 .. list-table::

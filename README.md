@@ -29,10 +29,10 @@ L-shaped core, the notch empty, pin sides, SRAM orientation and pairs), scan
 shift through all sixteen chains, the four-state reset check, equivalence to
 the RTL, the Vt mix and the clock arrival at the SRAM pins and port
 registers. [signoff/pending](signoff/pending) is empty. Every figure below
-comes from run signoff-07, `make signoff` in a clean checkout of commit
-54b948a with an empty build folder (figures in
+comes from run signoff-09, `make signoff` in a clean checkout of commit
+48a931b with an empty build folder (figures in
 [runs/signoff.csv](runs/signoff.csv)); it reproduced the layout of run
-signoff-06 byte for byte.
+signoff-08 byte for byte.
 
 The block is one flat level, so its timing is flat: one netlist and one set
 of parasitics hold every register, clock gate and SRAM pin. Figures that
@@ -63,22 +63,22 @@ measured, with the run that gave it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS | 904 ps, met in both modes | +21.0 ps in func | signoff-07 |
-| Hold at FF | met in both modes | +7.8 ps (ECO target 8 ps) | signoff-07 |
-| Throughput | at least 92 REs per us | 132.86 | signoff-07, bench workload |
-| PRB latency | at most 36 cycles | 31 | signoff-07, bench workload |
-| Size | about 50,000 placed cells | 27,704 placed (plan corrected to about 30,000, datasheet section 11) | signoff-07 |
-| Utilization over the L | 54% | 54.27% | signoff-07, floorplan check |
-| Die area | at most 31,600 um2 | 31,182 um2 | signoff-07 |
-| Outline | L, 1.5:1, notch 40% x 45% at the northeast | 216.27 x 144.18 um, notch corner at 129.762, 79.380 | signoff-07, floorplan check |
-| Static IR drop | 3% per rail | 0.61% VDD, 0.73% VSS | signoff-07 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.52%, LVT 24.12%, RVT 72.37% (before: 12.15%, 34.17%, 53.68%) | signoff-07 |
-| Leakage at TT | reported | cells 20.4 uW after recovery (45.9 uW before); SRAMs 1,031 uW by their typical view | signoff-07 |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-07 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-07 |
-| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-07 |
-| Equivalence | routed netlist equal to the RTL | proved | signoff-07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-07 |
+| Setup at SS | 904 ps, met in both modes | +21.0 ps in func | signoff-09 |
+| Hold at FF | met in both modes | +9.1 ps (ECO target 8 ps) | signoff-09 |
+| Throughput | at least 92 REs per us | 132.86 | signoff-09, bench workload |
+| PRB latency | at most 36 cycles | 31 | signoff-09, bench workload |
+| Size | about 50,000 placed cells | 27,704 placed (plan corrected to about 30,000, datasheet section 11) | signoff-09 |
+| Utilization over the L | 54% | 54.27% | signoff-09, floorplan check |
+| Die area | at most 31,600 um2 | 31,182 um2 | signoff-09 |
+| Outline | L, 1.5:1, notch 40% x 45% at the northeast | 216.27 x 144.18 um, notch corner at 129.762, 79.380 | signoff-09, floorplan check |
+| Static IR drop | 3% per rail | 0.61% VDD, 0.73% VSS | signoff-09 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.52%, LVT 24.12%, RVT 72.37% (before: 12.15%, 34.17%, 53.68%) | signoff-09 |
+| Leakage at TT | reported | cells 20.4 uW after recovery (45.9 uW before); SRAMs 1,031 uW by their typical view | signoff-09 |
+| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-09 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-09 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-09 |
+| Equivalence | routed netlist equal to the RTL | proved | signoff-09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-09 |
 
 ## Build and test
 
