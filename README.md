@@ -34,6 +34,13 @@ comes from run signoff-09, `make signoff` in a clean checkout of commit
 [runs/signoff.csv](runs/signoff.csv)); it reproduced the layout of run
 signoff-08 byte for byte.
 
+Nothing fails, but some points stay open and are listed in the release
+notes (section 3): the SRAM figures rest on typical-only views, the router's
+own checker leaves 138 markers at the framer pins on the notch edge that
+sign-off does not find, the LEF abstract obstructs the notch rather than
+cutting it out, the hold margin kept for a flat top is taken from notes and
+not measured, and two mutants survive, as the verification plan explains.
+
 The block is one flat level, so its timing is flat: one netlist and one set
 of parasitics hold every register, clock gate and SRAM pin. Figures that
 depend on the SRAMs rest on their typical-only views and are estimates.
