@@ -100,3 +100,6 @@ integration notes describe the views, pins, budgets and clocking.
 - No dynamic IR drop and no glitch power; the power figure comes from a
   simulation without cell delays.
 - The LEF carries no antenna information.
+- The timing views are written in mode ``func`` only, and the TT view,
+  meant for power, carries the block's leakage but no internal or
+  switching power.
