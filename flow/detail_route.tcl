@@ -30,10 +30,16 @@ time_extracted 12_droute
 
 open_figures 12_droute
 stage_figures
-figure drc_markers [drc_markers $reports/12_droute_drc.rpt]
+set markers [drc_markers $reports/12_droute_drc.rpt]
+figure drc_markers $markers
 close_figures
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/12_droute_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/12_droute_hold.rpt
+
+# Every marker the router leaves fails the stage, wherever it stands.
+if {$markers ne "0"} {
+    error "detail_route: the router left $markers markers, see $reports/12_droute_drc.rpt"
+}

@@ -81,7 +81,14 @@ if {$mend} {
 open_figures 14_eco
 stage_figures
 figure eco_cells_added $added
+set markers 0
 if {$mend} {
-    figure drc_markers [drc_markers $reports/14_eco_drc.rpt]
+    set markers [drc_markers $reports/14_eco_drc.rpt]
+    figure drc_markers $markers
 }
 close_figures
+
+# Every marker the router leaves fails the stage, wherever it stands.
+if {$markers ne "0"} {
+    error "eco: the router left $markers markers, see $reports/14_eco_drc.rpt"
+}

@@ -38,8 +38,8 @@ if {![file exists $drc_report]} {
 
 open_figures final
 stage_figures
-figure drc_markers        [drc_markers $drc_report]
-figure drc_markers_off_notch [drc_markers $drc_report 1]
+set markers [drc_markers $drc_report]
+figure drc_markers        $markers
 figure slew_faults        [sta::max_slew_violation_count]
 figure capacitance_faults [sta::max_capacitance_violation_count]
 figure fanout_faults      [sta::max_fanout_violation_count]

@@ -26,7 +26,7 @@ define route_stage
 	@echo "stage $(2)"
 	@start=$$(date +%s); \
 	STAGE_THREADS=$(3) $(PNR) -no_splash -threads $(3) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
-	    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
+	    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; rm -f $(PNR_DIR)/$(2).odb; exit 1; }; \
 	echo "stage $(2) took $$(( $$(date +%s) - start )) s"
 endef
 

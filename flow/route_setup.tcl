@@ -157,35 +157,27 @@ proc limit_faults {} {
           + [sta::max_fanout_violation_count]}
 }
 
-# Violations in a report of the router, one "violation type" line each.
-# A missing report counts as unread, never as clean. With off_notch,
-# markers whose box is the line of the notch's vertical edge are left
-# out: the router takes the notch for an obstruction, so every framer
-# pin on that edge leaves an end-of-line and a short marker within a
-# few nanometres of it.
-proc drc_markers {file {off_notch 0}} {
+# Violations in a report of the router, one "violation type" line each,
+# wherever they stand. A missing report counts as unread, never as
+# clean, and a marker without its box stops the count.
+proc drc_markers {file} {
     if {![file exists $file]} {
         return unread
     }
-    lassign [die_outline] width height notch_x notch_y
     set markers 0
     set boxes 0
-    set off_edge 0
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         if {[string match "*violation type:*" $line]} {
             incr markers
         }
-        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+        if {[regexp {bbox = \( *[-0-9.]+, *[-0-9.]+ *\) - \( *[-0-9.]+, *[-0-9.]+ *\)} $line]} {
             incr boxes
-            if {abs($x0 - $notch_x) > 0.005 || abs($x1 - $notch_x) > 0.005 || $y0 < $notch_y} {
-                incr off_edge
-            }
         }
     }
     close $channel
     if {$markers != $boxes} {
         error "drc_markers: $markers markers but $boxes boxes in $file"
     }
-    expr {$off_notch ? $off_edge : $markers}
+    return $markers
 }

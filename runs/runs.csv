@@ -27,3 +27,5 @@ signoff-06,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,7.8,0,0,4224.0,54.27,signof
 signoff-07,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,7.8,0,0,4224.0,54.27,signoff_07.rst
 signoff-08,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_08.rst
 signoff-09,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_09.rst
+route-05,droute,24747,216.3x144.2,0.62,C,27.3,0.0,9.2,0,71,4224.0,,route_05.rst
+route-06,gds,24747,216.3x144.2,0.62,C,15.0,0.0,9.2,0,0,4224.0,54.27,route_05.rst
