@@ -371,29 +371,43 @@ foreach corner $corners {
 # Timing views
 # ------------------------------------------------------------------
 
-# Ports that the func SDC budgets, each of which needs its arcs
-set func_sdc [read_text $views/fhtx_func.sdc]
-set budgeted_inputs  {}
-set budgeted_outputs {}
-foreach {line names} [regexp -all -inline -line -- {^set_input_delay .*\[get_ports \{([^\}]*)\}\]$} $func_sdc] {
-    lappend budgeted_inputs {*}$names
+# Ports that each mode's SDC budgets, each of which needs its arcs in
+# that mode's views
+foreach mode $modes {
+    set sdc [read_text $views/fhtx_$mode.sdc]
+    set inputs  {}
+    set outputs {}
+    foreach {line names} [regexp -all -inline -line -- {^set_input_delay .*\[get_ports \{([^\}]*)\}\]$} $sdc] {
+        lappend inputs {*}$names
+    }
+    foreach {line names} [regexp -all -inline -line -- {^set_output_delay .*\[get_ports \{([^\}]*)\}\]$} $sdc] {
+        lappend outputs {*}$names
+    }
+    dict set budgeted_inputs  $mode [lsort -unique $inputs]
+    dict set budgeted_outputs $mode [lsort -unique $outputs]
 }
-foreach {line names} [regexp -all -inline -line -- {^set_output_delay .*\[get_ports \{([^\}]*)\}\]$} $func_sdc] {
-    lappend budgeted_outputs {*}$names
-}
-set budgeted_inputs  [lsort -unique $budgeted_inputs]
-set budgeted_outputs [lsort -unique $budgeted_outputs]
 
 set conditions {slow {0.63 100} fast {0.77 0} typ {0.7 25}}
 
+# The func views of every corner, and the shift views of the slow and
+# the fast corner
+set timing_views {}
 foreach corner $corners {
-    set file $views/fhtx_$corner.lib
+    lappend timing_views $corner func fhtx_$corner
+}
+foreach corner {slow fast} {
+    lappend timing_views $corner shift fhtx_${corner}_shift
+}
+
+foreach {corner mode name} $timing_views {
+    set file $views/$name.lib
     read_liberty $file
     set text [read_text $file]
-    set cell [get_lib_cells -quiet fhtx_$corner/fhtx]
+    set cell [get_lib_cells -quiet $name/fhtx]
     if {![llength $cell]} {
-        error "read_views: no cell fhtx in library fhtx_$corner"
+        error "read_views: no cell fhtx in library $name"
     }
+    set item [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 
     # Ports and operating point
     lassign [dict get $conditions $corner] volts degrees
@@ -401,24 +415,24 @@ foreach corner $corners {
     regexp {nom_temperature\s*:\s*([-.0-9]+)} $text -> nom_temperature
     set faults {}
     set count 0
-    foreach port [get_lib_pins -quiet fhtx_$corner/fhtx/*] {
+    foreach port [get_lib_pins -quiet $name/fhtx/*] {
         if {[$port is_bus]} continue
         incr count
-        set name [get_property $port name]
-        if {![dict exists $ports $name]} {
-            lappend faults "$name not in the netlist"
-        } elseif {[get_property $port direction] ne [dict get $ports $name]} {
-            lappend faults "$name [get_property $port direction]"
+        set port_name [get_property $port name]
+        if {![dict exists $ports $port_name]} {
+            lappend faults "$port_name not in the netlist"
+        } elseif {[get_property $port direction] ne [dict get $ports $port_name]} {
+            lappend faults "$port_name [get_property $port direction]"
         }
     }
     if {$count != [dict size $ports]} {
         lappend faults "$count pins for [dict size $ports] ports"
     }
-    verdict lib_$corner [expr {![llength $faults] && [near $nom_voltage $volts] && [near $nom_temperature $degrees]}] \
-        "$count pins as the netlist's ports, $nom_voltage V, $nom_temperature C[expr {[llength $faults] ? ", [first_few $faults]" : ""}]"
+    verdict lib_$item [expr {![llength $faults] && [near $nom_voltage $volts] && [near $nom_temperature $degrees]}] \
+        "$count pins as the netlist's ports, $nom_voltage V, $nom_temperature C, mode $mode[expr {[llength $faults] ? ", [first_few $faults]" : ""}]"
 
     # Clock pin and arcs from it
-    set clock_pin [get_lib_pins -quiet fhtx_$corner/fhtx/clk]
+    set clock_pin [get_lib_pins -quiet $name/fhtx/clk]
     # The tree's latency arcs have no from pin.
     set arcs {}
     foreach arc_set [$cell timing_arc_sets] {
@@ -427,23 +441,29 @@ foreach corner $corners {
         dict set arcs [[$arc_set to] name] [$arc_set role] 1
     }
     set tree [expr {[dict exists $arcs clk "max clock tree path"] && [dict exists $arcs clk "min clock tree path"]}]
-    verdict clock_$corner [expr {[llength $clock_pin] && [get_property $clock_pin is_clock] && $tree}] \
+    verdict clock_$item [expr {[llength $clock_pin] && [get_property $clock_pin is_clock] && $tree}] \
         "clk is a clock pin[expr {$tree ? " with its tree's min and max latency" : ", no tree latency"}]"
 
+    # In func, scan_en is held at 0 by case analysis and needs no arc.
     set missing {}
-    foreach name $budgeted_inputs {
-        set roles [expr {[dict exists $arcs $name] ? [dict keys [dict get $arcs $name]] : {}}]
+    set inputs [dict get $budgeted_inputs $mode]
+    if {$mode eq "func"} {
+        set inputs [lsearch -all -inline -not $inputs scan_en]
+    }
+    foreach port_name $inputs {
+        set roles [expr {[dict exists $arcs $port_name] ? [dict keys [dict get $arcs $port_name]] : {}}]
         if {!("setup" in $roles || "recovery" in $roles) || !("hold" in $roles || "removal" in $roles)} {
-            lappend missing $name
+            lappend missing $port_name
         }
     }
-    foreach name $budgeted_outputs {
-        if {![dict exists $arcs $name "Reg Clk to Q"]} {
-            lappend missing $name
+    set outputs [dict get $budgeted_outputs $mode]
+    foreach port_name $outputs {
+        if {![dict exists $arcs $port_name "Reg Clk to Q"]} {
+            lappend missing $port_name
         }
     }
-    verdict arcs_$corner [expr {![llength $missing] && [llength $budgeted_inputs] && [llength $budgeted_outputs]}] \
-        "setup and hold on [llength $budgeted_inputs] and clock to output on [llength $budgeted_outputs] budgeted ports[expr {[llength $missing] ? ", none on [first_few $missing]" : ""}]"
+    verdict arcs_$item [expr {![llength $missing] && [llength $inputs] && [llength $outputs]}] \
+        "setup and hold on [llength $inputs] and clock to output on [llength $outputs] ports budgeted in $mode[expr {[llength $missing] ? ", none on [first_few $missing]" : ""}]"
 
     # OpenSTA keeps the leakage but gives no command that reads it back,
     # so it is taken from the cell's text once the reader took the file.
@@ -451,7 +471,7 @@ foreach corner $corners {
     set at [string first "cell (\"fhtx\")" $text]
     regexp -start $at {cell_leakage_power\s*:\s*([-+.0-9eE]+)\s*;} $text -> leakage
     set in_pw [regexp {leakage_power_unit\s*:\s*1pW\s*;} $text]
-    verdict leakage_$corner [expr {$at >= 0 && $in_pw && $leakage > 0}] \
+    verdict leakage_$item [expr {$at >= 0 && $in_pw && $leakage > 0}] \
         [format "cell leakage %.1f uW" [expr {$leakage * 1e-6}]]
 }
 

@@ -14,9 +14,12 @@ VIEW_DIR     ?= build/views
 VIEW_THREADS ?= 4
 VIEW_CORNERS  = slow fast typ
 VIEW_MODES    = func shift
+# Scan shift is timed at the slow and the fast corner, as sign-off does.
+VIEW_SHIFT_CORNERS = slow fast
 
 VIEW_FILES = fhtx.gds fhtx.lef fhtx.v \
              $(foreach corner,$(VIEW_CORNERS),fhtx_$(corner).lib fhtx_$(corner).spef) \
+             $(foreach corner,$(VIEW_SHIFT_CORNERS),fhtx_$(corner)_shift.lib) \
              $(foreach mode,$(VIEW_MODES),fhtx_$(mode).sdc)
 
 VIEW_COMMON = flow/views.tcl flow/route_setup.tcl flow/outline.tcl $(FLOW_SDC)
@@ -53,6 +56,10 @@ endef
 # SPEF and timing view of each corner, one session each
 $(VIEW_DIR)/fhtx_%.lib $(VIEW_DIR)/fhtx_%.spef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
 	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$*,timing_$*,$(VIEW_DIR)/fhtx_$*.lib $(VIEW_DIR)/fhtx_$*.spef)
+
+# Timing view of a corner in mode shift, on the SPEF of that corner
+$(VIEW_DIR)/fhtx_%_shift.lib: $(VIEW_DIR)/fhtx_%.spef $(VIEW_COMMON)
+	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$* VIEW_MODE=shift,timing_$*_shift,$@)
 
 # Each mode's constraints at the slow corner, on its SPEF
 $(VIEW_DIR)/fhtx_%.sdc: $(VIEW_DIR)/fhtx_slow.spef $(VIEW_COMMON)
@@ -119,10 +126,79 @@ views-fault: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) flow/read_views.tcl flow/re
 	echo "the readback fails on the broken SPEF as it must"
 
 # ------------------------------------------------------------------
+# Models against the routed block
+# ------------------------------------------------------------------
+
+# Each timing model is timed in a one-instance top and compared, port
+# by port, with the routed netlist and its SPEF timed flat, at the slow
+# and the fast corner in both modes, one session each (flow/
+# compare_views.tcl). flow/compare_views.py takes each figure's
+# tolerance from the model's tables and fails on any figure over it.
+COMPARE_DIR    = $(VIEW_DIR)/compare
+COMPARE_PAIRS  = slow_func fast_func slow_shift fast_shift
+COMPARE_COMMON = flow/compare_views.tcl flow/route_setup.tcl flow/outline.tcl $(FLOW_SDC)
+
+model_of = $(VIEW_DIR)/fhtx_$(1)$(if $(filter shift,$(2)),_shift).lib
+
+# One session: $(1) step, $(2) corner, $(3) mode, $(4) output, $(5) model
+define compare_session
+	@mkdir -p $(COMPARE_DIR)/logs
+	@COMPARE_STEP=$(1) COMPARE_CORNER=$(2) COMPARE_MODE=$(3) COMPARE_OUT=$(4) \
+	    COMPARE_MODEL=$(5) COMPARE_TOP=$(COMPARE_DIR)/top.v VIEW_DIR=$(VIEW_DIR) STAGE_THREADS=$(VIEW_THREADS) \
+	    $(PNR) -no_splash -threads $(VIEW_THREADS) -exit flow/compare_views.tcl \
+	    > $(dir $(4))logs/$(basename $(notdir $(4))).log 2>&1 \
+	    || { tail -n 20 $(dir $(4))logs/$(basename $(notdir $(4))).log; rm -f $(4); exit 1; }
+endef
+
+$(COMPARE_DIR)/top.v: $(VIEW_DIR)/fhtx.v flow/compare_views.py
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON) flow/compare_views.py top --netlist $(VIEW_DIR)/fhtx.v --out $@
+
+define compare_rules
+$(COMPARE_DIR)/flat_$(1)_$(2).txt: $(VIEW_DIR)/fhtx.v $(VIEW_DIR)/fhtx_$(1).spef $(COMPARE_COMMON)
+	$$(call compare_session,flat,$(1),$(2),$$@,)
+
+$(COMPARE_DIR)/model_$(1)_$(2).txt: $(call model_of,$(1),$(2)) $(COMPARE_DIR)/top.v $(COMPARE_COMMON)
+	$$(call compare_session,model,$(1),$(2),$$@,$(call model_of,$(1),$(2)))
+endef
+$(foreach pair,$(COMPARE_PAIRS),$(eval $(call compare_rules,$(word 1,$(subst _, ,$(pair))),$(word 2,$(subst _, ,$(pair))))))
+
+COMPARE_SPECS = $(foreach pair,$(COMPARE_PAIRS),$(strip \
+    $(word 1,$(subst _, ,$(pair))):$(word 2,$(subst _, ,$(pair))):$(COMPARE_DIR)/flat_$(pair).txt:$(COMPARE_DIR)/model_$(pair).txt:$(call model_of,$(word 1,$(subst _, ,$(pair))),$(word 2,$(subst _, ,$(pair))))))
+
+$(VIEW_DIR)/compare.txt: $(foreach pair,$(COMPARE_PAIRS),$(COMPARE_DIR)/flat_$(pair).txt $(COMPARE_DIR)/model_$(pair).txt) flow/compare_views.py
+	@echo "views compare"
+	@$(PYTHON) flow/compare_views.py check --out $(COMPARE_DIR)/figures.txt $(COMPARE_SPECS) > $(COMPARE_DIR)/summary.txt \
+	    || { cat $(COMPARE_DIR)/summary.txt; rm -f $@; exit 1; }
+	@cat $(COMPARE_DIR)/summary.txt
+	@cp $(COMPARE_DIR)/summary.txt $@
+
+# The comparison must fail on a copy of the fast model in mode func
+# whose hold arc at lm_data[0] is 20 ps larger at every table entry,
+# and on that figure alone.
+COMPARE_FAULT_DIR = $(VIEW_DIR)/compare-fault
+
+views-compare-fault: $(COMPARE_DIR)/flat_fast_func.txt $(VIEW_DIR)/fhtx_fast.lib $(COMPARE_DIR)/top.v $(COMPARE_COMMON)
+	@rm -rf $(COMPARE_FAULT_DIR)
+	@mkdir -p $(COMPARE_FAULT_DIR)/logs
+	$(PYTHON) flow/compare_views.py shift-arc --lib $(VIEW_DIR)/fhtx_fast.lib --pin 'lm_data[0]' \
+	    --timing-type hold_rising --add 20 --out $(COMPARE_FAULT_DIR)/fhtx_fast.lib
+	$(call compare_session,model,fast,func,$(COMPARE_FAULT_DIR)/model_fast_func.txt,$(COMPARE_FAULT_DIR)/fhtx_fast.lib)
+	@status=0; \
+	$(PYTHON) flow/compare_views.py check --out $(COMPARE_FAULT_DIR)/figures.txt \
+	    fast:func:$(COMPARE_DIR)/flat_fast_func.txt:$(COMPARE_FAULT_DIR)/model_fast_func.txt:$(COMPARE_FAULT_DIR)/fhtx_fast.lib \
+	    > $(COMPARE_FAULT_DIR)/summary.txt || status=$$?; \
+	grep -E '^(FAIL|compare_views:)' $(COMPARE_FAULT_DIR)/summary.txt || true; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL ' $(COMPARE_FAULT_DIR)/figures.txt)" != 1 ] \
+	    || ! grep -q '^FAIL fast func lm_data\[0\] hold ' $(COMPARE_FAULT_DIR)/figures.txt; then \
+	    echo "the comparison did not fail on the changed hold arc of lm_data[0] alone"; exit 1; fi; \
+	echo "the comparison fails on the changed arc as it must"
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: views views-fault
+.PHONY: views views-fault views-compare-fault
 
-# Every view, then the readback of each
-views: $(VIEW_DIR)/readback.txt
+# Every view, the readback of each, and the models against the block
+views: $(VIEW_DIR)/readback.txt $(VIEW_DIR)/compare.txt

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 
 # VIEW_STEP picks the session: timing (SPEF and Liberty of one
-# corner), constraints (the SDC of one mode) or abstract (the LEF).
+# corner in mode func, or the Liberty of one corner in mode shift on
+# that SPEF), constraints (the SDC of one mode) or abstract (the LEF).
 # One corner a session: with several corners loaded, a fast view takes
 # the slow corner's clock-to-output and hides hold misses above.
 source [file dirname [info script]]/route_setup.tcl
@@ -39,7 +40,11 @@ source $platform/setRC.tcl
 # The kit has one set of extraction rules, so the three corners' SPEF
 # carry the same values. Sign-off also reads one extraction of the
 # routed DEF at SS, TT and FF.
-if {$step eq "timing"} {
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
+if {$step eq "timing" && $mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/fhtx_$corner.spef
 }
@@ -51,16 +56,20 @@ if {$step ne "abstract"} {
 # Timing view
 # ------------------------------------------------------------------
 
-# Mode func, without the input driver, which write_timing_model would
-# count into every arc. The level above times its own drivers.
+# One mode a session, without the input driver, which
+# write_timing_model would count into every arc. The level above times
+# its own drivers. Mode func gives fhtx_CORNER.lib, mode shift
+# fhtx_CORNER_shift.lib: in func scan_en is held at 0 and has no arc,
+# in shift it is timed and every port has the tester's budget.
 if {$step eq "timing"} {
     set ::clock_tree_built 1
-    set ::SIGNOFF_MODE func
+    set ::SIGNOFF_MODE $mode
     set ::views_without_driver 1
     read_sdc $::env(FLOW_SDC)
 
-    set library $views/fhtx_$corner.lib
-    write_timing_model -library_name fhtx_$corner $library
+    set name [expr {$mode eq "func" ? "fhtx_$corner" : "fhtx_${corner}_$mode"}]
+    set library $views/$name.lib
+    write_timing_model -library_name $name $library
 
     # The model carries no leakage, so the block's total at the corner
     # is added to the cell in the library's unit.
@@ -85,7 +94,7 @@ if {$step eq "timing"} {
     set channel [open $library w]
     puts -nonewline $channel $text
     close $channel
-    puts [format "views: leakage %.3f uW at %s" [expr {$leakage * 1e6}] $corner]
+    puts [format "views: leakage %.3f uW at %s in %s" [expr {$leakage * 1e6}] $corner $mode]
 }
 
 # ------------------------------------------------------------------

@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------
+# compare_views.tcl : port timing of the block, flat and as its model
+# ------------------------------------------------------------------
+
+# COMPARE_STEP picks the session, at one corner (COMPARE_CORNER) in one
+# mode (COMPARE_MODE):
+#   flat   the routed netlist with its SPEF, as sign-off times it
+#   model  a top with one instance of the block's Liberty model
+# Both read the mode's SDC, input drivers and output loads included,
+# and then set every port budget to 0 ps against the clock edge at clk.
+# A slack then reads the block's own figure at each port:
+#   input   setup  = period - setup slack   (the data must settle this
+#                    long before the next edge at clk)
+#           hold   = - hold slack           (and stay this long after it)
+#   output  clock to output, the latest and the earliest arrival
+# The clock's uncertainty is part of each input's figures, the same on
+# both sides. The top times the model with the mode's on-chip variation
+# derates, as it times its own cells: the model's clock-to-output arcs
+# hold none of their own. Each session writes one line a port and check
+# to COMPARE_OUT.
+source [file dirname [info script]]/route_setup.tcl
+
+set step   $::env(COMPARE_STEP)
+set corner $::env(COMPARE_CORNER)
+set mode   $::env(COMPARE_MODE)
+set views  $::env(VIEW_DIR)
+
+# The kit's own Liberty warns of timing groups on output pins.
+suppress_message STA 1212
+
+foreach file [corner_libraries $corner] {
+    read_liberty $file
+}
+
+if {$step eq "flat"} {
+    read_verilog $views/fhtx.v
+    link_design fhtx
+    read_spef $views/fhtx_$corner.spef
+    set prefix ""
+} elseif {$step eq "model"} {
+    set model $::env(COMPARE_MODEL)
+    read_liberty $model
+    read_verilog $::env(COMPARE_TOP)
+    link_design fhtx_top
+    set prefix u_fhtx/
+} else {
+    error "compare_views: unknown step '$step'"
+}
+
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
+read_sdc $::env(FLOW_SDC)
+
+set clock  [get_clocks clk]
+set period [get_property $clock period]
+set inputs  [lsearch -all -inline -not [lmap port [all_inputs] { get_full_name $port }] clk]
+set outputs [lmap port [all_outputs] { get_full_name $port }]
+foreach name $inputs {
+    set_input_delay 0 -clock clk [get_ports $name]
+}
+foreach name $outputs {
+    set_output_delay 0 -clock clk [get_ports $name]
+}
+
+# ------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------
+
+# Worst path of a kind from or to a port; "none" where no path is timed,
+# as for an input that the mode holds constant.
+proc worst_path {kind args} {
+    set ends [find_timing_paths {*}$args -path_delay $kind -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return {}
+    }
+    return [lindex $ends 0]
+}
+
+# Each line ends with the point at which the block is read: the clock's
+# rising slew at clk, and at an input the data's rising and falling
+# slew, at an output the load. In the model session they are the point
+# at which the top reads the model's tables.
+proc terminal {name} {
+    if {$::prefix eq ""} {
+        return [get_ports $name]
+    }
+    get_pins $::prefix$name
+}
+
+proc slews {pin} {
+    format "%.3f %.3f" [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+}
+
+set channel [open $::env(COMPARE_OUT) w]
+puts $channel "# $step $corner $mode: port direction check figure_ps"
+puts $channel "# then clock_slew_ps, and data_rise_slew_ps data_fall_slew_ps or load_ff"
+set clock_slew [get_property [terminal clk] slew_max_rise]
+foreach name $inputs {
+    set point [format " %.3f %s" $clock_slew [slews [terminal $name]]]
+    foreach kind {max min} check {setup hold} {
+        set end [worst_path $kind -from [get_ports $name]]
+        if {$end eq ""} {
+            puts $channel "$name input $check none$point"
+            continue
+        }
+        set slack [get_property $end slack]
+        set figure [expr {$check eq "setup" ? $period - $slack : -$slack}]
+        puts $channel [format "%s input %s %.3f%s" $name $check $figure $point]
+    }
+}
+foreach name $outputs {
+    set point [format " %.3f %.4f" $clock_slew [get_property [get_nets -of_objects [terminal $name]] capacitance]]
+    foreach kind {max min} check {latest earliest} {
+        set end [worst_path $kind -to [get_ports $name]]
+        if {$end eq ""} {
+            puts $channel "$name output $check none$point"
+            continue
+        }
+        puts $channel [format "%s output %s %.3f%s" $name $check [get_property $end arrival] $point]
+    }
+}
+close $channel
+puts "compare_views: $step $corner $mode, [llength $inputs] inputs and [llength $outputs] outputs"
