@@ -324,3 +324,57 @@ them in the same form as above.
        free stretch under 6 um.
      - the floorplan check on the layout
      - closed: 10 items pass
+
+6. Hand-off of release 1.0
+==========================
+
+Read as the level above reads it, the hand-off of release 1.0 had four weak
+points. Release 1.1 fixed them on the frozen RTL; the table gives them in the
+same form as above. R4's filter of the router's markers is one of them: the
+framer pins are where R4 put them, but the markers are gone and nothing is
+filtered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 20 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - H1
+     - The timing views were read back, but their values were never compared
+       with the block, so a wrong arc would go unseen at the top.
+     - high
+     - Each view is timed in a one-instance top and compared port by port
+       with the routed block timed flat, within a tolerance from its own
+       tables (integration notes, section 10).
+     - ``make views``, and ``make views-compare-fault`` with a hold arc
+       moved by 20 ps
+     - closed: 1,888 figures within tolerance, the moved arc fails (run
+       signoff-10)
+   * - H2
+     - No view of mode ``shift``: the top had no arcs for ``scan_en`` or the
+       shift budgets.
+     - medium
+     - Views in ``shift`` at SS and FF, read back and compared.
+     - the readback and the comparison
+     - closed (run signoff-10)
+   * - H3
+     - The router left 138 markers at the framer pins and the route stage
+       filtered them out, so a new marker on that edge would pass.
+     - medium
+     - The M6 obstruction over the notch stands back 72 nm in front of the
+       pins; the route and ECO stages fail on any marker.
+     - runs route-05 (64 nm, 71 markers) and route-06 (72 nm, none)
+     - closed: 0 markers (run signoff-10)
+   * - H4
+     - The documents named the release by a tag alone, which a fresh clone
+       does not hold.
+     - low
+     - The README, release notes and integration notes name the run and the
+       released commit by its hash.
+     - reading the documents
+     - closed

@@ -9,8 +9,12 @@ fhtx integration notes
 1. Block
 ========
 
-These notes describe release 1.0, whose figures come from run signoff-09, a
-clean checkout of commit 48a931b.
+These notes describe release 1.1, whose figures come from run signoff-10, a
+clean checkout of commit 4976dad with an empty build folder. Its layout is
+that of release 1.0 (run signoff-09, commit 48a931b) byte for byte; release
+1.1 adds the shift-mode timing views, the comparison of every timing view
+with the routed block, and a router that ends without markers (release
+notes, section 2).
 
 fhtx is one flat hardened block with the top module ``fhtx``. Its timing
 inside the block is flat: every register, clock gate and SRAM pin is timed
@@ -21,7 +25,8 @@ level whose budgets must add up.
 ========
 
 ``make views`` writes the hand-off views into ``build/views`` from the
-routed files of the layout, and then reads each one back. It never reruns a
+routed files of the layout, reads each one back, and compares each timing
+view with the routed block (section 10). It never reruns a
 layout stage, so ``make route`` must come first. The table below lists the
 views.
 
@@ -42,6 +47,10 @@ views.
      - timing views in ``func`` at SS, FF and TT, with the block's
        leakage, each written in a session of its own and without the
        input driver, which the level above times
+   * - ``fhtx_slow_shift.lib``, ``fhtx_fast_shift.lib``
+     - timing views in ``shift`` (scan shift at 10 ns) at SS and FF,
+       written the same way: ``scan_en`` is a timed input with its arcs,
+       and every port carries the arcs that the tester's budgets need
    * - ``fhtx.v``
      - final netlist, taps and fill left out
    * - ``fhtx_slow.spef``, ``fhtx_fast.spef``, ``fhtx_typ.spef``
@@ -50,12 +59,21 @@ views.
      - constraints of each mode as signed off, written flat at SS
    * - ``readback.txt``
      - result of the readback
+   * - ``compare.txt``, ``compare/figures.txt``
+     - each timing view in SS and FF against the routed block, by port
+       group and by port (section 10)
 
 The LEF macro is a rectangle, and the kit's technology has no overlap layer
 to draw an L, so the notch is given as an obstruction on every layer rather
 than as a cut-out. On M6 a strip of the notch stays open in front of the
 framer pins, from the notch floor to a micron above the highest pin, so that
 the framer's wires reach them from the notch.
+
+In the layout database, where the die is the L itself, the notch is an
+obstruction on every layer; on M6 it stands back 72 nm from the notch edge
+in front of the framer pins, M6's spacing to a wide shape, so that the
+router leaves no marker at the pins' line ends. No wire fits in that gap,
+and the GDS has nothing in the notch (readback item ``gds_notch``).
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same values, as in sign-off, which extracts the routed layout once for SS,
@@ -65,10 +83,12 @@ lies nearest the mean clock arrival at SS.
 The readback loads the LEF and Liberty in OpenROAD, links the netlist
 against the kit's LEF and Liberty of each corner, and checks that each SPEF
 annotates every net with a load. It also holds the abstract's pins to the
-netlist's ports and the die's edges, the timing views' arcs to the ports
-that the ``func`` budgets name, and the GDS's outline and cells to the
-routed DEF. ``make views-fault`` breaks a copy of the fast SPEF and passes
-only if the readback then fails.
+netlist's ports and the die's edges, and the GDS's outline and cells to the
+routed DEF. Each timing view is read with the arcs that its own mode's
+budgets need: in ``func`` every budgeted port but ``scan_en``, which the
+mode holds at 0, and in ``shift`` every port, ``scan_en`` included (33
+OpenROAD items and 4 KLayout items in all). ``make views-fault`` breaks a
+copy of the fast SPEF and passes only if the readback then fails.
 
 The SRAM macros have a typical timing view only. Figures that depend on
 them, at every corner, are estimates, and the constraints derate them by
@@ -123,7 +143,7 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-09 measured 0.61%
+requirements allow 3% of static drop per rail. Run signoff-10 measured 0.61%
 on VDD and 0.73% on VSS at the workload, fed at the M9 straps as ideal
 sources, with 6 mW for each 256x128 SRAM and 2 mW for each 256x32. This is
 the block's own drop: in a hierarchy the drops of the levels add, so the top
@@ -135,7 +155,7 @@ must hold its own share of the supply budget outside this figure.
 ``clk`` is the only clock: 904 ps in ``func`` and 10 ns in ``shift``. The
 block's tree is built from the south-edge pin. The table below gives its
 arrival at the 4,034 register and 8 SRAM clock pins from the routed layout of
-run signoff-09, which the timing views carry as the clock pin's latency.
+run signoff-10, which the timing views carry as the clock pin's latency.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +236,18 @@ at each flop along a chain. Shift runs in mode ``shift`` at 10 ns.
 ===============
 
 The timing views are written in mode ``func`` at SS (0.63 V, 100 C) and FF
-(0.77 V, 0 C), and at TT (0.70 V, 25 C) for power, each in a session of its
-own. The SRAM macros have a typical timing view only, read at every corner
+(0.77 V, 0 C), and at TT (0.70 V, 25 C) for power, and in mode ``shift`` at
+SS and FF, each in a session of its own. A top times scan shift with the
+``shift`` views and its own shift constraints, and everything else with the
+``func`` views: the two modes differ in ``scan_en`` (held at 0 in ``func``,
+timed in ``shift``), in the clock period and in the budgets, so neither
+view stands for the other. The arcs of a view hold the block's clock tree
+and paths without on-chip variation on the clock-to-output delays: a top
+applies its own derates to the view's cell as to any cell, and with the
+block's derates (5% each way) the clock-to-output figures match the routed
+block (section 10). Left underated, the fast view's clock-to-output read
+11.9 ps early on the latest arrival and 11.6 ps late on the earliest (trial
+views-01, runs/views_11.rst). The SRAM macros have a typical timing view only, read at every corner
 and derated by 10% each way, so every figure that rests on them is an
 estimate. The views carry the block's leakage at each corner, SRAMs
 included.
@@ -228,7 +258,7 @@ included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, from run signoff-09. The SRAMs add 1,031.2 uW by
+before and after recovery, from run signoff-10. The SRAMs add 1,031.2 uW by
 their typical view.
 
 .. list-table::
@@ -250,3 +280,97 @@ their typical view.
      - 6,682 (24.12%)
      - 20,048 (72.37%)
      - 20.4 uW
+
+10. Timing views against the routed block
+=========================================
+
+``make views`` times every timing view at SS and FF against the block it
+stands for, in both modes: once as the view's cell in a top with one
+instance and nothing else, and once flat, as the routed netlist with its
+SPEF, as sign-off times it. Both read the mode's SDC, with its input driver
+(BUFx2 in RVT), output load (4 fF), uncertainty, derates and case analysis,
+and then set every port budget to 0 ps against the clock edge at ``clk``, so
+that a slack reads the block's own figure at each port:
+
+- at an input, setup: the period less the setup slack, the time before the
+  next edge at ``clk`` by which the data must settle, uncertainty included;
+- at an input, hold: the hold slack's negative, the time after the edge for
+  which the data must stay;
+- at an output, the latest and the earliest clock-to-output arrival.
+
+The comparison fails on a figure that one side times and the other does not,
+on a figure over its tolerance, on a point outside a table, and on an output
+whose load in the top differs from the port net's capacitance in the flat
+timing by more than 1%.
+
+Tolerance. Each of these figures is, in the view, a table over the clock's
+slew and the data's slew (a check) or the clock's slew and the output's load
+(a clock-to-output delay), and a timer interpolates linearly between the
+table's index points (0, 5, 10, 20, 40, 80, 160 and 319 ps of slew). Each
+table grows or falls steadily along each axis, which the comparison checks
+table by table, so the block's own figure at a point between four index
+points lies within the range of the four entries around it. The tolerance of
+a figure is that range, over the index cell of each slew axis around the
+point where the top reads the view, with the load axis interpolated at the
+top's load; of the rise and fall tables that give the figure it takes the
+larger. Only the slew axes span their cell, because there the top and the
+block see different points: the top's driver sees the view's pin
+capacitance, not the port's wires, so its slew at the pin differs from the
+slew at the port in the flat timing, and between two index points the view
+resolves slew no finer than one step. The load is the same on both sides by
+construction, and the comparison holds it so. At SS the clock's slew at
+``clk`` is about 23.5 ps, in the cell from 20 to 40 ps, and at FF about
+11.7 ps, in the cell from 10 to 20 ps, which gives the tolerances of 2 to
+21 ps in the table below.
+
+The table below gives, for each port group, the largest difference between
+view and block (view less block) over the checks and ports of the group,
+with the tolerance at that figure, from run signoff-10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Ports
+     - ``func`` at SS
+     - ``func`` at FF
+     - ``shift`` at SS
+     - ``shift`` at FF
+   * - ``lm_*``
+     - +0.40 of 12.07 (``lm_sym`` setup)
+     - +0.38 of 5.11 (``lm_sym`` setup)
+     - +0.40 of 12.07 (``lm_sym`` setup)
+     - +0.38 of 5.11 (``lm_sym`` setup)
+   * - ``fh_*``
+     - +0.45 of 5.10 (``fh_data[18]`` latest)
+     - +0.37 of 2.02 (``fh_data[5]`` latest)
+     - +0.45 of 5.10 (``fh_data[18]`` latest)
+     - +0.37 of 2.02 (``fh_data[5]`` latest)
+   * - ``rst_n``
+     - +0.03 of 8.68 (setup)
+     - +0.11 of 3.60 (hold)
+     - +0.03 of 8.68 (setup)
+     - +0.11 of 3.60 (hold)
+   * - ``scan_*``
+     - +0.54 of 11.00 (``scan_out[3]`` latest)
+     - -0.39 of 5.00 (``scan_in[11]`` hold)
+     - +0.54 of 11.00 (``scan_out[3]`` latest)
+     - -0.39 of 5.00 (``scan_in[11]`` hold)
+   * - ``scan_en``
+     - held at 0: no arc in the view and no path in the block
+     - held at 0, as at SS
+     - +1.79 of 21.20 (setup)
+     - +2.02 of 8.27 (setup)
+
+All figures are in ps: the difference, view less block, of the given
+figure, and its tolerance. Each corner and mode compares 472 figures (151
+inputs and 85 outputs, ``clk`` left out), 1,888 in all, and none is over
+its tolerance. The port figures do not depend on the period or the budgets,
+so ``func`` and ``shift`` agree where both time a port. ``scan_en``, which
+reaches every scan flop and clock gate, differs most; its cause was not
+traced path by path.
+
+``make views-compare-fault`` moves the fast ``func`` view's hold arc at
+``lm_data[0]`` by 20 ps at every table entry, and passes only if the
+comparison then fails on that figure and no other: it failed there by
+20.0 ps against a tolerance of 3.6 ps (run signoff-10).

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release.rst : release notes of fhtx 1.0
+.. release.rst : release notes of fhtx 1.1
 .. ==========================================================================
 
 ########################
-fhtx release notes, 1.0
+fhtx release notes, 1.1
 ########################
 
 1. Block
@@ -12,18 +12,67 @@ fhtx release notes, 1.0
 fhtx is the Vihuela-FHTX transmit precoding and beamspace compression
 engine: one flat hardened ASAP7 block at 1105.92 MHz (904 ps) with eight
 SRAM macros, an L-shaped outline of 216.27 x 144.18 um with the notch at the
-northeast, full scan in 16 chains and clock gating. Release 1.0 is the
-commit tagged ``v1.0`` on main. Its layout, sign-off and views come from
-a clean checkout of commit 48a931b with an empty build folder, run
-signoff-09, whose record is runs/signoff_09.rst. The tagged commit adds only
-documents and run records to it.
+northeast, full scan in 16 chains and clock gating.
 
-2. Signed off
+Release 1.1 is commit 4976dad on main. Its layout, sign-off and views come
+from a clean checkout of that commit with an empty build folder, run
+signoff-10, whose record is runs/signoff_10.rst. The commits after it on
+main add only documents and run records. Release 1.0 is commit 48a931b
+(run signoff-09, documents up to commit caf3202); it stays buildable from
+that commit.
+
+2. Changes from 1.0
+===================
+
+The RTL, the constraints and the layout are those of release 1.0: run
+signoff-10 rebuilt the routed DEF, netlist and GDS byte for byte as run
+signoff-09 had them, and sign-off's figures are the same. The changes are in
+the views and in the router's markers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Point of 1.0
+     - Change in 1.1
+     - Result (run signoff-10)
+   * - The timing views were read back, but their values were never
+       compared with the block.
+     - ``make views`` times each view in a one-instance top and the routed
+       block flat, at SS and FF under each mode's SDC, and compares every
+       port's setup, hold and clock-to-output within a tolerance taken from
+       the view's own tables (integration notes, section 10). ``make
+       views-compare-fault`` sees the comparison fail on a view with one arc
+       moved by 20 ps.
+     - 1,888 figures, none over its tolerance; the largest difference is
+       2.0 ps (``scan_en`` setup in ``shift`` at FF) against 8.3 ps; the
+       moved arc fails, 20.0 ps against 3.6 ps
+   * - Timing views in mode ``func`` only; no view of the scan ports,
+       ``scan_en`` or the shift budgets.
+     - Views in mode ``shift`` at SS and FF, read back with their arcs and
+       compared as the ``func`` views are.
+     - 5 timing views, 33 readback items pass
+   * - The router ended with 138 markers at the framer pins, and the
+       route stage filtered them out.
+     - The database's M6 obstruction over the notch stands back 72 nm in
+       front of the framer pins; the route and ECO stages fail on any
+       marker. A 64 nm gap was tried first and left 71 markers (run
+       route-05, runs/route_05.rst).
+     - 0 markers; the pins stay on the notch edge on M6, and the GDS has
+       nothing in the notch
+   * - The documents named the release by a tag alone, which a fresh clone
+       does not hold.
+     - The README, these notes and the integration notes name the run and
+       the released commit by its hash.
+     -
+
+3. Signed off
 =============
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` in modes ``func``
 and ``shift`` at SS, TT and FF, and every own check passes on the final
-netlist and DEF. The table below gives the main figures of run signoff-09.
+netlist and DEF. The table below gives the main figures of run signoff-10,
+which equal those of run signoff-09.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +80,7 @@ netlist and DEF. The table below gives the main figures of run signoff-09.
 
    * - Figure
      - Limit
-     - Run signoff-09
+     - Run signoff-10
    * - setup slack, func at SS
      - at least 0
      - +21.0 ps
@@ -53,11 +102,14 @@ netlist and DEF. The table below gives the main figures of run signoff-09.
    * - cell leakage at TT, before and after recovery
      - reported
      - 45.9 and 20.4 uW
+   * - router markers
+     - none
+     - 0
    * - throughput and PRB latency
      - at least 92 per us, at most 36
      - 132.86 per us, 31 cycles
 
-3. Listed misses and weaknesses
+4. Listed misses and weaknesses
 ===============================
 
 No item of the sign-off or of the own checks fails, and the pending list is
@@ -69,37 +121,38 @@ empty. The points below are weaker than the figures above suggest.
   top was run.
 - The SRAMs have typical-only timing views, so SRAM paths, the SRAMs' power
   and the IR drop near them are estimates at every corner.
-- The router's own checker leaves 138 markers on the framer pins at the
-  notch edge, which it takes for an obstruction. Sign-off's routing and DRC
-  checks find none there, and the flow counts markers off the notch edge
-  apart (none).
+- The views' tolerance rests on each table growing or falling steadily
+  between index points, which the comparison checks at the index points
+  only. It spans the slew axes' index cell, 2 to 21 ps, while the largest
+  difference found is 2.0 ps, so an arc wrong by less than its tolerance
+  would pass.
 - Two mutants survive (29 of 30 and 19 of 20 killed), both explained in
   the verification plan as unobservable at the ports.
 - The LEF abstract is a rectangle with the notch obstructed on every layer
   but an M6 strip in front of the framer pins, not a true cut-out.
 
-4. Views
+5. Views
 ========
 
 ``make views`` builds the hand-off views into ``build/views`` from the
-routed files of the layout (``make route`` or ``make signoff`` first), and
-reads each one back: GDS, LEF abstract, Liberty at SS, FF and TT, the
-routed netlist, SPEF for each corner and the SDC of each mode. ``make
-views-fault`` checks that the readback fails on a broken SPEF. The
+routed files of the layout (``make route`` or ``make signoff`` first), reads
+each one back, and compares each timing view with the routed block: GDS,
+LEF abstract, Liberty in ``func`` at SS, FF and TT and in ``shift`` at SS
+and FF, the routed netlist, SPEF for each corner and the SDC of each mode.
+``make views-fault`` checks that the readback fails on a broken SPEF, and
+``make views-compare-fault`` that the comparison fails on a moved arc. The
 integration notes describe the views, pins, budgets and clocking.
 
-5. Not run
+6. Not run
 ==========
 
-- No top-level flat timing, and no timing of the views against a flat
-  model of the block: the readback checks that the arcs exist, not their
-  values.
+- No top-level flat timing: the views are compared with the block alone,
+  in a top that holds nothing else.
 - No SRAM layout, model or timing beyond the kit's abstracts and typical
   views; the LVS check traces metal to the SRAMs' pins only, and the kit
   has no antenna rules.
 - No dynamic IR drop and no glitch power; the power figure comes from a
   simulation without cell delays.
 - The LEF carries no antenna information.
-- The timing views are written in mode ``func`` only, and the TT view,
-  meant for power, carries the block's leakage but no internal or
-  switching power.
+- The TT view, meant for power, carries the block's leakage but no
+  internal or switching power, and is not compared with the block.

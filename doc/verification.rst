@@ -161,3 +161,14 @@ check fails on it. The table below lists them.
        links against each corner, each SPEF annotates every loaded net,
        pins on their edges, the GDS's outline and cells against the DEF
      - the first net dropped from a copy of the fast SPEF
+   * - ``views`` (comparison)
+     - each timing view, ``func`` and ``shift`` at SS and FF, timed in a
+       one-instance top against the routed block timed flat: every port's
+       setup, hold and clock-to-output within a tolerance from the view's
+       tables (integration notes, section 10)
+     - the fast ``func`` view's hold arc at ``lm_data[0]`` moved by 20 ps
+       (``make views-compare-fault``)
+   * - route stages
+     - the detailed-route and ECO stages fail on any router marker
+     - run route-05, whose 64 nm gap in front of the framer pins left 71
+       markers and stopped the stage
