@@ -84,7 +84,7 @@ early: $(BUILD)/pnr/placed.def
 # ------------------------------------------------------------------------------
 
 .PHONY: ci signoff
-CI_STEPS := model-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
+CI_STEPS := model-test compare-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
 
 # Every step runs, and the summary line counts the steps that failed.
 ci:

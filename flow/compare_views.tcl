@@ -2,22 +2,15 @@
 # compare_views.tcl : port timing of the block, flat and as its model
 # ------------------------------------------------------------------
 
-# COMPARE_STEP picks the session, at one corner (COMPARE_CORNER) in one
-# mode (COMPARE_MODE):
-#   flat   the routed netlist with its SPEF, as sign-off times it
-#   model  a top with one instance of the block's Liberty model
-# Both read the mode's SDC, input drivers and output loads included,
-# and then set every port budget to 0 ps against the clock edge at clk.
-# A slack then reads the block's own figure at each port:
-#   input   setup  = period - setup slack   (the data must settle this
-#                    long before the next edge at clk)
-#           hold   = - hold slack           (and stay this long after it)
-#   output  clock to output, the latest and the earliest arrival
-# The clock's uncertainty is part of each input's figures, the same on
-# both sides. The top times the model with the mode's on-chip variation
-# derates, as it times its own cells: the model's clock-to-output arcs
-# hold none of their own. Each session writes one line a port and check
-# to COMPARE_OUT.
+# One session a corner (COMPARE_CORNER), mode (COMPARE_MODE) and side
+# (COMPARE_STEP): flat, the routed netlist with its SPEF; model, a top
+# with one instance of the block's view. Both read the mode's SDC and
+# set every port budget to 0 ps, so that a slack reads the block's own
+# figure at each port (integration notes, section 10):
+#   input   setup = period - setup slack, hold = - hold slack
+#   output  the latest and the earliest clock-to-output arrival
+# The top derates the view as the SDC derates any cell: the view's
+# clock-to-output arcs hold no derate of their own.
 source [file dirname [info script]]/route_setup.tcl
 
 set step   $::env(COMPARE_STEP)
@@ -76,10 +69,11 @@ proc worst_path {kind args} {
     return [lindex $ends 0]
 }
 
-# Each line ends with the point at which the block is read: the clock's
-# rising slew at clk, and at an input the data's rising and falling
-# slew, at an output the load. In the model session they are the point
-# at which the top reads the model's tables.
+# Each line ends with the point at which the block is read, latest
+# slews for setup and the latest arrival, earliest for hold and the
+# earliest: the clock's rising slew at clk, and at an input the data's
+# rising and falling slew, at an output the load. In the model session
+# it is the point at which the top reads the view's tables.
 proc terminal {name} {
     if {$::prefix eq ""} {
         return [get_ports $name]
@@ -87,17 +81,16 @@ proc terminal {name} {
     get_pins $::prefix$name
 }
 
-proc slews {pin} {
-    format "%.3f %.3f" [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+proc slew {name kind edge} {
+    get_property [terminal $name] slew_${kind}_$edge
 }
 
 set channel [open $::env(COMPARE_OUT) w]
-puts $channel "# $step $corner $mode: port direction check figure_ps"
-puts $channel "# then clock_slew_ps, and data_rise_slew_ps data_fall_slew_ps or load_ff"
-set clock_slew [get_property [terminal clk] slew_max_rise]
+puts $channel "# written by flow/compare_views.tcl, $step session at $corner in $mode"
+puts $channel "# port direction check figure_ps clock_slew_ps, then data_rise_slew_ps data_fall_slew_ps or load_ff"
 foreach name $inputs {
-    set point [format " %.3f %s" $clock_slew [slews [terminal $name]]]
     foreach kind {max min} check {setup hold} {
+        set point [format " %.3f %.3f %.3f" [slew clk $kind rise] [slew $name $kind rise] [slew $name $kind fall]]
         set end [worst_path $kind -from [get_ports $name]]
         if {$end eq ""} {
             puts $channel "$name input $check none$point"
@@ -109,8 +102,9 @@ foreach name $inputs {
     }
 }
 foreach name $outputs {
-    set point [format " %.3f %.4f" $clock_slew [get_property [get_nets -of_objects [terminal $name]] capacitance]]
+    set load [get_property [get_nets -of_objects [terminal $name]] capacitance]
     foreach kind {max min} check {latest earliest} {
+        set point [format " %.3f %.4f" [slew clk $kind rise] $load]
         set end [worst_path $kind -to [get_ports $name]]
         if {$end eq ""} {
             puts $channel "$name output $check none$point"

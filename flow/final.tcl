@@ -30,7 +30,8 @@ time_extracted final
 # ------------------------------------------------------------------
 
 # The markers are those the router left at its last run, in the ECO
-# stage if it rerouted.
+# stage if it rerouted (that stage deletes an older report first). Any
+# marker fails this stage too.
 set drc_report $reports/14_eco_drc.rpt
 if {![file exists $drc_report]} {
     set drc_report $reports/12_droute_drc.rpt
@@ -56,3 +57,7 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
 report_checks -scenes func_slow -path_delay max -to [get_ports fh_*] -group_path_count 5 \
     -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $reports/final_func_slow_framer.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+
+if {$markers ne "0"} {
+    error "final: the router left $markers markers, see $drc_report"
+}

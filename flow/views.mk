@@ -57,7 +57,9 @@ endef
 $(VIEW_DIR)/fhtx_%.lib $(VIEW_DIR)/fhtx_%.spef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
 	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$*,timing_$*,$(VIEW_DIR)/fhtx_$*.lib $(VIEW_DIR)/fhtx_$*.spef)
 
-# Timing view of a corner in mode shift, on the SPEF of that corner
+# Timing view of a corner in mode shift, on the SPEF of that corner. A
+# static pattern, so that the func rule above never takes these files.
+$(foreach corner,$(VIEW_SHIFT_CORNERS),$(VIEW_DIR)/fhtx_$(corner)_shift.lib): \
 $(VIEW_DIR)/fhtx_%_shift.lib: $(VIEW_DIR)/fhtx_%.spef $(VIEW_COMMON)
 	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$* VIEW_MODE=shift,timing_$*_shift,$@)
 
@@ -166,39 +168,55 @@ $(foreach pair,$(COMPARE_PAIRS),$(eval $(call compare_rules,$(word 1,$(subst _, 
 COMPARE_SPECS = $(foreach pair,$(COMPARE_PAIRS),$(strip \
     $(word 1,$(subst _, ,$(pair))):$(word 2,$(subst _, ,$(pair))):$(COMPARE_DIR)/flat_$(pair).txt:$(COMPARE_DIR)/model_$(pair).txt:$(call model_of,$(word 1,$(subst _, ,$(pair))),$(word 2,$(subst _, ,$(pair))))))
 
-$(VIEW_DIR)/compare.txt: $(foreach pair,$(COMPARE_PAIRS),$(COMPARE_DIR)/flat_$(pair).txt $(COMPARE_DIR)/model_$(pair).txt) flow/compare_views.py
+# Unit tests of the comparison's tables, tolerances and faulted copies
+compare-test:
+	$(PYTHON) -m unittest discover -s flow -p 'test_compare_views.py'
+
+$(VIEW_DIR)/compare.txt: $(foreach pair,$(COMPARE_PAIRS),$(COMPARE_DIR)/flat_$(pair).txt $(COMPARE_DIR)/model_$(pair).txt) \
+                         flow/compare_views.py flow/test_compare_views.py
+	@$(MAKE) --no-print-directory compare-test
 	@echo "views compare"
 	@$(PYTHON) flow/compare_views.py check --out $(COMPARE_DIR)/figures.txt $(COMPARE_SPECS) > $(COMPARE_DIR)/summary.txt \
 	    || { cat $(COMPARE_DIR)/summary.txt; rm -f $@; exit 1; }
 	@cat $(COMPARE_DIR)/summary.txt
 	@cp $(COMPARE_DIR)/summary.txt $@
 
-# The comparison must fail on a copy of the fast model in mode func
-# whose hold arc at lm_data[0] is 20 ps larger at every table entry,
-# and on that figure alone.
+# The comparison must fail on a copy of the fast view in mode func with
+# two arcs moved at every table entry, the hold arc at lm_data[0] by
+# +20 ps and the earliest clock-to-output arc at fh_data[0] by -20 ps,
+# over the tolerance and on those two figures alone.
 COMPARE_FAULT_DIR = $(VIEW_DIR)/compare-fault
 
-views-compare-fault: $(COMPARE_DIR)/flat_fast_func.txt $(VIEW_DIR)/fhtx_fast.lib $(COMPARE_DIR)/top.v $(COMPARE_COMMON)
-	@rm -rf $(COMPARE_FAULT_DIR)
+$(VIEW_DIR)/compare-fault.txt: $(COMPARE_DIR)/flat_fast_func.txt $(VIEW_DIR)/fhtx_fast.lib $(COMPARE_DIR)/top.v \
+                               $(COMPARE_COMMON) flow/compare_views.py
+	@rm -rf $(COMPARE_FAULT_DIR) $@
 	@mkdir -p $(COMPARE_FAULT_DIR)/logs
-	$(PYTHON) flow/compare_views.py shift-arc --lib $(VIEW_DIR)/fhtx_fast.lib --pin 'lm_data[0]' \
-	    --timing-type hold_rising --add 20 --out $(COMPARE_FAULT_DIR)/fhtx_fast.lib
+	@echo "views compare fault"
+	@$(PYTHON) flow/compare_views.py shift-arc --lib $(VIEW_DIR)/fhtx_fast.lib --pin 'lm_data[0]' \
+	    --timing-type hold_rising --add 20 --out $(COMPARE_FAULT_DIR)/hold.lib
+	@$(PYTHON) flow/compare_views.py shift-arc --lib $(COMPARE_FAULT_DIR)/hold.lib --pin 'fh_data[0]' \
+	    --timing-type rising_edge --early yes --add -20 --out $(COMPARE_FAULT_DIR)/fhtx_fast.lib
 	$(call compare_session,model,fast,func,$(COMPARE_FAULT_DIR)/model_fast_func.txt,$(COMPARE_FAULT_DIR)/fhtx_fast.lib)
 	@status=0; \
 	$(PYTHON) flow/compare_views.py check --out $(COMPARE_FAULT_DIR)/figures.txt \
 	    fast:func:$(COMPARE_DIR)/flat_fast_func.txt:$(COMPARE_FAULT_DIR)/model_fast_func.txt:$(COMPARE_FAULT_DIR)/fhtx_fast.lib \
 	    > $(COMPARE_FAULT_DIR)/summary.txt || status=$$?; \
 	grep -E '^(FAIL|compare_views:)' $(COMPARE_FAULT_DIR)/summary.txt || true; \
-	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL ' $(COMPARE_FAULT_DIR)/figures.txt)" != 1 ] \
-	    || ! grep -q '^FAIL fast func lm_data\[0\] hold ' $(COMPARE_FAULT_DIR)/figures.txt; then \
-	    echo "the comparison did not fail on the changed hold arc of lm_data[0] alone"; exit 1; fi; \
-	echo "the comparison fails on the changed arc as it must"
+	failing=$$(grep '^FAIL ' $(COMPARE_FAULT_DIR)/figures.txt | awk '{print $$4, $$5, $$NF}' | sort | tr '\n' ';'); \
+	if [ $$status -ne 1 ] || [ "$$failing" != "fh_data[0] earliest tolerance;lm_data[0] hold tolerance;" ]; then \
+	    echo "the comparison did not fail over tolerance on the two moved arcs alone ($$failing)"; exit 1; fi; \
+	{ echo "# written by make from flow/compare_views.py: the comparison on a view with two moved arcs"; \
+	  grep -E '^(FAIL|compare_views:)' $(COMPARE_FAULT_DIR)/summary.txt; } > $@; \
+	echo "the comparison fails on the two moved arcs as it must"
+
+views-compare-fault: $(VIEW_DIR)/compare-fault.txt
 
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: views views-fault views-compare-fault
+.PHONY: views views-fault views-compare-fault compare-test
 
-# Every view, the readback of each, and the models against the block
-views: $(VIEW_DIR)/readback.txt $(VIEW_DIR)/compare.txt
+# Every view, the readback of each, and the views against the block,
+# with the comparison seen to fail on moved arcs
+views: $(VIEW_DIR)/readback.txt $(VIEW_DIR)/compare.txt $(VIEW_DIR)/compare-fault.txt
