@@ -351,17 +351,16 @@ filtered.
      - Each view is timed in a one-instance top and compared port by port
        with the routed block timed flat, within a tolerance from its own
        tables (integration notes, section 10).
-     - ``make views``, and ``make views-compare-fault`` with a hold arc
-       moved by 20 ps
-     - closed: 1,888 figures within tolerance, the moved arc fails (run
-       signoff-10)
+     - ``make views``, with arcs moved by 20 ps in a copy of a view
+     - closed: 1,888 figures within tolerance, the moved arcs fail (runs
+       signoff-10 and signoff-11)
    * - H2
      - No view of mode ``shift``: the top had no arcs for ``scan_en`` or the
        shift budgets.
      - medium
      - Views in ``shift`` at SS and FF, read back and compared.
      - the readback and the comparison
-     - closed (run signoff-10)
+     - closed (runs signoff-10 and signoff-11)
    * - H3
      - The router left 138 markers at the framer pins and the route stage
        filtered them out, so a new marker on that edge would pass.
@@ -369,12 +368,93 @@ filtered.
      - The M6 obstruction over the notch stands back 72 nm in front of the
        pins; the route and ECO stages fail on any marker.
      - runs route-05 (64 nm, 71 markers) and route-06 (72 nm, none)
-     - closed: 0 markers (run signoff-10)
+     - closed: 0 markers (runs signoff-10 and signoff-11)
    * - H4
-     - The documents named the release by a tag alone, which a fresh clone
-       does not hold.
+     - The documents named the release by the tag ``v1.0`` alone, and no
+       tag reached the repository (``git tag`` lists none).
      - low
      - The README, release notes and integration notes name the run and the
        released commit by its hash.
      - reading the documents
+     - closed
+
+A review of the comparison of H1, read against the output of run
+signoff-10, then found the faults below. All but C2 are fixed in commit
+3579330, which run signoff-11 signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 20 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - The tolerance took the slew cell of the top's point only; the
+       block's point lay in the next cell for 12 figures, where the bound
+       does not hold.
+     - medium
+     - The range spans the cells from the block's point to the top's.
+     - unit test of straddled cells
+     - closed
+   * - C2
+     - The tolerance (2 to 21 ps, 2 to 24 ps since C1) is far wider than
+       the differences found (at most 2.0 ps), so an arc wrong by a few ps
+       passes.
+     - medium
+     - None: a tolerance from the interpolation error and the slew
+       difference alone (0.1 to 1.1 ps) fails figures whose difference
+       comes from the view's own entries, which differ from the block by
+       up to 1.7 ps with the same slews on both sides.
+     - run views-03
+     - open, listed in the release notes
+   * - C3
+     - The fault check moved one input arc by a constant, accepted any
+       failure and stood outside ``make views``.
+     - medium
+     - It also moves the earliest clock-to-output arc of an output, must
+       fail over tolerance on the two figures alone, and runs in ``make
+       views``; unit tests hold the tables' axes and the early and late
+       groups.
+     - ``make views``, ``make compare-test`` (a CI step)
+     - closed (run signoff-11)
+   * - C4
+     - The integration notes said that the top derates the view, but gave
+       no rule; a top that leaves it underated reads about 12 ps of hold
+       that it does not have.
+     - medium
+     - Section 8 of the integration notes gives the derates to set on the
+       view's cell.
+     - reading the notes
+     - closed
+   * - C5
+     - Hold and the earliest arrival were read at the latest slews.
+     - low
+     - They are read at the earliest.
+     - the comparison
+     - closed
+   * - C6
+     - A table without an index, or whose rows did not match it, was not
+       caught; the final stage counted router markers without failing.
+     - low
+     - Both fail.
+     - unit test; the final stage
+     - closed
+   * - C7
+     - ``fhtx_slow_shift.lib`` matched the func views' pattern rule too, and
+       an older make would take it.
+     - low
+     - A static pattern rule names the shift views.
+     - ``make views``
+     - closed
+   * - C8
+     - Files that the comparison writes did not say what wrote them, and
+       the release notes said a fresh clone holds no tag, where the point is
+       that no tag reached the repository.
+     - low
+     - Each written file opens with its writer; the notes are reworded.
+     - reading the files
      - closed

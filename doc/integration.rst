@@ -9,8 +9,8 @@ fhtx integration notes
 1. Block
 ========
 
-These notes describe release 1.1, whose figures come from run signoff-10, a
-clean checkout of commit 4976dad with an empty build folder. Its layout is
+These notes describe release 1.1, whose figures come from run signoff-11, a
+clean checkout of commit 3579330 with an empty build folder. Its layout is
 that of release 1.0 (run signoff-09, commit 48a931b) byte for byte; release
 1.1 adds the shift-mode timing views, the comparison of every timing view
 with the routed block, and a router that ends without markers (release
@@ -62,6 +62,8 @@ views.
    * - ``compare.txt``, ``compare/figures.txt``
      - each timing view in SS and FF against the routed block, by port
        group and by port (section 10)
+   * - ``compare-fault.txt``
+     - the comparison failing on a copy of a view with two moved arcs
 
 The LEF macro is a rectangle, and the kit's technology has no overlap layer
 to draw an L, so the notch is given as an obstruction on every layer rather
@@ -143,7 +145,7 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-10 measured 0.61%
+requirements allow 3% of static drop per rail. Run signoff-11 measured 0.61%
 on VDD and 0.73% on VSS at the workload, fed at the M9 straps as ideal
 sources, with 6 mW for each 256x128 SRAM and 2 mW for each 256x32. This is
 the block's own drop: in a hierarchy the drops of the levels add, so the top
@@ -155,7 +157,7 @@ must hold its own share of the supply budget outside this figure.
 ``clk`` is the only clock: 904 ps in ``func`` and 10 ns in ``shift``. The
 block's tree is built from the south-edge pin. The table below gives its
 arrival at the 4,034 register and 8 SRAM clock pins from the routed layout of
-run signoff-10, which the timing views carry as the clock pin's latency.
+run signoff-11, which the timing views carry as the clock pin's latency.
 
 .. list-table::
    :header-rows: 1
@@ -239,18 +241,26 @@ The timing views are written in mode ``func`` at SS (0.63 V, 100 C) and FF
 (0.77 V, 0 C), and at TT (0.70 V, 25 C) for power, and in mode ``shift`` at
 SS and FF, each in a session of its own. A top times scan shift with the
 ``shift`` views and its own shift constraints, and everything else with the
-``func`` views: the two modes differ in ``scan_en`` (held at 0 in ``func``,
+``func`` views. The two modes differ in ``scan_en`` (held at 0 in ``func``,
 timed in ``shift``), in the clock period and in the budgets, so neither
-view stands for the other. The arcs of a view hold the block's clock tree
-and paths without on-chip variation on the clock-to-output delays: a top
-applies its own derates to the view's cell as to any cell, and with the
-block's derates (5% each way) the clock-to-output figures match the routed
-block (section 10). Left underated, the fast view's clock-to-output read
-11.9 ps early on the latest arrival and 11.6 ps late on the earliest (trial
-views-01, runs/views_11.rst). The SRAM macros have a typical timing view only, read at every corner
-and derated by 10% each way, so every figure that rests on them is an
-estimate. The views carry the block's leakage at each corner, SRAMs
-included.
+view stands for the other.
+
+Derate the view's cell as the block's constraints derate a cell: 0.95 early
+and 1.05 late on cell delay, whatever the top takes for its own cells::
+
+    set_timing_derate -early -cell_delay 0.95 [get_lib_cells fhtx_*/fhtx]
+    set_timing_derate -late  -cell_delay 1.05 [get_lib_cells fhtx_*/fhtx]
+
+The view's clock-to-output arcs hold no on-chip variation of their own, and
+its setup and hold arcs already hold the block's (cell checks take no
+derate). With these derates the view matches the routed block (section 10);
+left underated, the fast view's clock-to-output read 11.9 ps early on the
+latest arrival and 11.6 ps late on the earliest (run views-01,
+runs/views_11.rst), which a top would read as hold margin it does not have.
+
+The SRAM macros have a typical timing view only, read at every corner and
+derated by 10% each way, so every figure that rests on them is an estimate.
+The views carry the block's leakage at each corner, SRAMs included.
 
 9. Vt mix and leakage
 =====================
@@ -258,7 +268,7 @@ included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, from run signoff-10. The SRAMs add 1,031.2 uW by
+before and after recovery, from run signoff-11. The SRAMs add 1,031.2 uW by
 their typical view.
 
 .. list-table::
@@ -303,29 +313,35 @@ on a figure over its tolerance, on a point outside a table, and on an output
 whose load in the top differs from the port net's capacitance in the flat
 timing by more than 1%.
 
-Tolerance. Each of these figures is, in the view, a table over the clock's
-slew and the data's slew (a check) or the clock's slew and the output's load
-(a clock-to-output delay), and a timer interpolates linearly between the
-table's index points (0, 5, 10, 20, 40, 80, 160 and 319 ps of slew). Each
-table grows or falls steadily along each axis, which the comparison checks
-table by table, so the block's own figure at a point between four index
-points lies within the range of the four entries around it. The tolerance of
-a figure is that range, over the index cell of each slew axis around the
-point where the top reads the view, with the load axis interpolated at the
+Tolerance. In the view each of these figures is a table, over the clock's
+slew and the data's slew for a check, and over the clock's slew and the
+output's load for a clock-to-output delay, and a timer interpolates linearly
+between the index points (0, 5, 10, 20, 40, 80, 160 and 319 ps of slew in
+the check tables, 0, 20, 40, 80, 160 and 319 ps in the delay tables, loads
+from 1.8 to 92 fF). Every table grows or falls steadily along each axis,
+which the comparison checks table by table, so the block's figure at any
+point of an index cell lies within the range of the cell's entries. The
+tolerance of a figure is that range, over the cells of each slew axis from
+the block's point to the top's, with the load axis interpolated at the
 top's load; of the rise and fall tables that give the figure it takes the
-larger. Only the slew axes span their cell, because there the top and the
-block see different points: the top's driver sees the view's pin
-capacitance, not the port's wires, so its slew at the pin differs from the
-slew at the port in the flat timing, and between two index points the view
-resolves slew no finer than one step. The load is the same on both sides by
-construction, and the comparison holds it so. At SS the clock's slew at
-``clk`` is about 23.5 ps, in the cell from 20 to 40 ps, and at FF about
-11.7 ps, in the cell from 10 to 20 ps, which gives the tolerances of 2 to
-21 ps in the table below.
+larger. Setup and the latest arrival are read at the latest slews, hold and
+the earliest at the earliest.
+
+Only the slew axes span their cells. There the top and the block see
+different points, since the top's driver sees the view's pin capacitance and
+not the port's wires, and the view's own entries differ from the block by a
+few tenths of a ps even with the same slews on both sides (run views-03,
+runs/views_11.rst), which no bound built from the interpolation error alone
+covers. The load is the same on both sides by construction, and the
+comparison holds it so. At SS the clock's slew at ``clk`` is about 23.5 ps,
+in the cell from 20 to 40 ps, and at FF about 11.7 ps, in the cell from 10
+to 20 ps, which gives the tolerances of 2 to 24 ps in the table below. An
+arc wrong by less than its tolerance passes: the tolerance is a bound, not
+the view's accuracy, which the differences below show.
 
 The table below gives, for each port group, the largest difference between
 view and block (view less block) over the checks and ports of the group,
-with the tolerance at that figure, from run signoff-10.
+with the tolerance at that figure, from run signoff-11.
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +364,14 @@ with the tolerance at that figure, from run signoff-10.
      - +0.37 of 2.02 (``fh_data[5]`` latest)
    * - ``rst_n``
      - +0.03 of 8.68 (setup)
-     - +0.11 of 3.60 (hold)
+     - +0.11 of 4.87 (hold)
      - +0.03 of 8.68 (setup)
-     - +0.11 of 3.60 (hold)
+     - +0.11 of 4.87 (hold)
    * - ``scan_*``
      - +0.54 of 11.00 (``scan_out[3]`` latest)
-     - -0.39 of 5.00 (``scan_in[11]`` hold)
+     - -0.39 of 6.27 (``scan_in[11]`` hold)
      - +0.54 of 11.00 (``scan_out[3]`` latest)
-     - -0.39 of 5.00 (``scan_in[11]`` hold)
+     - -0.39 of 6.27 (``scan_in[11]`` hold)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
@@ -366,11 +382,16 @@ All figures are in ps: the difference, view less block, of the given
 figure, and its tolerance. Each corner and mode compares 472 figures (151
 inputs and 85 outputs, ``clk`` left out), 1,888 in all, and none is over
 its tolerance. The port figures do not depend on the period or the budgets,
-so ``func`` and ``shift`` agree where both time a port. ``scan_en``, which
+so ``func`` and ``shift`` agree within 0.01 ps where both time a port. ``scan_en``, which
 reaches every scan flop and clock gate, differs most; its cause was not
 traced path by path.
 
-``make views-compare-fault`` moves the fast ``func`` view's hold arc at
-``lm_data[0]`` by 20 ps at every table entry, and passes only if the
-comparison then fails on that figure and no other: it failed there by
-20.0 ps against a tolerance of 3.6 ps (run signoff-10).
+``make views`` then moves two arcs of a copy of the fast ``func`` view at
+every table entry, the hold arc at ``lm_data[0]`` by +20 ps and the
+earliest clock-to-output arc at ``fh_data[0]`` by -20 ps, and passes only
+if the comparison fails over tolerance on those two figures and no other
+(``make views-compare-fault`` runs it alone). It failed there by +20.0 ps
+against 4.9 ps and by -18.9 ps against 4.5 ps (run signoff-11). Unit tests
+of the comparison on a small view (``make compare-test``, a CI step) hold
+its reading of the tables' axes, of the early and late groups and of
+straddled cells.

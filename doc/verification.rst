@@ -166,8 +166,16 @@ check fails on it. The table below lists them.
        one-instance top against the routed block timed flat: every port's
        setup, hold and clock-to-output within a tolerance from the view's
        tables (integration notes, section 10)
-     - the fast ``func`` view's hold arc at ``lm_data[0]`` moved by 20 ps
-       (``make views-compare-fault``)
+     - in a copy of the fast ``func`` view, the hold arc at ``lm_data[0]``
+       moved by +20 ps and the earliest clock-to-output arc at
+       ``fh_data[0]`` by -20 ps: both fail over tolerance, nothing else
+       (part of ``make views``)
+   * - ``compare-test``
+     - the comparison's Liberty reading, tolerances, early and late groups,
+       straddled cells and failures on a small view
+       (flow/test_compare_views.py)
+     - its own cases of a point outside a table, a table that turns, a
+       missing arc, a figure on one side only and a load that differs
    * - route stages
      - the detailed-route and ECO stages fail on any router marker
      - run route-05, whose 64 nm gap in front of the framer pins left 71

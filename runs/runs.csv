@@ -30,3 +30,4 @@ signoff-09,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signof
 route-05,droute,24747,216.3x144.2,0.62,C,27.3,0.0,9.2,0,71,4224.0,,route_05.rst
 route-06,gds,24747,216.3x144.2,0.62,C,15.0,0.0,9.2,0,0,4224.0,54.27,route_05.rst
 signoff-10,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_10.rst
+signoff-11,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_11.rst

@@ -11,7 +11,8 @@ Runs views-01 and views-02: timing views against the block
 
 The comparison's sessions (flow/compare_views.tcl) ran by hand on the views
 of release 1.0 (run signoff-09), in mode ``func`` at SS and FF, while the
-comparison was written. The trials settled two points.
+comparison was written. Their outputs were not kept; the figures below are
+those the sessions printed. The trials settled two points.
 
 Derates. With the view's cell left underated in the top, the fast view's
 clock-to-output read 11.9 ps early on the latest arrival (``scan_out[11]``)
@@ -61,3 +62,21 @@ difference +2.020 ps at ``scan_en`` setup in ``shift`` at FF against a
 tolerance of 8.270 ps. The copy with the fast hold arc of ``lm_data[0]``
 moved by 20 ps failed on that figure alone, by 20.025 ps against 3.640 ps.
 Run signoff-10 repeated both from a clean checkout (runs/signoff_10.rst).
+
+3. Run views-03: the view's error with ideal ramps
+==================================================
+
+After a review of the comparison, the sessions ran once more by hand on the
+views of run signoff-10, in mode ``shift`` at SS and FF, with the input
+driver taken out and an ideal ramp of 15 ps and then 30 ps at every input,
+clock included, on both sides. The top then applies the block's own slews,
+so neither the driver nor a slew difference between top and block enters.
+The differences stayed: up to 0.7 ps at the scan ports' setup, 0.5 ps at
+their clock-to-output, 0.4 ps at the framer's and 1.7 ps at ``scan_en``
+setup (at FF with 30 ps; 1.0 to 1.2 ps at SS), the view asking for less
+setup than the block. The view thus differs from the block by a few tenths
+of a ps with the same slews on both sides, and a tolerance built from the
+interpolation error and the slew difference alone (the second way above,
+0.1 to 1.1 ps on the signoff-10 figures) fails figures whose difference
+comes from the view's own entries rather than from interpolation; the third
+way stays. Its outputs were not kept.
