@@ -319,8 +319,9 @@ output's load for a clock-to-output delay, and a timer interpolates linearly
 between the index points (0, 5, 10, 20, 40, 80, 160 and 319 ps of slew in
 the check tables, 0, 20, 40, 80, 160 and 319 ps in the delay tables, loads
 from 1.8 to 92 fF). Every table grows or falls steadily along each axis,
-which the comparison checks table by table, so the block's figure at any
-point of an index cell lies within the range of the cell's entries. The
+which the comparison checks table by table, so where the view's entries
+are the block's own, the block's figure anywhere in an index cell lies
+within the range of the cell's entries. The
 tolerance of a figure is that range, over the cells of each slew axis from
 the block's point to the top's, with the load axis interpolated at the
 top's load; of the rise and fall tables that give the figure it takes the
