@@ -15,7 +15,8 @@ floorplan to GDS, the whole sign-off with ``--record``, and the own checks
 on the final netlist and DEF. ``make views`` and ``make views-fault`` then
 ran in the same checkout. ``make signoff`` took 1,752 s on 8 threads for
 routing and 4 for the other stages (the flow's settings); ``make views``
-took 180 s, the fault check on moved arcs included. Commit 3579330 changes
+took 180 s, the fault check on moved arcs included. ``make ci`` passed
+its 14 steps from another clean checkout of the same commit in 574 s. Commit 3579330 changes
 the comparison of the views, the final stage's check of router markers and
 the CI steps after run signoff-10 (commit 4976dad), whose record stays in
 runs/signoff_10.rst.
