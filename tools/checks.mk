@@ -23,12 +23,12 @@ CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/, \
 SEQ_MODEL      := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SRAM_MODELS    := tb/models/fakeram7_256x32.v tb/models/fakeram_256x128.v
 
-SCAN_NETLIST        ?= build/pnr/placed.v
-SCAN_REPORT         ?= build/pnr/reports/scan_chains.txt
+SCAN_NETLIST        ?= $(PNR_DIR)/placed.v
+SCAN_REPORT         ?= $(PNR_DIR)/reports/scan_chains.txt
 SCAN_FAULT_CHAIN    ?= 7
 SCAN_FAULT_POSITION ?= 120
 
-RESET_NETLIST ?= build/synth/fhtx.v
+RESET_NETLIST ?= $(SYNTH_DIR)/fhtx.v
 RESET_CYCLES  ?= 2 16
 RESET_VECTORS ?= tests/cases/workload
 RESET_PRBS    ?= 4

@@ -64,7 +64,7 @@ synth-units: tools/synth.tcl $(SDC_FILE) $(DESIGN_JSON) $(RTL_FILES)
 
 # The last netlist of the layout flow, or the synthesized one before the
 # layout has run.
-EQUIV_NETLIST ?= $(firstword $(wildcard build/pnr/placed.v) $(SYNTH_DIR)/fhtx.v)
+EQUIV_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/placed.v) $(SYNTH_DIR)/fhtx.v)
 EQUIV_DIR     ?= build/equiv
 EQUIV_WALL_S  ?= 1800
 
