@@ -4,14 +4,48 @@
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-BUILD       := build
 PYTHON      ?= python3
 THREADS     ?= 4
 FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
 export THREADS FLOW_HOME PDK_ROOT
 
-RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+# Each speed grade is a level with its own design file, sign-off
+# configuration and build folder. The 904 ps grade keeps the folders of
+# its first release, and the 1228.8 MHz grade builds below it.
+LEVELS := fhtx fhtx_1229
+LEVEL  ?= fhtx
+
+DESIGN_fhtx      := design.json
+BUILD_fhtx       := build
+DESIGN_fhtx_1229 := designs/fhtx_1229.json
+BUILD_fhtx_1229  := build/fhtx_1229
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), expected one of: $(LEVELS))
+endif
+DESIGN_JSON := $(DESIGN_$(LEVEL))
+BUILD       := $(BUILD_$(LEVEL))
+
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SYNTH_DIR      := $(BUILD)/synth
+PNR_DIR        := $(BUILD)/pnr
+CHECKS_DIR     := $(BUILD)/checks
+EQUIV_DIR      := $(BUILD)/equiv
+VIEW_DIR       := $(BUILD)/views
+VIEW_NAME      := $(LEVEL)
+FLOW_NETLIST   := $(SYNTH_DIR)/fhtx.v
+
+# The SDC takes the functional period of the level's design file, in ps.
+export CLOCK_PERIOD_PS := $(shell $(PYTHON) -c 'import json, sys; \
+    print("%g" % (json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] * 1000))' $(DESIGN_JSON))
+export FLOW_NETLIST VIEW_NAME
+
+RTL_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 TB_FILES    := tb/fhtx_tb.sv $(wildcard tb/models/*.v)
 
 # ------------------------------------------------------------------------------
@@ -30,7 +64,7 @@ endef
 FORCE:
 
 $(BUILD)/stamps/rtl.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) design.json)
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON))
 
 # ------------------------------------------------------------------------------
 # Tools and flow
@@ -66,44 +100,103 @@ cases-check:
 
 .PHONY: bench verify
 bench:
-	signoff run signoff/fhtx.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 verify:
-	signoff run signoff/fhtx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-verify
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-verify
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed layout
 # ------------------------------------------------------------------------------
 
 .PHONY: early
-early: $(BUILD)/pnr/placed.def
-	signoff run signoff/fhtx.toml --early $(BUILD)/pnr/placed.def --out $(BUILD)/signoff-early
+early: $(PNR_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(BUILD)/signoff-early
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: ci signoff
+.PHONY: ci signoff signoff-all views-all
 CI_STEPS := model-test compare-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
+
+# The 1228.8 MHz grade shares the RTL, so its bench runs at its own period
+# without a second coverage and mutant run.
+CI_LEVEL_STEPS := bench synth place check-floorplan equiv early
+
+CI_JOBS := $(addprefix fhtx:,$(CI_STEPS)) $(addprefix fhtx_1229:,$(CI_LEVEL_STEPS)) \
+           fhtx:check-dropin-placed fhtx:check-dropin-fault
 
 # Every step runs, and the summary line counts the steps that failed.
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	for job in $(CI_JOBS); do \
+	  echo "=== $$job"; \
+	  if $(MAKE) --no-print-directory LEVEL=$${job%%:*} $${job#*:}; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$job FAILED"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The whole sign-off, then the own checks on the final netlist.
-FINAL_NETLIST := $(BUILD)/pnr/final.v
+FINAL_NETLIST := $(PNR_DIR)/final.v
 
 signoff: route
-	signoff run signoff/fhtx.toml --record --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final
 	$(MAKE) --no-print-directory check-vt-fault check-clock-fault
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST)
+
+# Both grades, one after the other, then the drop-in check of their
+# views and routed layouts.
+signoff-all:
+	$(MAKE) --no-print-directory LEVEL=fhtx signoff
+	$(MAKE) --no-print-directory LEVEL=fhtx_1229 signoff
+
+views-all:
+	$(MAKE) --no-print-directory LEVEL=fhtx views views-fault
+	$(MAKE) --no-print-directory LEVEL=fhtx_1229 views views-fault
+	$(MAKE) --no-print-directory check-dropin check-dropin-fault DROPIN_STAGE=final
+
+# ------------------------------------------------------------------------------
+# Drop-in of the grades
+# ------------------------------------------------------------------------------
+
+# The 1228.8 MHz grade must fit the place of the 904 ps one: the same
+# abstract outline and pins, and the same die, pins and macro places.
+.PHONY: check-dropin check-dropin-placed check-dropin-fault
+DROPIN_LEF_fhtx      := $(BUILD_fhtx)/views/fhtx.lef
+DROPIN_LEF_fhtx_1229 := $(BUILD_fhtx_1229)/views/fhtx_1229.lef
+
+check-dropin:
+	$(PYTHON) scripts/check_dropin.py --lef $(DROPIN_LEF_fhtx) $(DROPIN_LEF_fhtx_1229) \
+	    --def $(BUILD_fhtx)/pnr/final.def $(BUILD_fhtx_1229)/pnr/final.def
+
+check-dropin-placed:
+	$(PYTHON) scripts/check_dropin.py \
+	    --def $(BUILD_fhtx)/pnr/placed.def $(BUILD_fhtx_1229)/pnr/placed.def
+
+# The check must fail on a copy of the second layout whose lm_data[0]
+# pin stands one track pitch (0.144 um on M4) further north. It takes
+# the placed layouts, or the routed ones with DROPIN_STAGE=final.
+DROPIN_FAULT_DIR := $(BUILD)/dropin-fault
+DROPIN_STAGE     ?= placed
+
+check-dropin-fault:
+	@mkdir -p $(DROPIN_FAULT_DIR)
+	@awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	     pins && /^ *- lm_data\[0\] / { pin = 1 } \
+	     pin && /\+ (PLACED|FIXED) \( / { match($$0, /\( -?[0-9]+ -?[0-9]+ \)/); \
+	         split(substr($$0, RSTART + 2, RLENGTH - 4), at, " "); \
+	         sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " at[1] " " at[2] + 144 " )"); pin = 0; moved = 1 } \
+	     { print } END { if (!moved) exit 1 }' $(BUILD_fhtx_1229)/pnr/$(DROPIN_STAGE).def > $(DROPIN_FAULT_DIR)/moved_pin.def \
+	    || { echo "check-dropin-fault: no lm_data[0] pin to move"; exit 1; }
+	@status=0; \
+	$(PYTHON) scripts/check_dropin.py --def $(BUILD_fhtx)/pnr/$(DROPIN_STAGE).def \
+	    $(DROPIN_FAULT_DIR)/moved_pin.def > $(DROPIN_FAULT_DIR)/check.log || status=$$?; \
+	grep -E '^FAIL' $(DROPIN_FAULT_DIR)/check.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL def_pins .*1 differ: lm_data\[0\]$$' $(DROPIN_FAULT_DIR)/check.log; then \
+	    echo "check-dropin did not fail on the moved lm_data[0] pin alone"; exit 1; fi; \
+	echo "check-dropin fails on the moved pin as it must"

@@ -151,6 +151,38 @@ foreach scene {func_slow func_fast} {
         ? "[llength $far] port registers off the mean by over [format %.1f $allowed] ps, first [lindex $far 0]" \
         : [format "%d port registers within %.1f ps of the mean, worst %.1f ps" [llength $port_times] $allowed $worst]}]
 }
+# ------------------------------------------------------------------
+# Port paths
+# ------------------------------------------------------------------
+
+# The worst setup path of each port group at SS, with the clock arrival
+# at its register, for the clock arrival table of the integration notes.
+puts $report ""
+puts $report [format "%-22s %9s %9s %9s  %s" "port paths, func_slow" slack clock data register]
+foreach {group direction ports} [list \
+        lm_ready      out [get_ports lm_ready] \
+        fh_outputs    out [get_ports {fh_valid fh_data[*] fh_last fh_sym fh_slot}] \
+        lm_inputs     in  [get_ports {lm_valid lm_data[*] lm_cfg lm_sym lm_slot}] \
+        fh_ready      in  [get_ports fh_ready] \
+        rst_n         in  [get_ports rst_n]] {
+    if {$direction eq "out"} {
+        set path [lindex [find_timing_paths -to $ports -path_delay max -scene func_slow] 0]
+        set register [get_property $path startpoint]
+    } else {
+        set path [lindex [find_timing_paths -from $ports -path_delay max -scene func_slow] 0]
+        set register [get_property $path endpoint]
+    }
+    set cell [get_cells -of_objects $register]
+    set name [get_full_name $cell]
+    set clock "-"
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+            set clock [format %.1f [arrival $pin func_slow]]
+        }
+    }
+    puts $report [format "%-22s %9.1f %9s %9.1f  %s" $group [get_property $path slack] $clock \
+                      [get_property $path arrival] $name]
+}
 close $report
 
 puts "check_clock: $passed passed, $failed failed"

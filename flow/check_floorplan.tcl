@@ -109,6 +109,14 @@ set utilization [expr {100.0 * $used / [core_area $margin]}]
 if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
     verdict utilization [expr {$utilization >= $target_utilization}] \
         [format "%.2f%% of the L-shaped core routed, target %g%%" $utilization $target_utilization]
+} elseif {[info exists ::env(FLOOR_OUTLINE_OF)] && $::env(FLOOR_OUTLINE_OF) ne ""} {
+    # A grade that drops into the outline of another cannot choose its
+    # height, so it must fill that outline at least to the target.
+    set expected [expr {$used + $::env(FLOOR_TREE_ALLOWANCE_UM2)}]
+    set at_outline [expr {100.0 * $expected / [core_area $margin]}]
+    verdict utilization [expr {$at_outline >= $target_utilization}] \
+        [format "%.2f%% of the L-shaped core placed, %.2f%% with the tree allowance, outline of %s, target %g%%" \
+             $utilization $at_outline $::env(FLOOR_OUTLINE_OF) $target_utilization]
 } else {
     set expected [expr {$used + $::env(FLOOR_TREE_ALLOWANCE_UM2)}]
     set at_outline [expr {100.0 * $expected / [core_area $margin]}]

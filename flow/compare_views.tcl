@@ -18,6 +18,10 @@ set corner $::env(COMPARE_CORNER)
 set mode   $::env(COMPARE_MODE)
 set views  $::env(VIEW_DIR)
 
+# File names of the views carry the level's name, and the cell inside
+# them stays fhtx.
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "fhtx"}]
+
 # The kit's own Liberty warns of timing groups on output pins.
 suppress_message STA 1212
 
@@ -26,9 +30,9 @@ foreach file [corner_libraries $corner] {
 }
 
 if {$step eq "flat"} {
-    read_verilog $views/fhtx.v
+    read_verilog $views/$view_name.v
     link_design fhtx
-    read_spef $views/fhtx_$corner.spef
+    read_spef $views/${view_name}_$corner.spef
     set prefix ""
 } elseif {$step eq "model"} {
     set model $::env(COMPARE_MODEL)

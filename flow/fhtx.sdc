@@ -18,7 +18,16 @@ set_cmd_units -time ps -capacitance fF
 # Clock clk
 # ------------------------------------------------------------------
 
-set period [dict get {func 904 shift 10000} $mode]
+# Each level's design file gives its functional period in ps, which the
+# flow and sign-off pass in as CLOCK_PERIOD_PS. Without it the period is
+# that of the 904 ps grade.
+set func_period 904
+if {[info exists ::CLOCK_PERIOD_PS]} {
+    set func_period $::CLOCK_PERIOD_PS
+} elseif {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set func_period $::env(CLOCK_PERIOD_PS)
+}
+set period [dict get [list func $func_period shift 10000] $mode]
 create_clock -name clk -period $period [get_ports clk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]

@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 # Stages
 # ------------------------------------------------------------------
 
-FLOW_COMMON = flow/settings.mk flow/setup.tcl flow/outline.tcl
+FLOW_COMMON = flow/settings.mk flow/setup.tcl flow/outline.tcl $(DESIGN_JSON)
 
 # Each stage reads the database of the one before, so a run starts again
 # at the first stage whose script or input changed.

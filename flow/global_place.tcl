@@ -22,7 +22,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # The clock pin moves along its stretch of the south edge to the point
 # nearest the mean x of the flops. Clocks are ideal until the tree is
-# built, so the placement does not depend on it.
+# built, so the placement does not depend on it. A level that must fit
+# the outline of another takes that level's pin place instead.
 set sum 0.0
 set count 0
 foreach inst [$block getInsts] {
@@ -35,6 +36,9 @@ foreach inst [$block getInsts] {
 set register_x [expr {$sum / $count / $units}]
 lassign [south_spans] - - clock_low clock_high
 set clock_x [expr {min(max($register_x, $clock_low), $clock_high)}]
+if {[info exists ::env(PLACE_CLOCK_X_UM)] && $::env(PLACE_CLOCK_X_UM) ne ""} {
+    set clock_x $::env(PLACE_CLOCK_X_UM)
+}
 place_edge clk {M7} horizontal 0.0 +1 $clock_x $clock_x
 puts [format "clock pin at x %.3f um, flops centred at x %.3f um" $clock_x $register_x]
 

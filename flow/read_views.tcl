@@ -5,6 +5,10 @@
 source [file dirname [info script]]/route_setup.tcl
 
 set views   $::env(READ_DIR)
+
+# File names of the views carry the level's name, and the cell inside
+# them stays fhtx.
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "fhtx"}]
 set corners {slow fast typ}
 set modes   {func shift}
 set passed  0
@@ -61,7 +65,7 @@ read_lef $platform/lef/fakeram7_256x32.lef
 # Netlist
 # ------------------------------------------------------------------
 
-read_verilog $views/fhtx.v
+read_verilog $views/$view_name.v
 link_design fhtx
 
 set block [ord::get_db_block]
@@ -141,7 +145,7 @@ foreach {x y} $outline {
 # Abstract
 # ------------------------------------------------------------------
 
-read_lef $views/fhtx.lef
+read_lef $views/$view_name.lef
 set master [[ord::get_db] findMaster fhtx]
 set tech   [ord::get_db_tech]
 set micron [expr {double([$tech getDbUnitsPerMicron])}]
@@ -328,7 +332,7 @@ verdict lef_notch [expr {![llength $open] && $strip_top > $notch_y}] \
 # (unused SRAM and adder outputs) has no wires to extract.
 file mkdir $views/logs
 foreach corner $corners {
-    read_spef -name $corner $views/fhtx_$corner.spef
+    read_spef -name $corner $views/${view_name}_$corner.spef
     report_parasitic_annotation -name $corner -report_unannotated > $views/logs/annotation_$corner.txt
     set report [read_text $views/logs/annotation_$corner.txt]
 
@@ -374,7 +378,7 @@ foreach corner $corners {
 # Ports that each mode's SDC budgets, each of which needs its arcs in
 # that mode's views
 foreach mode $modes {
-    set sdc [read_text $views/fhtx_$mode.sdc]
+    set sdc [read_text $views/${view_name}_$mode.sdc]
     set inputs  {}
     set outputs {}
     foreach {line names} [regexp -all -inline -line -- {^set_input_delay .*\[get_ports \{([^\}]*)\}\]$} $sdc] {
@@ -393,10 +397,10 @@ set conditions {slow {0.63 100} fast {0.77 0} typ {0.7 25}}
 # the fast corner
 set timing_views {}
 foreach corner $corners {
-    lappend timing_views $corner func fhtx_$corner
+    lappend timing_views $corner func ${view_name}_$corner
 }
 foreach corner {slow fast} {
-    lappend timing_views $corner shift fhtx_${corner}_shift
+    lappend timing_views $corner shift ${view_name}_${corner}_shift
 }
 
 foreach {corner mode name} $timing_views {
@@ -485,7 +489,7 @@ foreach {corner mode name} $timing_views {
 # selects the mode that get_clocks and check_setup see.
 foreach mode $modes {
     set_mode $mode
-    read_sdc $views/fhtx_$mode.sdc
+    read_sdc $views/${view_name}_$mode.sdc
 }
 foreach mode $modes {
     foreach corner {slow fast} {

@@ -63,6 +63,41 @@ foreach {from to} {u_lane_sum u_beam_path.u_dft u_beam_path.u_serializer u_beam_
         [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
 }
+
+# SRAM input pins and each port group
+proc worst_line {label path} {
+    if {$path eq ""} {
+        return [format "%-28s no path" $label]
+    }
+    format "%-28s %8.1f ps  %s -> %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
+}
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ne "clk"} {
+                lappend sram_pins $pin
+            }
+        }
+    }
+}
+puts $unit_report [worst_line "SRAM pins" \
+    [lindex [find_timing_paths -to $sram_pins -path_delay max -group_path_count 1] 0]]
+
+foreach {group direction ports} [list \
+        lm_inputs  in  [get_ports {lm_valid lm_data[*] lm_cfg lm_sym lm_slot}] \
+        lm_ready   out [get_ports lm_ready] \
+        fh_ready   in  [get_ports fh_ready] \
+        fh_outputs out [get_ports {fh_valid fh_data[*] fh_last fh_sym fh_slot}] \
+        rst_n      in  [get_ports rst_n] \
+        scan_in    in  [get_ports scan_in[*]]] {
+    set side [expr {$direction eq "in" ? "-from" : "-to"}]
+    puts $unit_report [worst_line "port $group" \
+        [lindex [find_timing_paths $side $ports -path_delay max -group_path_count 1] 0]]
+}
 close $unit_report
 
 # ------------------------------------------------------------------

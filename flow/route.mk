@@ -16,7 +16,7 @@ GDS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 # commands alone.
 export ROUTE_HOOKS ?= tools/hooks
 
-ROUTE_COMMON = flow/settings.mk flow/route_setup.tcl $(FLOW_SDC) \
+ROUTE_COMMON = flow/settings.mk flow/route_setup.tcl $(FLOW_SDC) $(DESIGN_JSON) \
                $(wildcard $(ROUTE_HOOKS)/*.tcl)
 
 # Like run_stage, with the thread count of the stage passed to the

@@ -50,12 +50,24 @@ export FLOOR_OUTPUT_ROOM_UM     = 14.0
 # 534 rows, rounded up.
 export FLOOR_TREE_ALLOWANCE_UM2 = 110
 
+# The 1228.8 MHz grade takes this outline as it stands, so the floorplan
+# check holds it only to fill the L at least to the target.
+ifeq ($(LEVEL),fhtx_1229)
+export FLOOR_OUTLINE_OF = fhtx
+endif
+
 # ------------------------------------------------------------------
 # Placement settings
 # ------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.62
 export PLACE_CHAINS  = 16
+
+# The 1228.8 MHz grade drops into the place of the 904 ps one, so its
+# clock pin stays where the 904 ps placement put it.
+ifeq ($(LEVEL),fhtx_1229)
+export PLACE_CLOCK_X_UM = 104.464
+endif
 
 # ------------------------------------------------------------------
 # Clock tree settings

@@ -11,18 +11,19 @@
 # ------------------------------------------------------------------
 
 VIEW_DIR     ?= build/views
+VIEW_NAME    ?= fhtx
 VIEW_THREADS ?= 4
 VIEW_CORNERS  = slow fast typ
 VIEW_MODES    = func shift
 # Scan shift is timed at the slow and the fast corner, as sign-off does.
 VIEW_SHIFT_CORNERS = slow fast
 
-VIEW_FILES = fhtx.gds fhtx.lef fhtx.v \
-             $(foreach corner,$(VIEW_CORNERS),fhtx_$(corner).lib fhtx_$(corner).spef) \
-             $(foreach corner,$(VIEW_SHIFT_CORNERS),fhtx_$(corner)_shift.lib) \
-             $(foreach mode,$(VIEW_MODES),fhtx_$(mode).sdc)
+VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib $(VIEW_NAME)_$(corner).spef) \
+             $(foreach corner,$(VIEW_SHIFT_CORNERS),$(VIEW_NAME)_$(corner)_shift.lib) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
 
-VIEW_COMMON = flow/views.tcl flow/route_setup.tcl flow/outline.tcl $(FLOW_SDC)
+VIEW_COMMON = flow/views.tcl flow/route_setup.tcl flow/outline.tcl $(FLOW_SDC) $(DESIGN_JSON)
 
 # The views take the routed files as they stand and never rerun a layout
 # stage, so `make route` must come first. A stamp of their content stands
@@ -54,26 +55,26 @@ endef
 # ------------------------------------------------------------------
 
 # SPEF and timing view of each corner, one session each
-$(VIEW_DIR)/fhtx_%.lib $(VIEW_DIR)/fhtx_%.spef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
-	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$*,timing_$*,$(VIEW_DIR)/fhtx_$*.lib $(VIEW_DIR)/fhtx_$*.spef)
+$(VIEW_DIR)/$(VIEW_NAME)_%.lib $(VIEW_DIR)/$(VIEW_NAME)_%.spef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
+	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$*,timing_$*,$(VIEW_DIR)/$(VIEW_NAME)_$*.lib $(VIEW_DIR)/$(VIEW_NAME)_$*.spef)
 
 # Timing view of a corner in mode shift, on the SPEF of that corner. A
 # static pattern, so that the func rule above never takes these files.
-$(foreach corner,$(VIEW_SHIFT_CORNERS),$(VIEW_DIR)/fhtx_$(corner)_shift.lib): \
-$(VIEW_DIR)/fhtx_%_shift.lib: $(VIEW_DIR)/fhtx_%.spef $(VIEW_COMMON)
+$(foreach corner,$(VIEW_SHIFT_CORNERS),$(VIEW_DIR)/$(VIEW_NAME)_$(corner)_shift.lib): \
+$(VIEW_DIR)/$(VIEW_NAME)_%_shift.lib: $(VIEW_DIR)/$(VIEW_NAME)_%.spef $(VIEW_COMMON)
 	$(call view_session,VIEW_STEP=timing VIEW_CORNER=$* VIEW_MODE=shift,timing_$*_shift,$@)
 
 # Each mode's constraints at the slow corner, on its SPEF
-$(VIEW_DIR)/fhtx_%.sdc: $(VIEW_DIR)/fhtx_slow.spef $(VIEW_COMMON)
+$(VIEW_DIR)/$(VIEW_NAME)_%.sdc: $(VIEW_DIR)/$(VIEW_NAME)_slow.spef $(VIEW_COMMON)
 	$(call view_session,VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=$*,constraints_$*,$@)
 
-$(VIEW_DIR)/fhtx.lef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
+$(VIEW_DIR)/$(VIEW_NAME).lef: $(VIEW_DIR)/stamps/routed.sha $(VIEW_COMMON)
 	$(call view_session,VIEW_STEP=abstract VIEW_CORNER=slow,abstract,$@)
 
-$(VIEW_DIR)/fhtx.gds: $(VIEW_DIR)/stamps/routed.sha
+$(VIEW_DIR)/$(VIEW_NAME).gds: $(VIEW_DIR)/stamps/routed.sha
 	cp $(PNR_DIR)/final.gds $@
 
-$(VIEW_DIR)/fhtx.v: $(VIEW_DIR)/stamps/routed.sha
+$(VIEW_DIR)/$(VIEW_NAME).v: $(VIEW_DIR)/stamps/routed.sha
 	cp $(PNR_DIR)/final.v $@
 
 # ------------------------------------------------------------------
@@ -90,7 +91,7 @@ view_readback = \
 	READ_DIR=$(1) READ_DEF=$(PNR_DIR)/final.def STAGE_THREADS=$(VIEW_THREADS) \
 	    $(OPENROAD) -no_splash -threads $(VIEW_THREADS) -exit flow/read_views.tcl \
 	    > $(1)/logs/read_views.log 2>&1 || status=1; \
-	$(GDS_PYTHON) flow/read_gds.py --gds $(1)/fhtx.gds --def $(PNR_DIR)/final.def \
+	$(GDS_PYTHON) flow/read_gds.py --gds $(1)/$(VIEW_NAME).gds --def $(PNR_DIR)/final.def \
 	    > $(1)/logs/read_gds.log 2>&1 || status=1; \
 	for log in read_views read_gds; do \
 	    grep -E '^(PASS|FAIL|note|read_views:|read_gds:)' $(1)/logs/$$log.log || true; \
@@ -114,12 +115,12 @@ views-fault: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) flow/read_views.tcl flow/re
 	@rm -rf $(VIEW_FAULT_DIR)
 	@mkdir -p $(VIEW_FAULT_DIR)
 	@for file in $(VIEW_FILES); do ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_FAULT_DIR)/$$file; done
-	@rm $(VIEW_FAULT_DIR)/fhtx_fast.spef
+	@rm $(VIEW_FAULT_DIR)/$(VIEW_NAME)_fast.spef
 	@awk '/^\*NAME_MAP/ { mapped = 1 } \
 	     mapped && /^\*[0-9]+ / { names[$$1] = $$2 } \
-	     /^\*D_NET/ && !done { skip = 1; print "views-fault: fhtx_fast.spef without net " names[$$2] } \
-	     !skip { print > "$(VIEW_FAULT_DIR)/fhtx_fast.spef" } \
-	     skip && /^\*END/ { skip = 0; done = 1 }' $(VIEW_DIR)/fhtx_fast.spef
+	     /^\*D_NET/ && !done { skip = 1; print "views-fault: $(VIEW_NAME)_fast.spef without net " names[$$2] } \
+	     !skip { print > "$(VIEW_FAULT_DIR)/$(VIEW_NAME)_fast.spef" } \
+	     skip && /^\*END/ { skip = 0; done = 1 }' $(VIEW_DIR)/$(VIEW_NAME)_fast.spef
 	@status=0; \
 	$(call view_readback,$(VIEW_FAULT_DIR)); \
 	grep -E '^(FAIL|read_views:|read_gds:)' $(VIEW_FAULT_DIR)/readback.log || true; \
@@ -138,9 +139,9 @@ views-fault: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) flow/read_views.tcl flow/re
 # tolerance from the model's tables and fails on any figure over it.
 COMPARE_DIR    = $(VIEW_DIR)/compare
 COMPARE_PAIRS  = slow_func fast_func slow_shift fast_shift
-COMPARE_COMMON = flow/compare_views.tcl flow/route_setup.tcl flow/outline.tcl $(FLOW_SDC)
+COMPARE_COMMON = flow/compare_views.tcl flow/route_setup.tcl flow/outline.tcl $(FLOW_SDC) $(DESIGN_JSON)
 
-model_of = $(VIEW_DIR)/fhtx_$(1)$(if $(filter shift,$(2)),_shift).lib
+model_of = $(VIEW_DIR)/$(VIEW_NAME)_$(1)$(if $(filter shift,$(2)),_shift).lib
 
 # One session: $(1) step, $(2) corner, $(3) mode, $(4) output, $(5) model
 define compare_session
@@ -152,12 +153,12 @@ define compare_session
 	    || { tail -n 20 $(dir $(4))logs/$(basename $(notdir $(4))).log; rm -f $(4); exit 1; }
 endef
 
-$(COMPARE_DIR)/top.v: $(VIEW_DIR)/fhtx.v flow/compare_views.py
+$(COMPARE_DIR)/top.v: $(VIEW_DIR)/$(VIEW_NAME).v flow/compare_views.py
 	@mkdir -p $(COMPARE_DIR)
-	$(PYTHON) flow/compare_views.py top --netlist $(VIEW_DIR)/fhtx.v --out $@
+	$(PYTHON) flow/compare_views.py top --netlist $(VIEW_DIR)/$(VIEW_NAME).v --out $@
 
 define compare_rules
-$(COMPARE_DIR)/flat_$(1)_$(2).txt: $(VIEW_DIR)/fhtx.v $(VIEW_DIR)/fhtx_$(1).spef $(COMPARE_COMMON)
+$(COMPARE_DIR)/flat_$(1)_$(2).txt: $(VIEW_DIR)/$(VIEW_NAME).v $(VIEW_DIR)/$(VIEW_NAME)_$(1).spef $(COMPARE_COMMON)
 	$$(call compare_session,flat,$(1),$(2),$$@,)
 
 $(COMPARE_DIR)/model_$(1)_$(2).txt: $(call model_of,$(1),$(2)) $(COMPARE_DIR)/top.v $(COMPARE_COMMON)
@@ -187,19 +188,19 @@ $(VIEW_DIR)/compare.txt: $(foreach pair,$(COMPARE_PAIRS),$(COMPARE_DIR)/flat_$(p
 # over the tolerance and on those two figures alone.
 COMPARE_FAULT_DIR = $(VIEW_DIR)/compare-fault
 
-$(VIEW_DIR)/compare-fault.txt: $(COMPARE_DIR)/flat_fast_func.txt $(VIEW_DIR)/fhtx_fast.lib $(COMPARE_DIR)/top.v \
+$(VIEW_DIR)/compare-fault.txt: $(COMPARE_DIR)/flat_fast_func.txt $(VIEW_DIR)/$(VIEW_NAME)_fast.lib $(COMPARE_DIR)/top.v \
                                $(COMPARE_COMMON) flow/compare_views.py
 	@rm -rf $(COMPARE_FAULT_DIR) $@
 	@mkdir -p $(COMPARE_FAULT_DIR)/logs
 	@echo "views compare fault"
-	@$(PYTHON) flow/compare_views.py shift-arc --lib $(VIEW_DIR)/fhtx_fast.lib --pin 'lm_data[0]' \
+	@$(PYTHON) flow/compare_views.py shift-arc --lib $(VIEW_DIR)/$(VIEW_NAME)_fast.lib --pin 'lm_data[0]' \
 	    --timing-type hold_rising --add 20 --out $(COMPARE_FAULT_DIR)/hold.lib
 	@$(PYTHON) flow/compare_views.py shift-arc --lib $(COMPARE_FAULT_DIR)/hold.lib --pin 'fh_data[0]' \
-	    --timing-type rising_edge --early yes --add -20 --out $(COMPARE_FAULT_DIR)/fhtx_fast.lib
-	$(call compare_session,model,fast,func,$(COMPARE_FAULT_DIR)/model_fast_func.txt,$(COMPARE_FAULT_DIR)/fhtx_fast.lib)
+	    --timing-type rising_edge --early yes --add -20 --out $(COMPARE_FAULT_DIR)/$(VIEW_NAME)_fast.lib
+	$(call compare_session,model,fast,func,$(COMPARE_FAULT_DIR)/model_fast_func.txt,$(COMPARE_FAULT_DIR)/$(VIEW_NAME)_fast.lib)
 	@status=0; \
 	$(PYTHON) flow/compare_views.py check --out $(COMPARE_FAULT_DIR)/figures.txt \
-	    fast:func:$(COMPARE_DIR)/flat_fast_func.txt:$(COMPARE_FAULT_DIR)/model_fast_func.txt:$(COMPARE_FAULT_DIR)/fhtx_fast.lib \
+	    fast:func:$(COMPARE_DIR)/flat_fast_func.txt:$(COMPARE_FAULT_DIR)/model_fast_func.txt:$(COMPARE_FAULT_DIR)/$(VIEW_NAME)_fast.lib \
 	    > $(COMPARE_FAULT_DIR)/summary.txt || status=$$?; \
 	grep -E '^(FAIL|compare_views:)' $(COMPARE_FAULT_DIR)/summary.txt || true; \
 	failing=$$(grep '^FAIL ' $(COMPARE_FAULT_DIR)/figures.txt | awk '{print $$4, $$5, $$NF}' | sort | tr '\n' ';'); \

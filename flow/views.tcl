@@ -14,6 +14,10 @@ set step   $::env(VIEW_STEP)
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
 
+# File names of the views carry the level's name, and the cell inside
+# them stays fhtx.
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "fhtx"}]
+
 # ------------------------------------------------------------------
 # Routed layout
 # ------------------------------------------------------------------
@@ -46,10 +50,10 @@ if {[info exists ::env(VIEW_MODE)]} {
 }
 if {$step eq "timing" && $mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/fhtx_$corner.spef
+    write_spef $views/${view_name}_$corner.spef
 }
 if {$step ne "abstract"} {
-    read_spef $views/fhtx_$corner.spef
+    read_spef $views/${view_name}_$corner.spef
 }
 
 # ------------------------------------------------------------------
@@ -67,7 +71,7 @@ if {$step eq "timing"} {
     set ::views_without_driver 1
     read_sdc $::env(FLOW_SDC)
 
-    set name [expr {$mode eq "func" ? "fhtx_$corner" : "fhtx_${corner}_$mode"}]
+    set name [expr {$mode eq "func" ? "${view_name}_$corner" : "${view_name}_${corner}_$mode"}]
     set library $views/$name.lib
     write_timing_model -library_name $name $library
 
@@ -109,7 +113,7 @@ if {$step eq "constraints"} {
     set ::clock_tree_built 1
     set ::SIGNOFF_MODE $mode
     read_sdc $::env(FLOW_SDC)
-    write_sdc $views/fhtx_$mode.sdc
+    write_sdc $views/${view_name}_$mode.sdc
 }
 
 # ------------------------------------------------------------------
@@ -124,7 +128,7 @@ if {$step eq "constraints"} {
 # to a micron above the highest of them, so that the level above can
 # reach them from the notch.
 if {$step eq "abstract"} {
-    set abstract $views/fhtx.lef
+    set abstract $views/$view_name.lef
     write_abstract_lef -bloat_occupied_layers $abstract
 
     lassign [die_outline] width height notch_x notch_y

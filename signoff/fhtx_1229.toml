@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------------------
+# fhtx_1229.toml : sign-off configuration of the 1228.8 MHz grade
+# ------------------------------------------------------------------------------
+
+include = "signoff/fhtx_1229.limits.toml"
+design  = "designs/fhtx_1229.json"
+patience = 3
+
+[files]
+synth = "build/fhtx_1229/synth/fhtx.v"
+def   = "build/fhtx_1229/pnr/final.def"
+gds   = "build/fhtx_1229/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The SDC takes the functional period of the grade from CLOCK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["flow/fhtx.sdc"]
+vars = { CLOCK_PERIOD_PS = "813.8" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/fhtx.sdc"]
+vars = { CLOCK_PERIOD_PS = "813.8" }
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------------
+# Ports that the limits leave open
+# ------------------------------------------------------------------------------
+
+# The clock port is driven like every other input.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# In func the scan ports still reach the chains through the flops' scan
+# inputs, so they keep a budget of about half the period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The layout swaps every flop for its scan twin and stitches the chains,
+# so the netlists are compared in func with the shift enable held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"
