@@ -117,7 +117,7 @@ early: $(PNR_DIR)/placed.def
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: ci signoff signoff-all views-all
+.PHONY: ci signoff signoff-all views-all views-derate
 CI_STEPS := model-test compare-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
 
 # The 1228.8 MHz grade shares the RTL, so its bench runs at its own period
@@ -159,6 +159,21 @@ views-all:
 	$(MAKE) --no-print-directory LEVEL=fhtx views views-fault
 	$(MAKE) --no-print-directory LEVEL=fhtx_1229 views views-fault
 	$(MAKE) --no-print-directory check-dropin check-dropin-fault DROPIN_STAGE=final
+	$(MAKE) --no-print-directory views-derate
+
+# The library patterns of the integration notes, with both grades' slow
+# views in one session, then each grade's derates in a top of its own.
+views-derate:
+	@mkdir -p $(BUILD_fhtx_1229)/views/logs
+	DERATE_STEP=libraries STAGE_THREADS=$(THREADS) \
+	DERATE_VIEWS="$(BUILD_fhtx)/views/fhtx_slow.lib $(BUILD_fhtx_1229)/views/fhtx_1229_slow.lib" \
+	    $(OPENROAD) -no_splash -exit flow/derate_views.tcl > $(BUILD_fhtx_1229)/views/logs/derate_libraries.log 2>&1 \
+	    || { tail -n 20 $(BUILD_fhtx_1229)/views/logs/derate_libraries.log; exit 1; }
+	@{ echo "# written by make from flow/derate_views.tcl: the notes' derates on both grades' views"; \
+	   grep '^derate_views:' $(BUILD_fhtx_1229)/views/logs/derate_libraries.log; \
+	   $(MAKE) --no-print-directory -s LEVEL=fhtx views-derate-level; \
+	   $(MAKE) --no-print-directory -s LEVEL=fhtx_1229 views-derate-level; } > $(BUILD_fhtx_1229)/views/derate.txt
+	@cat $(BUILD_fhtx_1229)/views/derate.txt
 
 # ------------------------------------------------------------------------------
 # Drop-in of the grades

@@ -14,8 +14,8 @@ PNR_DIR ?= build/pnr
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_NETLIST  ?= build/synth/fhtx.v
 export FLOW_SDC      ?= flow/fhtx.sdc
-export FLOW_RESULTS  ?= $(PNR_DIR)
-export FLOW_REPORTS  ?= $(PNR_DIR)/reports
+export FLOW_RESULTS  := $(PNR_DIR)
+export FLOW_REPORTS  := $(PNR_DIR)/reports
 export FLOW_THREADS  ?= 4
 export SIGNOFF_MODE  ?= func
 
@@ -54,6 +54,8 @@ export FLOOR_TREE_ALLOWANCE_UM2 = 110
 # check holds it only to fill the L at least to the target.
 ifeq ($(LEVEL),fhtx_1229)
 export FLOOR_OUTLINE_OF = fhtx
+else
+export FLOOR_OUTLINE_OF =
 endif
 
 # ------------------------------------------------------------------
@@ -67,6 +69,8 @@ export PLACE_CHAINS  = 16
 # clock pin stays where the 904 ps placement put it.
 ifeq ($(LEVEL),fhtx_1229)
 export PLACE_CLOCK_X_UM = 104.464
+else
+export PLACE_CLOCK_X_UM =
 endif
 
 # ------------------------------------------------------------------

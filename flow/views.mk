@@ -213,10 +213,24 @@ $(VIEW_DIR)/compare-fault.txt: $(COMPARE_DIR)/flat_fast_func.txt $(VIEW_DIR)/$(V
 views-compare-fault: $(VIEW_DIR)/compare-fault.txt
 
 # ------------------------------------------------------------------
+# Derates of the integration notes
+# ------------------------------------------------------------------
+
+# The notes' derate commands on this grade's slow view in a one-instance
+# top, with the clock-to-output of fh_data[0] before and after them.
+views-derate-level: $(VIEW_DIR)/$(VIEW_NAME)_slow.lib $(COMPARE_DIR)/top.v flow/derate_views.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	DERATE_STEP=timing DERATE_NAME=$(VIEW_NAME) DERATE_VIEW=$(VIEW_DIR)/$(VIEW_NAME)_slow.lib \
+	DERATE_TOP=$(COMPARE_DIR)/top.v STAGE_THREADS=$(VIEW_THREADS) \
+	    $(PNR) -no_splash -threads $(VIEW_THREADS) -exit flow/derate_views.tcl > $(VIEW_DIR)/logs/derate.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/logs/derate.log; exit 1; }
+	@grep '^derate_views:' $(VIEW_DIR)/logs/derate.log
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: views views-fault views-compare-fault compare-test
+.PHONY: views views-fault views-compare-fault compare-test views-derate-level
 
 # Every view, the readback of each, and the views against the block,
 # with the comparison seen to fail on moved arcs
