@@ -458,3 +458,92 @@ signoff-10, then found the faults below. All but C2 are fixed in commit
      - Each written file opens with its writer; the notes are reworded.
      - reading the files
      - closed
+
+7. Speed grade at 1228.8 MHz
+============================
+
+The plan for a second level, ``fhtx_1229`` at 813.8 ps (architecture plan,
+section 9), was read against the requirements, the datasheet and the
+integration notes of release 1.1. The table below gives the faults found
+and fixed in the plan, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 24 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - G1
+     - The 904 ps grade would take any stage added for the new grade and
+       be closed again, so release 1.1 could no longer be rebuilt from its
+       commit, and its latency, netlist, Vt mix and views would change
+       with no request for them.
+     - high
+     - An RTL change for the new grade sits behind a parameter or define
+       of its design file, and ``fhtx`` elaborates to the released RTL.
+       Run grade-01 showed that the new grade needs no RTL change, so both
+       levels share the released RTL.
+     - ``fhtx`` rebuilt from the release commit: synthesized netlist,
+       routed DEF, final netlist, SPEF and GDS against run signoff-11
+     - closed: from commit b27b9bc the synthesized netlist,
+       routed DEF, final netlist, SPEF, GDS and views are byte for byte
+       those of run signoff-11, with SIGNOFF PASS (run signoff-12)
+   * - G2
+     - The last DFT stage (``h_i`` to ``b_q``) had +21 ps at 904 ps, so
+       about -69 ps at 813.8 ps, and Vt recovery and placement were read
+       as able to close it, which they cannot for a path inside one stage.
+     - high
+     - RTL first for any unit more than about 30 ps short at placement,
+       the DFT first, then Vt and sizing.
+     - run grade-01: the released RTL synthesized at 813.8 ps and placed,
+       worst setup slack of each unit group before recovery
+     - closed: the DFT places at +24.7 ps and no unit is more than 26.6 ps
+       short, so no RTL change was made; the layout closes (run grade-01)
+   * - G3
+     - The port budgets were read as counting from the clock edge at the
+       pin, so the tree's 190 ps insertion would leave ``lm_ready`` about
+       107 ps for its clock-to-output, buffer and wire.
+     - medium
+     - The trial reports the ``lm_ready`` and framer output paths, the
+       tree may tap the port registers earlier, and the integration notes
+       give the new grade's clock arrival table.
+     - the port paths of the clock check at SS, with their clock arrival
+     - closed: budgets count from the mean arrival, the port
+       registers stand within 6.4 ps of it, ``lm_ready`` keeps +28.1 ps
+       in the flow after recovery and sign-off passes; no earlier tap was
+       needed (run signoff-12)
+   * - G4
+     - The plan's 147 M REs/s had no source, and a bench held to 904 ps
+       would understate the activity for power and IR by 10%.
+     - low
+     - The datasheet gives the peak of 153.6 M REs/s and the workload's
+       figure; the bench takes its period from sign-off.
+     - the bench's workload at 813.8 ps, and the power run's period
+     - closed: 147.59 REs per us at 813.8 ps; the power
+       check ran the workload at 0.814 ns (run signoff-12)
+   * - G5
+     - A level named ``fhtx_fast`` would collide with release 1.1's
+       ``fhtx_fast.lib``, and the integration notes' library glob
+       ``fhtx_*`` would match the new grade's views too.
+     - low
+     - The level is ``fhtx_1229``, its views keep their own names and
+       folder, and the notes name each grade's libraries.
+     - the notes' derate commands on both grades' views in one session
+     - closed: ``fhtx_*`` matches both grades' libraries, each
+       named library one, and each grade's commands move its
+       clock-to-output by 5% of the arc (run signoff-12)
+   * - G6
+     - A comparator on power and beam index would lengthen the one-cycle
+       compare-and-shift, or give ties to the higher beam if the index is
+       not inverted.
+     - low
+     - The sorter compares power alone, as it does in release 1.1,
+       because candidates arrive in beam order and a strict compare gives
+       ties to the lower index.
+     - the bench's tie cases (``extremes`` runs) at 813.8 ps
+     - closed: both ``extremes`` runs pass at 813.8 ps with the
+       sorter unchanged (run signoff-12)

@@ -9,26 +9,52 @@ fhtx integration notes
 1. Block
 ========
 
-These notes describe release 1.1, whose figures come from run signoff-11, a
-clean checkout of commit 3579330 with an empty build folder. Its layout is
-that of release 1.0 (run signoff-09, commit 48a931b) byte for byte; release
-1.1 adds the shift-mode timing views, the comparison of every timing view
-with the routed block, and a router that ends without markers (release
-notes, section 2).
+fhtx is one flat hardened block with the top module ``fhtx``, in two speed
+grades that drop into the same place of the chip floorplan. The table below
+gives the grades. Both have the same RTL, outline, pins and macro places,
+so their abstracts differ in nothing but timing, and each has its own
+sign-off, build folder and views.
 
-fhtx is one flat hardened block with the top module ``fhtx``. Its timing
-inside the block is flat: every register, clock gate and SRAM pin is timed
-in one netlist with the block's own parasitics, so the block has no internal
-level whose budgets must add up.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Level
+     - Clock
+     - Views
+     - Release
+   * - ``fhtx``
+     - 904 ps
+     - ``build/views``, files ``fhtx*``
+     - 1.1, layout unchanged in 1.2
+   * - ``fhtx_1229``
+     - 813.8 ps
+     - ``build/fhtx_1229/views``, files ``fhtx_1229*``
+     - first in 1.2
+
+These notes describe release 1.2, whose figures come from run
+signoff-12, a clean checkout of commit b27b9bc with an empty build
+folder. The 904 ps grade's layout and views there are those of release 1.1
+(run signoff-11, commit 3579330) byte for byte.
+
+Timing inside the block is flat: every register, clock gate and SRAM pin
+is timed in one netlist with the block's own parasitics, so the block has
+no internal level whose budgets must add up.
 
 2. Views
 ========
 
-``make views`` writes the hand-off views into ``build/views`` from the
-routed files of the layout, reads each one back, and compares each timing
-view with the routed block (section 10). It never reruns a
+``make views`` writes the hand-off views of the 904 ps grade into
+``build/views`` from the routed files of the layout, reads each one back,
+and compares each timing view with the routed block (section 10). With
+``LEVEL=fhtx_1229`` it does the same for the 1228.8 MHz grade in
+``build/fhtx_1229/views``, and ``make views-all`` runs both, the drop-in
+check of the two grades and the derates of section 8. It never reruns a
 layout stage, so ``make route`` must come first. The table below lists the
-views.
+views of the 904 ps grade. The 1228.8 MHz grade's files carry
+``fhtx_1229`` where these carry ``fhtx`` (``fhtx_1229.lef``,
+``fhtx_1229_slow.lib`` and so on), and so do the library names inside its
+Liberty files. The cell is ``fhtx`` in both.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +125,11 @@ them, at every corner, are estimates, and the constraints derate them by
 3. Outline and pins
 ===================
 
-The block is an L: a bounding box of 216.27 x 144.18 um with a notch at the
-northeast corner above x = 129.762 um and y = 79.380 um, left for the
-framer's packet buffer. The notch holds no row, cell, wire or supply shape.
+Both grades have the outline, pins and macro places given here, which the
+drop-in check holds equal in their abstracts and routed layouts (``make
+check-dropin``). The block is an L: a bounding box of 216.27 x 144.18 um
+with a notch at the northeast corner above x = 129.762 um and
+y = 79.380 um, left for the framer's packet buffer. The notch holds no row, cell, wire or supply shape.
 The core lies 1.08 um inside the die. The block routes signals on M1 to M7,
 and M8 and M9 carry only its supply mesh. The table below gives the pins by
 side and layer.
@@ -128,7 +156,7 @@ side and layer.
      - M5 and M7, alternating
    * - ``clk``
      - south
-     - x 104.7
+     - x 104.46
      - M7
    * - ``VDD``, ``VSS`` (10 straps each)
      - M9 straps over the L
@@ -145,54 +173,122 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-11 measured 0.61%
-on VDD and 0.73% on VSS at the workload, fed at the M9 straps as ideal
-sources, with 6 mW for each 256x128 SRAM and 2 mW for each 256x32. This is
-the block's own drop: in a hierarchy the drops of the levels add, so the top
+requirements allow 3% of static drop per rail. Run signoff-12 measured, at
+the workload and fed at the M9 straps as ideal sources, 0.61% on VDD and
+0.73% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
+for each 256x32, and 0.75% and 0.88% in the 1228.8 MHz grade, with the
+SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is the block's
+own drop: in a hierarchy the drops of the levels add, so the top
 must hold its own share of the supply budget outside this figure.
 
 5. Clock and reset
 ==================
 
-``clk`` is the only clock: 904 ps in ``func`` and 10 ns in ``shift``. The
+``clk`` is the only clock: 904 ps in the ``fhtx`` grade's ``func``,
+813.8 ps in the ``fhtx_1229`` grade's, and 10 ns in ``shift`` in both. The
 block's tree is built from the south-edge pin. The table below gives its
-arrival at the 4,034 register and 8 SRAM clock pins from the routed layout of
-run signoff-11, which the timing views carry as the clock pin's latency.
+arrival at the 4,034 register and 8 SRAM clock pins of each grade's routed
+layout in run signoff-12, which the timing views carry as the clock pin's
+latency.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 16 12 18 18 18 18
 
-   * - Corner
+   * - Grade
+     - Corner
      - Earliest (ps)
      - Latest (ps)
      - Mean (ps)
      - Skew (ps)
-   * - SS
+   * - ``fhtx``
+     - SS
      - 182.6
      - 196.6
      - 188.8
      - 14.0
-   * - FF
+   * - ``fhtx``
+     - FF
      - 108.6
      - 118.9
      - 114.5
      - 10.3
+   * - ``fhtx_1229``
+     - SS
+     - 176.9
+     - 187.9
+     - 181.1
+     - 11.1
+   * - ``fhtx_1229``
+     - FF
+     - 103.1
+     - 115.2
+     - 108.9
+     - 12.1
 
-The port budgets count from the mean arrival, and the port registers lie
-within 6.5 ps of it at SS. ``rst_n`` is synchronous and registered at its
-pin, so the top distributes it as data. ``lm_ready`` and ``fh_valid`` are
-low from the first edge that samples ``rst_n`` low until at least four
-cycles after its release, and the engine discards REs until the second
-``lm_slot`` RE after reset (Vihuela-FHTX interface specification,
-section 5).
+The port registers are clocked from the same tree as the rest, within
+6.5 ps (``fhtx``) and 6.4 ps (``fhtx_1229``) of the mean at SS. The table
+below gives the worst setup path of each port group at SS in each grade,
+from the flow's own timing of the recovered layout, with the clock arrival
+at its register: the ``lm_ready`` flop, the output register and its skid
+buffer, and the input register's control flops. Because the budgets count
+from the mean arrival (section 6), an output's slack does not lose the
+tree's insertion delay, and no port register needed an earlier tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Ports
+     - ``fhtx`` slack (ps)
+     - ``fhtx`` clock (ps)
+     - ``fhtx_1229`` slack (ps)
+     - ``fhtx_1229`` clock (ps)
+   * - ``lm_ready``
+     - +56.5
+     - 185.3
+     - +28.1
+     - 183.7
+   * - ``fh_*`` outputs
+     - +327.3
+     - 189.1
+     - +243.9
+     - 179.5
+   * - ``lm_*`` inputs
+     - +45.8
+     - 193.1
+     - +21.9
+     - 184.1
+   * - ``fh_ready``
+     - +23.2
+     - 188.6
+     - +20.1
+     - 179.4
+   * - ``rst_n``
+     - +58.9
+     - 189.1
+     - +29.3
+     - 179.0
+
+``rst_n`` is synchronous and registered at its pin, so the top distributes
+it as data. ``lm_ready`` and ``fh_valid`` are low from the first edge that
+samples ``rst_n`` low until at least four cycles after its release, and the
+engine discards REs until the second ``lm_slot`` RE after reset
+(Vihuela-FHTX interface specification, section 5).
 
 6. Port budgets
 ===============
 
-Each budget is the delay that the level above takes outside the block, from
-or to the clock edge at the pin, as the table below gives. The block meets
-the rest of the period.
+Each budget is the delay that the level above takes outside the block. It
+counts from the mean clock arrival at the block's registers at each corner,
+which is the reference that sign-off times the ports against, in both
+grades. The block's constraints give it as a reference pin, the register
+nearest that mean, so the tree's insertion delay inside the block does not
+come out of the budgets (section 5). The table below gives the budgets,
+which are the same in both grades, and the block meets the rest of the
+period. In ``func`` the scan ports take the reset's 450 ps, and sign-off
+holds them to at least about half the period: 450 ps in the 904 ps grade
+and 400 ps in the 1228.8 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +342,69 @@ timed in ``shift``), in the clock period and in the budgets, so neither
 view stands for the other.
 
 Derate the view's cell as the block's constraints derate a cell: 0.95 early
-and 1.05 late on cell delay, whatever the top takes for its own cells::
+and 1.05 late on cell delay, whatever the top takes for its own cells. Name
+the libraries of the grade in use, because a pattern such as ``fhtx_*``
+also matches the other grade's libraries (``fhtx_1229_slow`` and so on).
+For the 904 ps grade at SS::
 
-    set_timing_derate -early -cell_delay 0.95 [get_lib_cells fhtx_*/fhtx]
-    set_timing_derate -late  -cell_delay 1.05 [get_lib_cells fhtx_*/fhtx]
+    set_timing_derate -early -cell_delay 0.95 [get_lib_cells fhtx_slow/fhtx]
+    set_timing_derate -late  -cell_delay 1.05 [get_lib_cells fhtx_slow/fhtx]
+
+and for the 1228.8 MHz grade at SS::
+
+    set_timing_derate -early -cell_delay 0.95 [get_lib_cells fhtx_1229_slow/fhtx]
+    set_timing_derate -late  -cell_delay 1.05 [get_lib_cells fhtx_1229_slow/fhtx]
+
+The other corners and modes take their own library names in the same way
+(``fhtx_fast``, ``fhtx_1229_fast_shift``). ``make views-derate`` ran these
+commands on both grades' slow views, each in a one-instance top of its own
+(``build/fhtx_1229/views/derate.txt``),
+and read both grades' libraries into one session to see what each pattern
+matches, as the tables below give (run signoff-12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pattern, both grades' slow views read
+     - Libraries matched
+   * - ``fhtx_*/fhtx``
+     - ``fhtx_slow`` and ``fhtx_1229_slow``
+   * - ``fhtx_slow/fhtx``
+     - ``fhtx_slow``
+   * - ``fhtx_1229_slow/fhtx``
+     - ``fhtx_1229_slow``
+
+The second table gives the clock-to-output of ``fh_data[0]`` in each
+grade's top at SS before and after its commands. The view's arc holds the
+block's clock insertion, which the view's clock pin takes back as a
+negative latency (188.6 ps at 904 ps, 179.3 ps at 813.8 ps), so 5% of the
+arc, about 337 ps, moves the arrival by about 17 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Grade
+     - Derate
+     - Latest (ps)
+     - Earliest (ps)
+   * - ``fhtx``
+     - none
+     - 150.0
+     - 153.3
+   * - ``fhtx``
+     - 0.95 and 1.05
+     - 166.9
+     - 137.5
+   * - ``fhtx_1229``
+     - none
+     - 157.2
+     - 157.4
+   * - ``fhtx_1229``
+     - 0.95 and 1.05
+     - 174.0
+     - 141.7
 
 The view's clock-to-output arcs hold no on-chip variation of their own, and
 its setup and hold arcs already hold the block's (cell checks take no
@@ -268,28 +423,43 @@ The views carry the block's leakage at each corner, SRAMs included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, from run signoff-11. The SRAMs add 1,031.2 uW by
-their typical view.
+before and after recovery, for each grade, from run signoff-12. The SRAMs
+add 1,031.2 uW by their typical view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 14 20 17 17 17 15
 
-   * - Database
+   * - Grade
+     - Database
      - SLVT
      - LVT
      - RVT
      - Cell leakage
-   * - before recovery
+   * - ``fhtx``
+     - before recovery
      - 3,366 (12.15%)
      - 9,466 (34.17%)
      - 14,872 (53.68%)
      - 45.9 uW
-   * - after recovery
+   * - ``fhtx``
+     - after recovery
      - 974 (3.52%)
      - 6,682 (24.12%)
      - 20,048 (72.37%)
      - 20.4 uW
+   * - ``fhtx_1229``
+     - before recovery
+     - 5,574 (19.27%)
+     - 9,839 (34.02%)
+     - 13,506 (46.70%)
+     - 67.3 uW
+   * - ``fhtx_1229``
+     - after recovery
+     - 1,998 (6.91%)
+     - 8,774 (30.34%)
+     - 18,147 (62.75%)
+     - 36.1 uW
 
 10. Timing views against the routed block
 =========================================
@@ -340,9 +510,10 @@ to 20 ps, which gives the tolerances of 2 to 24 ps in the table below. An
 arc wrong by less than its tolerance passes: the tolerance is a bound, not
 the view's accuracy, which the differences below show.
 
-The table below gives, for each port group, the largest difference between
-view and block (view less block) over the checks and ports of the group,
-with the tolerance at that figure, from run signoff-11.
+The table below gives, for each port group of the 904 ps grade, the
+largest difference between view and block (view less block) over the
+checks and ports of the group, with the tolerance at that figure, from run
+signoff-12, which equals run signoff-11.
 
 .. list-table::
    :header-rows: 1
@@ -382,17 +553,57 @@ with the tolerance at that figure, from run signoff-11.
 All figures are in ps: the difference, view less block, of the given
 figure, and its tolerance. Each corner and mode compares 472 figures (151
 inputs and 85 outputs, ``clk`` left out), 1,888 in all, and none is over
-its tolerance. The port figures do not depend on the period or the budgets,
-so ``func`` and ``shift`` agree within 0.01 ps where both time a port. ``scan_en``, which
-reaches every scan flop and clock gate, differs most; its cause was not
-traced path by path.
+its tolerance. The next table gives the same for the 1228.8 MHz grade,
+whose 1,888 figures are none over their tolerance either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Ports
+     - ``func`` at SS
+     - ``func`` at FF
+     - ``shift`` at SS
+     - ``shift`` at FF
+   * - ``lm_*``
+     - +0.29 of 16.36 (``lm_data[4]`` setup)
+     - +0.33 of 4.49 (``lm_ready`` latest)
+     - +0.29 of 16.36 (``lm_data[4]`` setup)
+     - +0.33 of 4.49 (``lm_ready`` latest)
+   * - ``fh_*``
+     - +0.42 of 5.09 (``fh_data[46]`` latest)
+     - +0.35 of 2.04 (``fh_sym`` latest)
+     - +0.42 of 5.09 (``fh_data[46]`` latest)
+     - +0.35 of 2.04 (``fh_sym`` latest)
+   * - ``rst_n``
+     - +0.02 of 8.66 (setup)
+     - +0.10 of 4.97 (hold)
+     - +0.02 of 8.66 (setup)
+     - +0.10 of 4.97 (hold)
+   * - ``scan_*``
+     - -0.45 of 11.00 (``scan_out[15]`` earliest)
+     - +0.36 of 5.47 (``scan_in[13]`` setup)
+     - -0.45 of 11.00 (``scan_out[15]`` earliest)
+     - +0.36 of 5.47 (``scan_in[13]`` setup)
+   * - ``scan_en``
+     - held at 0: no arc in the view and no path in the block
+     - held at 0, as at SS
+     - +0.32 of 24.09 (setup)
+     - +0.59 of 5.91 (setup)
+
+The port figures do not depend on the period or the budgets, so ``func``
+and ``shift`` agree within 0.01 ps where both time a port. ``scan_en``,
+which reaches every scan flop and clock gate, differs most in both grades;
+its cause was not traced path by path.
 
 ``make views`` then moves two arcs of a copy of the fast ``func`` view at
 every table entry, the hold arc at ``lm_data[0]`` by +20 ps and the
 earliest clock-to-output arc at ``fh_data[0]`` by -20 ps, and passes only
 if the comparison fails over tolerance on those two figures and no other
-(``make views-compare-fault`` runs it alone). It failed there by +20.0 ps
-against 4.9 ps and by -18.9 ps against 4.5 ps (run signoff-11). Unit tests
-of the comparison on a small view (``make compare-test``, a CI step) hold
+(``make views-compare-fault`` runs it alone). In the 904 ps grade it
+failed there by +20.0 ps against 4.9 ps and by -18.9 ps against 4.5 ps,
+and in the 1228.8 MHz grade by +20.1 ps against 5.0 ps and by -18.9 ps
+against 4.5 ps (run signoff-12). Unit tests of the comparison on a small
+view (``make compare-test``, a CI step) hold
 its reading of the tables' axes, of the early and late groups and of
 straddled cells.

@@ -76,6 +76,13 @@ the twelve runs.
        beam powers, a boresight precoder, every exponent step, rounding ties
        on the antenna samples
 
+Both grades have the same RTL, and sign-off runs the twelve runs on each at
+its own period, which it passes to the testbench: 904 ps for ``fhtx`` and
+813.8 ps for ``fhtx_1229``. The sorter's ties, which go to the lower beam
+index by a strict compare on power alone, are held by the ``extremes`` runs
+at both periods. Coverage and mutants are measured on each grade's
+elaboration, which are the same.
+
 4. Coverage and mutants
 =======================
 

@@ -31,3 +31,8 @@ route-05,droute,24747,216.3x144.2,0.62,C,27.3,0.0,9.2,0,71,4224.0,,route_05.rst
 route-06,gds,24747,216.3x144.2,0.62,C,15.0,0.0,9.2,0,0,4224.0,54.27,route_05.rst
 signoff-10,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_10.rst
 signoff-11,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_11.rst
+grade-01-place,place,25739,216.3x144.2,0.62,C,-26.6,-211.6,,0,,4184.3,54.11,grade_01.rst
+grade-01,gds,25739,216.3x144.2,0.62,C,15.3,0.0,10.5,0,0,4384.5,54.91,grade_01.rst
+grade-02,signoff,25739,216.3x144.2,0.62,C,20.0,0.0,9.5,0,0,4350.6,54.78,signoff_12.rst
+signoff-12,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_12.rst
+signoff-12-1229,signoff,25739,216.3x144.2,0.62,C,20.0,0.0,9.5,0,0,4350.6,54.78,signoff_12.rst

@@ -21,6 +21,8 @@ floating point.
 The block is one flat level with the top module ``fhtx``. It is built on
 ASAP7 and clocked at 1105.92 MHz (904 ps), nine times the 122.88 Msps carrier
 rate. It is signed off at SS, 0.63 V, 100 C, with hold also checked at FF.
+A second grade, the level ``fhtx_1229``, runs the same RTL at 1228.8 MHz
+(813.8 ps), ten times the carrier rate, in the same outline (section 13).
 
 The lane count ``LANES`` (3 to 5) sets the number of complex multipliers and
 with it the area and the rate at which REs can be accepted. It is set to 5
@@ -339,18 +341,21 @@ specification, section 5, specifies.
 The engine is one pipeline with fixed timing from the input register to the
 sorter, and stalls only in the scaler and the output. The table below gives
 the cycle in which each unit holds the last RE of a PRB, counted from the
-cycle in which that RE is accepted, at ``LANES`` = 5 and at 4.
+cycle in which that RE is accepted, for each grade at ``LANES`` = 5 and for
+the plan's ``LANES`` = 4. Both grades have the same RTL (section 13).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 15 15
+   :widths: 16 42 14 14 14
 
    * - Unit
      - Function
-     - ``LANES`` 5
+     - ``fhtx``, 904 ps
+     - ``fhtx_1229``, 813.8 ps
      - ``LANES`` 4
    * - input
      - input register, RE and group counters, configuration decode
+     - 1
      - 1
      - 1
    * - weight fetch
@@ -358,37 +363,46 @@ cycle in which that RE is accepted, at ``LANES`` = 5 and at 4.
        cycles ahead of the lanes
      - ahead
      - ahead
+     - ahead
    * - precoding lanes
      - ``LANES`` complex multipliers 16 x 12, Booth products reduced to
        two rows, then a carry-propagate add
+     - 9
      - 9
      - 10
    * - lane sum
      - exact sum of an antenna's products, then rounding and saturation
      - 11
+     - 11
      - 12
    * - DFT
      - three register stages (section 3.4)
+     - 14
      - 14
      - 15
    * - serializer
      - one beam a cycle to the grid and the statistics
      - 15 to 22
+     - 15 to 22
      - 16 to 23
    * - block statistics
      - squares in carry-save form, power and extremes
+     - 24
      - 24
      - 25
    * - sorter
      - one candidate compared and shifted a cycle, exponent by comparison
      - 25
+     - 25
      - 26
    * - scaler
      - list copy, grid reads, shift, round, pack
      - 30
+     - 30
      - 31
    * - output
      - output register and skid buffer
+     - 31
      - 31
      - 32
 
@@ -396,7 +410,8 @@ The latency of a PRB is the number of cycles from the cycle in which its last
 RE is accepted to the first cycle in which ``fh_valid`` is high with its
 first beat, when the scaler is idle and ``fh_ready`` is high. The bound is 36
 cycles. At ``LANES`` = 5 the latency is 31 cycles, which leaves five register
-stages for timing closure.
+stages for timing closure. That is 28.0 ns at 904 ps and 25.2 ns at
+813.8 ps.
 
 An ``lm_slot`` RE, and an ``lm_sym`` RE whose group differs from the one the
 fetch predicted, makes the fetch read its weights again. That RE runs two
@@ -408,42 +423,54 @@ an RE is always RE 0 of its PRB, so the latency of the PRB is unchanged.
 
 The beam grid takes one write a cycle, eight for each RE, so an RE can be
 accepted at most once every 8 cycles whatever ``LANES`` is. The table below
-gives the rate at each lane count. A full carrier of 273 PRBs in 14 symbols a
-0.5 ms slot needs 91.7 M REs/s.
+gives the peak rate at each lane count and period. A full carrier of 273 PRBs
+in 14 symbols a 0.5 ms slot needs 91.7 M REs/s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 24 30 30
 
    * - ``LANES``
      - Cycles per RE
      - REs per microsecond at 904 ps
+     - REs per microsecond at 813.8 ps
    * - 3
      - 11
      - 100.6
+     - 111.7
    * - 4
      - 8
      - 138.3
+     - 153.6
    * - 5
      - 8
      - 138.3
+     - 153.6
+
+The testbench's sustained workload also spends the re-fetch cycles of
+section 7 at each symbol and slot start, and measures 132.86 REs per
+microsecond at 904 ps and 147.59 at 813.8 ps (run signoff-12).
 
 9. Clocks and modes
 ===================
 
-``clk`` is the only clock. The table below gives the two modes.
+``clk`` is the only clock. The table below gives the two modes of each
+grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 14 16 56
 
    * - Mode
-     - Period
+     - ``fhtx``
+     - ``fhtx_1229``
      - Use
    * - ``func``
      - 904 ps
+     - 813.8 ps
      - functional; ``scan_en`` is 0 by case analysis
    * - ``shift``
+     - 10 ns
      - 10 ns
      - scan shift and capture; ``scan_en`` is a timed input
 
@@ -665,7 +692,8 @@ notch corner and blocks M4 there, so the framer pins are on M6. They are
 packed two M6 tracks apart from 1.2 um above the notch corner, so that their
 port buffers and the output register sit in the strip under the notch, under
 10 um from the pins. ``clk`` is moved after global placement to the mean x of
-the flops.
+the flops, which put it at x = 104.464 um. The 1228.8 MHz grade keeps it
+there (section 13).
 
 12.4 Power grid
 ---------------
@@ -709,3 +737,91 @@ after recovery. The SRAMs add 1,031.2 uW by their typical view.
      - 6,682 (24.12%)
      - 20,048 (72.37%)
      - 20.4 uW
+
+13. Speed grade at 1228.8 MHz
+=============================
+
+13.1 Level
+----------
+
+The level ``fhtx_1229`` is the engine at 1228.8 MHz (813.8 ps). It takes
+the place of ``fhtx`` in the chip floorplan: the outline, the notch, every
+pin's edge, layer, position and order, and the eight macros' places are
+those of sections 12.1 to 12.3, and its abstract differs from the 904 ps
+one in timing only. The clock pin stays at x = 104.464 um, where the 904 ps
+placement put it, instead of moving to this grade's own register mass.
+
+Both grades have the same RTL, at ``LANES`` = 5 with the pipeline of
+section 7. The trial of the released RTL at 813.8 ps (run grade-01) found no
+unit more than 30 ps short at placement once the RTL was synthesized for
+the faster clock: the DFT's last stage, which had +21 ps at 904 ps in the
+904 ps netlist, placed at +24.7 ps, and the worst paths were the input and
+weight registers' fan-out to the lanes, at -26.6 ps. The tree and repair
+closed them, so no register stage was added and the PRB latency stays 31
+cycles. The sorter's compare-and-shift stays one cycle on power alone.
+
+13.2 Figures
+------------
+
+The table below gives the main figures of the two grades from run
+signoff-12. The limits are those of the requirements, with the SRAMs'
+power scaled to the clock for the IR drop (6.67 mW for each 256x128 macro
+and 2.23 mW for each 256x32 at 813.8 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``fhtx``
+     - ``fhtx_1229``
+     - Limit
+   * - period
+     - 904 ps
+     - 813.8 ps
+     -
+   * - setup slack at SS
+     - +21.0 ps
+     - +20.0 ps
+     - at least 0
+   * - hold slack at FF
+     - +9.1 ps
+     - +9.5 ps
+     - at least 0
+   * - cells, synthesized and routed
+     - 24,747 and 27,704
+     - 25,739 and 28,919
+     -
+   * - utilization over the L
+     - 54.27%
+     - 54.78%
+     - 54% (``fhtx``)
+   * - SLVT and RVT after recovery
+     - 3.52% and 72.37%
+     - 6.91% and 62.75%
+     - at most 32%, at least 30%
+   * - cell leakage at TT, before and after recovery
+     - 45.9 and 20.4 uW
+     - 67.3 and 36.1 uW
+     -
+   * - static IR drop, VDD and VSS
+     - 0.61% and 0.73%
+     - 0.75% and 0.88%
+     - at most 3%
+   * - power at TT on the workload
+     - 78.8 mW
+     - 88.1 mW
+     -
+   * - REs per microsecond, workload
+     - 132.86
+     - 147.59
+     - at least 92
+   * - PRB latency
+     - 31 cycles (28.0 ns)
+     - 31 cycles (25.2 ns)
+     - at most 36 cycles
+
+The faster grade's synthesis takes more SLVT and LVT cells (17.2% and 33.7%
+of the netlist against 10.1% and 24.9%), and its utilization follows from
+the cells that closure adds, since the outline is fixed by the 904 ps
+grade.
