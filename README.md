@@ -45,8 +45,10 @@ Some points stay open and are listed in the release notes (section 4):
 the SRAM figures rest on typical-only views, the views' comparison
 tolerance (2 to 24 ps) is wider than any difference it found, the LEF
 abstract obstructs the notch rather than cutting it out, the hold margin
-kept for a flat top is taken from notes and not measured, and two mutants
-survive, as the verification plan explains.
+kept for a flat top is taken from notes and not measured, the 1228.8 MHz
+grade fills 54.78% of the L rather than 54% because it keeps the 904 ps
+grade's outline, and two mutants survive, as the verification plan
+explains.
 
 ### Grades
 
