@@ -159,9 +159,42 @@ Global route left no overflow, and the middle channel's guides took at most
 SLVT, 33.05% LVT and 48.47% RVT to 6.88%, 29.90% and 63.23%, and the cells'
 leakage at TT from 67.1 uW to 36.4 uW.
 
-At the ECO stage the port registers stood within 4.0 ps of the mean clock
-arrival at SS (180.9 ps), and ``lm_ready`` kept +64.5 ps: its budget counts
-from the mean arrival, so the tree's insertion does not come out of it.
+At the ECO stage, before recovery, the port registers stood within 4.0 ps
+of the mean clock arrival at SS (180.9 ps). The table below gives the worst
+setup path of each port group there, from the clock check's report
+(``clock_14_eco.txt``), with the clock arrival at its register. The
+budgets count from the mean arrival, so the tree's insertion does not come
+out of them, and ``lm_ready`` kept +64.5 ps where the plan feared about
+107 ps for clock-to-output, buffer and wire in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Ports
+     - Slack (ps)
+     - Clock (ps)
+     - Register
+   * - ``lm_ready``
+     - +64.5
+     - 183.3
+     - ``u_input.lm_ready``
+   * - ``fh_*`` outputs
+     - +235.8
+     - 178.5
+     - ``u_beam_path.u_output.fh_valid``
+   * - ``lm_*`` inputs
+     - +54.3
+     - 183.3
+     - ``u_input.lm_ready``
+   * - ``fh_ready``
+     - +93.9
+     - 178.7
+     - ``u_beam_path.u_output.skid[0][11]``
+   * - ``rst_n``
+     - +52.8
+     - 178.5
+     - ``u_beam_path.u_output.fh_valid``
 
 4. Result
 =========
