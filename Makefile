@@ -77,6 +77,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
 include flow/picture.mk
+include flow/power.mk
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -125,7 +126,8 @@ CI_STEPS := model-test compare-test cases-check verify synth place check-floorpl
 CI_LEVEL_STEPS := bench synth place check-floorplan equiv early
 
 CI_JOBS := $(addprefix fhtx:,$(CI_STEPS)) $(addprefix fhtx_1229:,$(CI_LEVEL_STEPS)) \
-           fhtx:check-dropin-placed fhtx:check-dropin-fault
+           fhtx:check-dropin-placed fhtx:check-dropin-fault \
+           fhtx:power-test
 
 # Every step runs, and the summary line counts the steps that failed.
 ci:
@@ -143,6 +145,7 @@ FINAL_NETLIST := $(PNR_DIR)/final.v
 
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory power-breakdown
 	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final
 	$(MAKE) --no-print-directory check-vt-fault check-clock-fault
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST)
