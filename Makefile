@@ -78,6 +78,7 @@ include flow/route.mk
 include flow/views.mk
 include flow/picture.mk
 include flow/power.mk
+include flow/release.mk
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -127,7 +128,8 @@ CI_LEVEL_STEPS := bench synth place check-floorplan equiv early
 
 CI_JOBS := $(addprefix fhtx:,$(CI_STEPS)) $(addprefix fhtx_1229:,$(CI_LEVEL_STEPS)) \
            fhtx:check-dropin-placed fhtx:check-dropin-fault \
-           fhtx:power-test
+           fhtx:power-test fhtx:check-measurement fhtx:check-measurement-fault fhtx_1229:check-measurement \
+           fhtx:check-release-layout-placed fhtx_1229:check-release-layout-placed
 
 # Every step runs, and the summary line counts the steps that failed.
 ci:
@@ -144,6 +146,7 @@ ci:
 FINAL_NETLIST := $(PNR_DIR)/final.v
 
 signoff: route
+	$(MAKE) --no-print-directory check-measurement
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory power-breakdown
 	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final
@@ -162,6 +165,8 @@ views-all:
 	$(MAKE) --no-print-directory LEVEL=fhtx views views-fault
 	$(MAKE) --no-print-directory LEVEL=fhtx_1229 views views-fault
 	$(MAKE) --no-print-directory check-dropin check-dropin-fault DROPIN_STAGE=final
+	$(MAKE) --no-print-directory LEVEL=fhtx check-release-layout check-release-layout-fault
+	$(MAKE) --no-print-directory LEVEL=fhtx_1229 check-release-layout check-release-layout-fault
 	$(MAKE) --no-print-directory views-derate
 
 # The library patterns of the integration notes, with both grades' slow

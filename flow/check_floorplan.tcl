@@ -76,26 +76,34 @@ proc some {names} {
 # ------------------------------------------------------------------
 
 # A box of 1.5 to 1 less a northeast notch of 40% by 45%, within the
-# snapping of the corners to the site and row grid.
+# snapping of the corners to the site and row grid. Both grades keep
+# the outline of release 1.2 to the database unit.
 lassign [die_outline] width height notch_x notch_y
 set notch_width  [expr {($width - $notch_x) / $width}]
 set notch_height [expr {($height - $notch_y) / $height}]
+set outline_faults {}
+foreach name {width height notch_x notch_y} fixed $::env(FLOOR_FIXED_OUTLINE_UM) {
+    if {round([set $name] * $units) != round($fixed * $units)} {
+        lappend outline_faults [format "%s %.3f um, not %.3f" $name [set $name] $fixed]
+    }
+}
 verdict outline [expr {
     [near [expr {$width / $height}] $target_aspect 0.005] &&
     [near $notch_width $target_notch_width 0.005] &&
-    [near $notch_height $target_notch_height 0.005]
-}] [format "%.3f x %.3f um, notch %.3f of the width and %.3f of the height, floor at %.3f um" \
-        $width $height $notch_width $notch_height $notch_y]
+    [near $notch_height $target_notch_height 0.005] &&
+    [llength $outline_faults] == 0
+}] [format "%.3f x %.3f um, notch %.3f of the width and %.3f of the height, floor at %.3f um%s" \
+        $width $height $notch_width $notch_height $notch_y \
+        [expr {[llength $outline_faults] ? ", [some $outline_faults]" : ", release 1.2's"}]]
 
 # ------------------------------------------------------------------
 # Utilization over the L
 # ------------------------------------------------------------------
 
 # Cells, taps and macros over the L-shaped core, fill and decap cells
-# left out. The routed figure must reach the target. A placed layout
-# must reach it with the allowance for the tree and repair buffers
-# still to come, and fall under it with one row more, so that the
-# outline is the tallest on the row grid that meets the target.
+# left out. The outline is fixed, so the figure is only held to the
+# target: routed as it stands, placed with the allowance for the tree
+# and repair buffers still to come. No cell is added to reach it.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -109,21 +117,12 @@ set utilization [expr {100.0 * $used / [core_area $margin]}]
 if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
     verdict utilization [expr {$utilization >= $target_utilization}] \
         [format "%.2f%% of the L-shaped core routed, target %g%%" $utilization $target_utilization]
-} elseif {[info exists ::env(FLOOR_OUTLINE_OF)] && $::env(FLOOR_OUTLINE_OF) ne ""} {
-    # A grade that drops into the outline of another cannot choose its
-    # height, so it must fill that outline at least to the target.
-    set expected [expr {$used + $::env(FLOOR_TREE_ALLOWANCE_UM2)}]
-    set at_outline [expr {100.0 * $expected / [core_area $margin]}]
-    verdict utilization [expr {$at_outline >= $target_utilization}] \
-        [format "%.2f%% of the L-shaped core placed, %.2f%% with the tree allowance, outline of %s, target %g%%" \
-             $utilization $at_outline $::env(FLOOR_OUTLINE_OF) $target_utilization]
 } else {
     set expected [expr {$used + $::env(FLOOR_TREE_ALLOWANCE_UM2)}]
     set at_outline [expr {100.0 * $expected / [core_area $margin]}]
-    set at_next_row [expr {100.0 * $expected / [core_area $margin [l_outline [expr {$height + 0.27}]]]}]
-    verdict utilization [expr {$at_outline >= $target_utilization && $at_next_row < $target_utilization}] \
-        [format "%.2f%% of the L-shaped core placed, %.2f%% with the tree allowance, %.2f%% one row taller, target %g%%" \
-             $utilization $at_outline $at_next_row $target_utilization]
+    verdict utilization [expr {$at_outline >= $target_utilization}] \
+        [format "%.2f%% of the L-shaped core placed, %.2f%% with the tree allowance, target %g%%" \
+             $utilization $at_outline $target_utilization]
 }
 
 # ------------------------------------------------------------------

@@ -22,8 +22,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # The clock pin moves along its stretch of the south edge to the point
 # nearest the mean x of the flops. Clocks are ideal until the tree is
-# built, so the placement does not depend on it. A level that must fit
-# the outline of another takes that level's pin place instead.
+# built, so the placement does not depend on it. A fixed place, such as
+# that of an earlier release, wins over it.
 set sum 0.0
 set count 0
 foreach inst [$block getInsts] {

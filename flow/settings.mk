@@ -50,13 +50,9 @@ export FLOOR_OUTPUT_ROOM_UM     = 14.0
 # 534 rows, rounded up.
 export FLOOR_TREE_ALLOWANCE_UM2 = 110
 
-# The 1228.8 MHz grade takes this outline as it stands, so the floorplan
-# check holds it only to fill the L at least to the target.
-ifeq ($(LEVEL),fhtx_1229)
-export FLOOR_OUTLINE_OF = fhtx
-else
-export FLOOR_OUTLINE_OF =
-endif
+# Release 1.2's outline, width, height and notch corner in um, which
+# both grades keep. The floorplan check holds the die to it.
+export FLOOR_FIXED_OUTLINE_UM = 216.270 144.180 129.762 79.380
 
 # ------------------------------------------------------------------
 # Placement settings
@@ -65,13 +61,10 @@ endif
 export PLACE_DENSITY = 0.62
 export PLACE_CHAINS  = 16
 
-# The 1228.8 MHz grade drops into the place of the 904 ps one, so its
-# clock pin stays where the 904 ps placement put it.
-ifeq ($(LEVEL),fhtx_1229)
+# Both grades keep the pins of release 1.2. The clock pin is the one
+# that placement would move, so it stays where the 904 ps placement of
+# release 1.1 put it.
 export PLACE_CLOCK_X_UM = 104.464
-else
-export PLACE_CLOCK_X_UM =
-endif
 
 # ------------------------------------------------------------------
 # Clock tree settings
