@@ -65,3 +65,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Power goals of release 1.3
+# ------------------------------------------------------------------------------
+
+# Bounds are 90%, 95% and 99.5% of release 1.2's figures, run signoff-12:
+# power 78.754 mW, standard cells 13.867 mW (power less the macros'
+# 64.887 mW), 132.86 REs per us. Each is rounded toward the bound.
+[[goal]]
+figure = "power_mw"
+max    = 70.878
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 13.173
+
+# The power is an average over the workload, so a slower schedule must
+# not pass as a saving.
+[[goal]]
+figure = "bench_msps"
+min    = 132.196

@@ -68,3 +68,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Power goals of release 1.3
+# ------------------------------------------------------------------------------
+
+# Bounds are 90%, 95% and 99.5% of release 1.2's figures, run signoff-12:
+# power 88.073 mW, standard cells 16.068 mW (power less the macros'
+# 72.005 mW), 147.59 REs per us. Each is rounded toward the bound.
+[[goal]]
+figure = "power_mw"
+max    = 79.265
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 15.264
+
+# The power is an average over the workload, so a slower schedule must
+# not pass as a saving.
+[[goal]]
+figure = "bench_msps"
+min    = 146.853
