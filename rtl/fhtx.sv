@@ -100,6 +100,7 @@ module fhtx #(
   // Weight fetch and banks
   // ------------------------------------------------------------------
 
+  logic [1:0]               mem_clk_en;
   logic [1:0][2:0]          mem_ce;
   logic [1:0][2:0]          mem_we;
   logic [1:0][2:0][7:0]     mem_addr;
@@ -124,6 +125,7 @@ module fhtx #(
     .wr_macro    (wr_macro),
     .wr_addr     (wr_addr),
     .wr_data     (wr_data),
+    .mem_clk_en  (mem_clk_en),
     .mem_ce      (mem_ce),
     .mem_we      (mem_we),
     .mem_addr    (mem_addr),
@@ -136,21 +138,25 @@ module fhtx #(
   );
 
   fhtx_weight_bank u_bank_a (
-    .clk    (clk),
-    .ce     (mem_ce[0]),
-    .we     (mem_we[0]),
-    .addr   (mem_addr[0]),
-    .wdata  (mem_wd),
-    .rdata  (mem_rd[0])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .clk_en   (mem_clk_en[0]),
+    .ce       (mem_ce[0]),
+    .we       (mem_we[0]),
+    .addr     (mem_addr[0]),
+    .wdata    (mem_wd),
+    .rdata    (mem_rd[0])
   );
 
   fhtx_weight_bank u_bank_b (
-    .clk    (clk),
-    .ce     (mem_ce[1]),
-    .we     (mem_we[1]),
-    .addr   (mem_addr[1]),
-    .wdata  (mem_wd),
-    .rdata  (mem_rd[1])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .clk_en   (mem_clk_en[1]),
+    .ce       (mem_ce[1]),
+    .we       (mem_we[1]),
+    .addr     (mem_addr[1]),
+    .wdata    (mem_wd),
+    .rdata    (mem_rd[1])
   );
 
   // ------------------------------------------------------------------

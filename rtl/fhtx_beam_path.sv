@@ -210,12 +210,13 @@ module fhtx_beam_path (
     assign read  = rd_en && rd_buffer == 1'(m);
 
     fhtx_grid_ram u_grid (
-      .clk    (clk),
-      .ce     (write || read),
-      .we     (write),
-      .addr   (write ? {1'b0, ser_index, ser_beam} : rd_addr),
-      .wdata  ({ser_b_q, ser_b_i}),
-      .rdata  (rd_data[m])
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .ce       (write || read),
+      .we       (write),
+      .addr     (write ? {1'b0, ser_index, ser_beam} : rd_addr),
+      .wdata    ({ser_b_q, ser_b_i}),
+      .rdata    (rd_data[m])
     );
 
     always_ff @(posedge clk)

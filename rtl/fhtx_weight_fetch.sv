@@ -19,6 +19,7 @@ module fhtx_weight_fetch #(
   input  logic [7:0]                    wr_addr,
   input  logic [95:0]                   wr_data,
 
+  output logic [1:0]                    mem_clk_en,
   output logic [1:0][2:0]               mem_ce,
   output logic [1:0][2:0]               mem_we,
   output logic [1:0][2:0][7:0]          mem_addr,
@@ -151,6 +152,14 @@ module fhtx_weight_fetch #(
       assign mem_we[b][m]   = write;
       assign mem_addr[b][m] = active ? rd_addr[m] : wr_addr;
     end
+
+    // The bank's clock runs while it is active, for every read ahead of
+    // an RE, and in the cycle of a write to it.
+    assign mem_clk_en[b] = active || wr_en;
+
+    always_ff @(posedge clk)
+      if (!rst)
+        assert (!(|mem_ce[b]) || mem_clk_en[b]);
   end
 
   assign mem_wd = {32'd0, wr_data};
