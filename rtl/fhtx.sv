@@ -116,6 +116,7 @@ module fhtx #(
   ) u_weight_fetch (
     .clk         (clk),
     .rst         (rst_fetch),
+    .scan_en     (scan_en),
     .re_start    (re_start),
     .re_reread   (re_reread),
     .re_process  (re_process),

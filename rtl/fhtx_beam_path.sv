@@ -183,6 +183,7 @@ module fhtx_beam_path (
     .clk       (clk),
     .rst       (rst),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (beat_valid),
     .in_data   (beat_data),
     .in_last   (beat_last),

@@ -128,10 +128,19 @@ module fhtx_lane_sum #(
     logic  keep_first;
     logic  keep_second;
 
+    logic  clk_carry;
+
     assign keep_first  = prod_valid && !two && !ends;
     assign keep_second = prod_valid && two && !ends;
 
-    always_ff @(posedge clk)
+    fhtx_clock_gate u_gate_carry (
+      .clk          (clk),
+      .enable       (keep_first || keep_second),
+      .test_enable  (scan_en),
+      .gated_clk    (clk_carry)
+    );
+
+    always_ff @(posedge clk_carry)
       if (keep_first) begin
         carry_re <= first_re;
         carry_im <= first_im;

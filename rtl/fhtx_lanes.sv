@@ -93,8 +93,10 @@ module fhtx_lanes #(
 
       assign next_cycle = lane_run && !lane_last ? lane_cycle + 4'd1 : 4'd0;
 
+      // A lane without a pair in the next cycle keeps its layer
       always_ff @(posedge clk)
-        layer_q <= 4'b0001 << ((next_cycle * LANES + i) % 4);
+        if (next_cycle * LANES + i < 32)
+          layer_q <= 4'b0001 << ((next_cycle * LANES + i) % 4);
 
       always_comb begin
         x = '0;

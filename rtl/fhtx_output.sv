@@ -6,6 +6,7 @@ module fhtx_output (
   input  logic          clk,
   input  logic          rst,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          in_valid,
   input  logic [63:0]   in_data,
@@ -65,25 +66,56 @@ module fhtx_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each place is clocked only when it may take a new beat. A place that
+  // only keeps its own beat needs no edge, and the skid entries sit idle
+  // while the framer keeps fh_ready high.
+  logic  clk_head;
+  logic  clk_skid [2];
+
+  fhtx_clock_gate u_gate_head (
+    .clk          (clk),
+    .enable       (rst || skid_valid[0] || in_valid),
+    .test_enable  (scan_en),
+    .gated_clk    (clk_head)
+  );
+
+  fhtx_clock_gate u_gate_skid0 (
+    .clk          (clk),
+    .enable       (skid_valid[1] || (in_valid && (skid_valid[0] || fh_valid))),
+    .test_enable  (scan_en),
+    .gated_clk    (clk_skid[0])
+  );
+
+  fhtx_clock_gate u_gate_skid1 (
+    .clk          (clk),
+    .enable       (in_valid && (skid_valid[0] || skid_valid[1])),
+    .test_enable  (scan_en),
+    .gated_clk    (clk_skid[1])
+  );
+
+  always_ff @(posedge clk_head) begin
     if (stay_valid[0])
       head <= stay[0];
     else if (in_valid)
       head <= incoming;
-    if (stay_valid[1])
-      skid[0] <= stay[1];
-    else if (stay_valid[0] && in_valid)
-      skid[0] <= incoming;
-    if (stay_valid[2])
-      skid[1] <= stay[2];
-    else if (stay_valid[1] && in_valid)
-      skid[1] <= incoming;
     if (rst) begin
       head.last <= 1'b0;
       head.sym  <= 1'b0;
       head.slot <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk_skid[0])
+    if (stay_valid[1])
+      skid[0] <= stay[1];
+    else if (stay_valid[0] && in_valid)
+      skid[0] <= incoming;
+
+  always_ff @(posedge clk_skid[1])
+    if (stay_valid[2])
+      skid[1] <= stay[2];
+    else if (stay_valid[1] && in_valid)
+      skid[1] <= incoming;
 
   // fh_valid also falls at the first edge that samples the pin's reset low.
   always_ff @(posedge clk)

@@ -7,6 +7,7 @@ module fhtx_weight_fetch #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          re_start,
   input  logic                          re_reread,
@@ -211,9 +212,19 @@ module fhtx_weight_fetch #(
     return t;
   endfunction
 
+  // Lane i has no pair in cycle c when c * LANES + i is past the last
+  function automatic logic [15:0] used_table (input int i);
+    logic [15:0]  t;
+    t = '1;
+    for (int c = 0; c < CYCLES; c++)
+      t[c] = c * LANES + i < 32;
+    return t;
+  endfunction
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     localparam logic [15:0][1:0]  MACRO = macro_table(i);
     localparam logic [15:0][1:0]  LAYER = layer_table(i);
+    localparam logic [15:0]       USED  = used_table(i);
 
     logic [1:0]    macro;
     logic [127:0]  source;
@@ -221,8 +232,24 @@ module fhtx_weight_fetch #(
     assign macro  = MACRO[cap_cycle];
     assign source = macro == 2'd2 ? word[2] : macro == 2'd1 ? word[1] : word[0];
 
-    always_ff @(posedge clk)
-      lane_w[i] <= source[24*LAYER[cap_cycle] +: 24];
+    // A lane without a pair keeps the weight of the cycle before, so that
+    // its multiplier does not switch on a product that the lane sum drops.
+    if (USED == 16'hffff) begin : g_every_cycle
+      always_ff @(posedge clk)
+        lane_w[i] <= source[24*LAYER[cap_cycle] +: 24];
+    end else begin : g_used_cycles
+      logic  clk_w;
+
+      fhtx_clock_gate u_gate_w (
+        .clk          (clk),
+        .enable       (USED[cap_cycle]),
+        .test_enable  (scan_en),
+        .gated_clk    (clk_w)
+      );
+
+      always_ff @(posedge clk_w)
+        lane_w[i] <= source[24*LAYER[cap_cycle] +: 24];
+    end
   end
 
   // ------------------------------------------------------------------
