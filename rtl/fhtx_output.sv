@@ -32,7 +32,8 @@ module fhtx_output (
 
   beat_t  incoming;
   beat_t  head;
-  beat_t  skid       [2];
+  beat_t  skid_first;
+  beat_t  skid_second;
   logic   skid_valid [2];
   logic   pop;
 
@@ -50,18 +51,18 @@ module fhtx_output (
 
   always_comb begin
     if (pop) begin
-      stay[0]       = skid[0];
+      stay[0]       = skid_first;
       stay_valid[0] = skid_valid[0];
-      stay[1]       = skid[1];
+      stay[1]       = skid_second;
       stay_valid[1] = skid_valid[1];
-      stay[2]       = skid[1];
+      stay[2]       = skid_second;
       stay_valid[2] = 1'b0;
     end else begin
       stay[0]       = head;
       stay_valid[0] = fh_valid;
-      stay[1]       = skid[0];
+      stay[1]       = skid_first;
       stay_valid[1] = skid_valid[0];
-      stay[2]       = skid[1];
+      stay[2]       = skid_second;
       stay_valid[2] = skid_valid[1];
     end
   end
@@ -70,7 +71,8 @@ module fhtx_output (
   // only keeps its own beat needs no edge, and the skid entries sit idle
   // while the framer keeps fh_ready high.
   logic  clk_head;
-  logic  clk_skid [2];
+  logic  clk_skid_first;
+  logic  clk_skid_second;
 
   fhtx_clock_gate u_gate_head (
     .clk          (clk),
@@ -79,18 +81,18 @@ module fhtx_output (
     .gated_clk    (clk_head)
   );
 
-  fhtx_clock_gate u_gate_skid0 (
+  fhtx_clock_gate u_gate_skid_first (
     .clk          (clk),
     .enable       (skid_valid[1] || (in_valid && (skid_valid[0] || fh_valid))),
     .test_enable  (scan_en),
-    .gated_clk    (clk_skid[0])
+    .gated_clk    (clk_skid_first)
   );
 
-  fhtx_clock_gate u_gate_skid1 (
+  fhtx_clock_gate u_gate_skid_second (
     .clk          (clk),
     .enable       (in_valid && (skid_valid[0] || skid_valid[1])),
     .test_enable  (scan_en),
-    .gated_clk    (clk_skid[1])
+    .gated_clk    (clk_skid_second)
   );
 
   always_ff @(posedge clk_head) begin
@@ -105,17 +107,17 @@ module fhtx_output (
     end
   end
 
-  always_ff @(posedge clk_skid[0])
+  always_ff @(posedge clk_skid_first)
     if (stay_valid[1])
-      skid[0] <= stay[1];
+      skid_first <= stay[1];
     else if (stay_valid[0] && in_valid)
-      skid[0] <= incoming;
+      skid_first <= incoming;
 
-  always_ff @(posedge clk_skid[1])
+  always_ff @(posedge clk_skid_second)
     if (stay_valid[2])
-      skid[1] <= stay[2];
+      skid_second <= stay[2];
     else if (stay_valid[1] && in_valid)
-      skid[1] <= incoming;
+      skid_second <= incoming;
 
   // fh_valid also falls at the first edge that samples the pin's reset low.
   always_ff @(posedge clk)
