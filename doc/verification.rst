@@ -148,11 +148,11 @@ check fails on it. The table below lists them.
        the second, then compares 64 beats with the model
      - the reset of the start-up counter behind ``lm_ready`` removed
    * - ``check-floorplan``
-     - utilization over the L (placed with the tree allowance and falling
-       under the target one row taller, routed at the target), nothing in
-       the notch, pins on the free stretches of their edges, SRAM pairs and
-       channels, chains, the scan enable tree, supplies and both grids
-       reaching every instance, and layers
+     - the outline of release 1.2 to the database unit, utilization over
+       the L against 54% (placed with the tree allowance, routed as it
+       stands), nothing in the notch, pins on the free stretches of their
+       edges, SRAM pairs and channels, chains, the scan enable tree,
+       supplies and both grids reaching every instance, and layers
      - a cell moved into the notch; ``lm_data[0]`` moved to the north-west
        corner; the supply vias over the mirrored SRAMs taken out
    * - ``check-vt``
@@ -183,6 +183,20 @@ check fails on it. The table below lists them.
        (flow/test_compare_views.py)
      - its own cases of a point outside a table, a table that turns, a
        missing arc, a figure on one side only and a load that differs
+   * - ``check-measurement``
+     - every setting behind sign-off's power figure (the power table,
+       modes and SDCs, corners and extraction rules, the macros and their
+       views, the bench's runs and data) against a snapshot of release 1.2
+     - the power corner set to SS; the bench's last run dropped
+   * - ``check-release-layout``
+     - a grade's LEF (size, pins) and final or placed DEF (die, pins,
+       macro places) against a summary of release 1.2's
+     - one weight SRAM moved by one placement site
+   * - ``power-test``
+     - the power breakdown's classification and its reconciliation with
+       sign-off's figures, on a small netlist of ``tests/power``
+     - eight faults, such as a missing row, a total that does not
+       reconcile and an unreadable figure
    * - route stages
      - the detailed-route and ECO stages fail on any router marker
      - run route-05, whose 64 nm gap in front of the framer pins left 71
