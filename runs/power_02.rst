@@ -84,6 +84,12 @@ at 904 ps:
      - 71.1% of the cycles
      - 3.11 and 2.25
 
+An assertion in the weight fetch holds every chip enable of a bank under
+that bank's gate enable. With the write term taken out of the enable in a
+scratch copy, it failed all 12 runs of the bench at 904 ps
+(``fhtx_weight_fetch.sv:163: Assertion failed``), and with the RTL as
+committed the bench passes on both grades.
+
 The macros' power fell by 10.3 and 11.4 mW, as run power-00 estimated. The
 four gates' enables have +218 to +290 ps of setup at SS at 813.8 ps, and
 hold at the macros' input pins is at least +17.2 ps at FF (the flow's
