@@ -75,6 +75,17 @@ Each goal fails once on release 1.2. The figures measured on the
 unchanged databases equal those of run signoff-12, so the goals read the
 same workload, mode, corner and period.
 
+Sign-off's power check gave these lines:
+
+::
+
+    fhtx
+    total       78.75 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.904 ns, and the mode func signs it off at 0.904 ns
+    fhtx_1229
+    total       88.07 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.814 ns, and the mode func signs it off at 0.8138 ns
+
 3. Not covered
 ==============
 

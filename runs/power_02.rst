@@ -99,6 +99,17 @@ mean arrival. The standard cells rose by 0.38 and 0.18 mW. The gates
 themselves add little. Synthesis of the changed RTL drew the lanes anew
 (12,223 cells at 904 ps against 11,592), and hold repair added 0.09 mW.
 
+Sign-off's power check gave these lines:
+
+::
+
+    fhtx
+    total       68.83 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.904 ns, and the mode func signs it off at 0.904 ns
+    fhtx_1229
+    total       76.8 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.814 ns, and the mode func signs it off at 0.8138 ns
+
 3. Decision
 ===========
 

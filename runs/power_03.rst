@@ -86,6 +86,17 @@ the lanes smaller (11,534 cells against 12,223 at 904 ps). The bench,
 coverage and mutant bars pass, with the throughput and latency of release
 1.2.
 
+Sign-off's power check gave these lines:
+
+::
+
+    fhtx
+    total       67.45 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.904 ns, and the mode func signs it off at 0.904 ns
+    fhtx_1229
+    total       75.59 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.814 ns, and the mode func signs it off at 0.8138 ns
+
 3. Decision
 ===========
 

@@ -65,6 +65,17 @@ for 890 and 1,462 more cells. At 904 ps the saving came from fewer repair
 buffers (0.80 against 1.18 mW) and lanes (6.61 against 6.90 mW), and the
 clock tree took 0.23 mW more, since its tree had 251 buffers against 170.
 
+Sign-off's power check gave these lines:
+
+::
+
+    fhtx, weighted
+    total       67.27 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.904 ns, and the mode func signs it off at 0.904 ns
+    fhtx_1229, weighted
+    total       75.59 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.814 ns, and the mode func signs it off at 0.8138 ns
+
 3. Decision
 ===========
 

@@ -49,6 +49,14 @@ ps with no swapped cell on it or on its nets, and the stage stopped.
      - 2.83%, 75.05%
      - 4.60%, 71.73%
 
+Sign-off's power check gave these lines:
+
+::
+
+    fhtx, sized
+    total       67.44 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.904 ns, and the mode func signs it off at 0.904 ns
+
 3. Decision
 ===========
 

@@ -63,6 +63,17 @@ against 0.25 mW), and hold at FF fell to +8.8 ps, under the 9 ps that the
 flow keeps. At 813.8 ps the bound gave more leaves than the builder alone
 (233 against 210), and the tree's power moved by 0.01 mW.
 
+Sign-off's power check gave these lines:
+
+::
+
+    fhtx, bound
+    total       67.63 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.904 ns, and the mode func signs it off at 0.904 ns
+    fhtx_1229, bound
+    total       75.62 mW on the run test=workload, mode func, corner TT
+    period/clk  the workload test=workload runs clk at 0.814 ns, and the mode func signs it off at 0.8138 ns
+
 3. Decision
 ===========
 
