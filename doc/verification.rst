@@ -154,7 +154,8 @@ check fails on it. The table below lists them.
        edges, SRAM pairs and channels, chains, the scan enable tree,
        supplies and both grids reaching every instance, and layers
      - a cell moved into the notch; ``lm_data[0]`` moved to the north-west
-       corner; the supply vias over the mirrored SRAMs taken out
+       corner; the supply vias over the mirrored SRAMs taken out; the die
+       one row taller than release 1.2's
    * - ``check-vt``
      - SLVT at most 32% and RVT at least 30% of cells, and leakage at TT,
        before and after recovery

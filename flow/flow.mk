@@ -123,6 +123,13 @@ $(PNR_DIR)/pin_fault.def: $(PNR_DIR)/placed.def
 	     pin && /\+ (PLACED|FIXED) \( / { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 50 " top - 5000 " )"); pin = 0; moved = 1 } \
 	     { print } END { if (!moved) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
 
+# The die grows by one row (0.27 um) at the north, off release 1.2's
+# outline.
+$(PNR_DIR)/outline_fault.def: $(PNR_DIR)/placed.def
+	awk '/^DIEAREA/ { for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/ && n++ % 2) { if ($$i > top) top = $$i } \
+	         n = 0; for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/ && n++ % 2 && $$i == top) { $$i = top + 270; grown = 1 } } \
+	     { print } END { if (!grown) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
+
 $(PNR_DIR)/supply_fault.def: $(PNR_DIR)/placed.def flow/supply_fault.tcl
 	CHECK_DEF=$< FAULT_DEF=$@ $(OPENROAD) -no_splash -exit flow/supply_fault.tcl \
 	    > $(PNR_DIR)/logs/supply_fault.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/supply_fault.log; rm -f $@; exit 1; }
@@ -139,10 +146,11 @@ define floorplan_fault
 endef
 
 check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def $(PNR_DIR)/supply_fault.def \
-                       flow/check_floorplan.tcl flow/outline.tcl
+                       $(PNR_DIR)/outline_fault.def flow/check_floorplan.tcl flow/outline.tcl
 	$(call floorplan_fault,$(PNR_DIR)/notch_fault.def,notch,a cell in the notch)
 	$(call floorplan_fault,$(PNR_DIR)/pin_fault.def,pins,a pin off its edge)
 	$(call floorplan_fault,$(PNR_DIR)/supply_fault.def,supplies,mirrored SRAMs without supply vias)
+	$(call floorplan_fault,$(PNR_DIR)/outline_fault.def,outline,a die one row taller than release 1.2's)
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 QT_QPA_PLATFORM=offscreen \
