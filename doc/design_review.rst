@@ -547,3 +547,130 @@ and fixed in the plan, each with the run that covers it.
      - the bench's tie cases (``extremes`` runs) at 813.8 ps
      - closed: both ``extremes`` runs pass at 813.8 ps with the
        sorter unchanged (run signoff-12)
+
+8. Power recovery at both grades
+================================
+
+The plan for release 1.3, power recovery at both grades (architecture
+plan, section 10), was read against the requirements, the datasheet, the
+RTL, sign-off's description of its power check and the run records of
+release 1.2. The table below gives the faults found and fixed in the
+plan, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 24 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - P1
+     - The standard cells' baseline took the macros at the 40.0 mW that
+       the limits state, but their timing views also charge 1.345 pJ on
+       every clock edge and 128.9 uW of leakage, so the cells are about
+       13.9 and 16.1 mW, not 38.8 and 43.6 mW, and a goal on the plan's
+       figure would pass release 1.2 unchanged.
+     - high
+     - Every bound comes from release 1.2's own report, and each goal
+       must fail on release 1.2.
+     - the breakdown of both grades reconciled with sign-off (run
+       power-00), and the goals on release 1.2 (run power-01)
+     - closed: the rows give sign-off's totals within 4e-13 mW, and the
+       two power goals fail on release 1.2's databases (runs power-00 and
+       power-01)
+   * - P2
+     - Every macro's clock runs in every cycle, and the inactive weight
+       bank's three macros cost about 8.9 and 9.9 mW for writes in about
+       4% of the cycles, yet the plan let only the standard cells save.
+     - high
+     - A clock gate per weight bank, open while the bank is active or a
+       write to it is pending, and one per grid macro on its chip enable,
+       both from flops, with the saving stated to rest on the macros'
+       views.
+     - the macros' power before and after, the gates' enable paths at
+       813.8 ps, hold at the macro pins at FF, the locked bench on both
+       grades
+     - closed: the SRAMs' power fell from 64.887 to 54.582 mW and from
+       72.005 to 60.559 mW, the gates' enables have +218 ps or more of
+       setup at SS at 813.8 ps, hold at the SRAM pins is at least
+       +17.2 ps at FF, and the bench passes on both grades (run
+       power-02); in run signoff-13 the SRAMs take 54.582 and 60.562 mW,
+       and every SRAM clock pin stands within 5% of the period (45.2 and
+       40.7 ps) of the registers' mean arrival
+   * - P3
+     - The power is an average over the workload, so a change that costs
+       the read-ahead would slow every RE by two cycles, still pass the
+       92 M REs/s limit and cut the average power by 10% while the
+       workload's energy rises.
+     - medium
+     - A goal holds ``bench_msps`` to 99.5% of release 1.2's in each
+       grade.
+     - ``bench_msps`` and the workload's length in every run record, and
+       the goal on a slowed schedule
+     - closed: the goal fails at 107.15 and 119.02 REs per us with the
+       slowed schedule (run power-01); the workload's length is 26,003.56 ns at 904 ps in every run, and
+       release 1.3 keeps 132.86 and 147.59 REs per us (run signoff-13)
+   * - P4
+     - The power check's workload, mode, corner, views, parasitics and
+       bench runs sit in files that are not locked, and the slow corner
+       alone would cut the dynamic power by about 19%.
+     - medium
+     - An own check compares these settings with release 1.2's, and the
+       run records quote sign-off's power line.
+     - ``make check-measurement`` and its planted slow corner and dropped
+       bench run, in CI
+     - closed: 36 items pass on each grade, and the check fails on each
+       planted fault and on that item alone (CI)
+   * - P5
+     - The fixed outline meets the utilization check from both sides:
+       1.6% fewer cells take ``fhtx`` below 54%, and 27 more clock gates
+       fail the check of the tallest outline.
+     - medium
+     - The floorplan check holds both grades to release 1.2's outline and
+       reports utilization. No cell is added to hold it, and a grade
+       below 54% is listed with its figure.
+     - the floorplan check on both grades after each lever
+     - closed: release 1.2's outline on both grades to the database
+       unit, with 54.23% and 54.92% routed (run signoff-13), and the
+       outline item fails on a die one row taller (CI)
+   * - P6
+     - Stopping the idle reads while ``lm_ready`` waits would feed the
+       lanes the unknown data that the macro model drives after a cycle
+       without chip enable, or cost two cycles an RE, and would save
+       nothing, since the idle reads move no standard-cell net and the
+       macros' energy is charged on every edge.
+     - medium
+     - The lever is struck, and the bank gate's enable covers every read,
+       the read-ahead included.
+     - the locked bench's stall and configuration runs on both grades,
+       and the assertion that every chip enable is under its gate
+     - closed: the stall and configuration runs pass on both grades, and
+       the assertion fails in all 12 runs when writes are taken out of
+       the bank gate's enable (run power-02)
+   * - P7
+     - The first standard-cell levers aimed at registers that release 1.2
+       already gates, and a clock lever judged at placement sees its
+       saving but not the cost of its gate's subtree.
+     - medium
+     - The levers are ranked by the breakdown and judged after the tree
+       with the workload's activity.
+     - the breakdown, and each lever's record after the tree
+     - closed: the levers were ranked by run power-00, and each was
+       judged by sign-off's power after the tree and routing (runs
+       power-02 to power-07)
+   * - P8
+     - Sizing for power after Vt recovery could take ``fhtx_1229`` from
+       +20.0 ps to about +1 ps and still sign off, the SRAM paths on
+       typical views included.
+     - medium
+     - Every lever keeps the flow's margins of release 1.2 (15 ps of
+       setup at SS and 9 ps of hold at FF in both modes), and sizing runs
+       before Vt recovery.
+     - each lever's slack before and after
+     - closed: every kept lever left the flow at 15 ps of setup or more
+       and 9 ps of hold or more, sizing ran ahead of Vt recovery and was
+       not kept (run power-06), and sign-off reads +20.8 and +21.1
+       ps of setup (run signoff-13)

@@ -86,13 +86,15 @@ elaboration, which are the same.
 4. Coverage and mutants
 =======================
 
-The figures below come from ``signoff run --only design,bench,coverage,
-mutants`` at commit cc234e6. Coverage reached 99.6% of lines and 99.5% of
-branches, against 90%. Of 30 mutants drawn over all modules, 28 were caught
-(bar 26), and of 20 in control logic, 19 (bar 14). In the whole sign-off
-run signoff-01 the first survivor below was set aside by the command's rule
-for idle logic and redrawn, which gave 29 of 30. The table below gives each
-survivor and why no test can catch it.
+The figures below come from the whole sign-off of release 1.3, run
+signoff-13, and are the same for both grades, whose elaborations are the
+same. Coverage reached 99.3% of lines and 98.6% of branches, against 90%.
+Of 30 mutants drawn over all modules, 29 were caught (bar 26), after two
+were set aside by the command's rule for idle logic and redrawn, and one
+was proved equivalent and not counted. Of 20 in control logic, 19 were
+caught (bar 14). The survivors are the two of release 1.2 (run
+signoff-12). The table below gives them, after the first mutant set aside,
+and why no test can catch each.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +122,23 @@ survivor and why no test can catch it.
 The second-review case of a stalled framer letting a later PRB overwrite an
 uncopied list is therefore closed twice over, and the runs with
 ``+hold`` drive it.
+
+A clock gate's mutant that holds its enable at 1 only clocks registers that
+keep their value, so it moves power and nothing that a test can see. The
+mutant drawn in run signoff-13 of this kind (the first skid entry's gate
+enable with ``skid_valid[0]`` stuck at 1) was proved equivalent by the
+command and not counted. The power goals, not the testbench, hold the
+gates open no more often than needed.
+
+The coverage of release 1.3 lists three branches as never taken. Two are
+in the lane sum's carry: its second arm, never taken at five lanes as in
+release 1.2, and its implied else, which the carry's gate now leaves
+without an edge. The third is the second skid entry's load of a new beat
+(``fhtx_output.sv`` line 117). A trial with a display in that arm, on a
+scratch copy, saw it taken 21 times in the run ``stalls`` seed 1 and 136
+times in ``config`` with ``+hold=300``, against the same count of cycles
+in which its condition held, so the arm runs and the bench checks its
+beats. Why the coverage build does not count it was not found.
 
 5. Own checks
 =============

@@ -94,8 +94,8 @@ The macros' power fell by 10.3 and 11.4 mW, as run power-00 estimated. The
 four gates' enables have +218 to +290 ps of setup at SS at 813.8 ps, and
 hold at the macros' input pins is at least +17.2 ps at FF (the flow's
 timing of run power-03's layout, which has the same macro gates). The own
-clock check holds every macro clock pin within 45.2 ps of the registers'
-mean arrival. The standard cells rose by 0.38 and 0.18 mW. The gates
+clock check finds every macro clock pin within 5% of the period (45.2 ps)
+of the registers' mean arrival. The standard cells rose by 0.38 and 0.18 mW. The gates
 themselves add little. Synthesis of the changed RTL drew the lanes anew
 (12,223 cells at 904 ps against 11,592), and hold repair added 0.09 mW.
 

@@ -36,3 +36,7 @@ grade-01,gds,25739,216.3x144.2,0.62,C,15.3,0.0,10.5,0,0,4384.5,54.91,grade_01.rs
 grade-02,signoff,25739,216.3x144.2,0.62,C,20.0,0.0,9.5,0,0,4350.6,54.78,signoff_12.rst
 signoff-12,signoff,24747,216.3x144.2,0.62,C,21.0,0.0,9.1,0,0,4224.0,54.27,signoff_12.rst
 signoff-12-1229,signoff,25739,216.3x144.2,0.62,C,20.0,0.0,9.5,0,0,4350.6,54.78,signoff_12.rst
+power-03,gds,24574,216.3x144.2,0.62,C,15.8,0.0,10.1,0,0,4214.9,54.23,power_03.rst
+power-03-1229,gds,25909,216.3x144.2,0.62,C,15.2,0.0,9.3,0,0,4385.2,54.92,power_03.rst
+signoff-13,signoff,24574,216.3x144.2,0.62,C,20.8,0.0,9.9,0,0,4214.9,54.23,signoff_13.rst
+signoff-13-1229,signoff,25909,216.3x144.2,0.62,C,21.1,0.0,8.7,0,0,4385.2,54.92,signoff_13.rst
