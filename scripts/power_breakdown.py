@@ -649,10 +649,10 @@ class Design:
                 share[sink] += watts[name] / len(reached)
         return share
 
-    def gate_of(self, flop):
-        """The clock gate that a flop's clock comes through, or None."""
-        _, pins = self.cells[flop]
-        net = next((nets[0] for pin, nets in pins if pin == "CLK" and nets), None)
+    def gate_of(self, cell, clock_pin="CLK"):
+        """The clock gate that a flop's or macro's clock comes through, or None."""
+        _, pins = self.cells[cell]
+        net = next((nets[0] for pin, nets in pins if pin == clock_pin and nets), None)
         for _ in range(len(self.cells)):
             source = self.driver.get(net)
             if source is None or source[0] == "port":
@@ -878,12 +878,15 @@ def breakdown(args):
     free = [name for name in all_flops if not gate_of[name]]
     body.append(["all flops", len(design.flops), len(gated), len(free), mw(total(gated)), mw(total(free)),
                  mw(sum(share[name] for name in gated)), mw(sum(share[name] for name in free))])
-    body.append([f"macros ({len(design.macros)})", None, None, None, None, None, None,
-                 mw(sum(share[name] for name in sorted(design.macros)))])
+    macros = sorted(design.macros)
+    gated = [name for name in macros if design.gate_of(name, "clk")]
+    free = [name for name in macros if name not in gated]
+    body.append(["macros", len(macros), len(gated), len(free), None, None,
+                 mw(sum(share[name] for name in gated)), mw(sum(share[name] for name in free))])
     table("registers", "Registers behind clock gates",
-          "A register is gated when the clock net of its CLK pin comes from a clock gate through tree cells only, "
-          "and ungated when it comes from the clock port. Tree share: the power of the tree cells (gates left out), "
-          "each split evenly over the flops and macros that it clocks; the macros' clock pins are ungated.",
+          "A register or macro is gated when the net of its clock pin (CLK, or clk of a macro) comes from a clock "
+          "gate through tree cells only, and ungated when it comes from the clock port. Tree share: the power of "
+          "the tree cells (gates left out), each split evenly over the flops and macros that it clocks.",
           ["Unit", "Flops", "Gated", "Ungated", "Gated flops (mW)", "Ungated flops (mW)",
            "Tree share, gated (mW)", "Tree share, ungated (mW)"], body)
 
