@@ -26,16 +26,21 @@ sign-off, build folder and views.
    * - ``fhtx``
      - 904 ps
      - ``build/views``, files ``fhtx*``
-     - 1.1, layout unchanged in 1.2
+     - first in 1.1, new layout in 1.3
    * - ``fhtx_1229``
      - 813.8 ps
      - ``build/fhtx_1229/views``, files ``fhtx_1229*``
-     - first in 1.2
+     - first in 1.2, new layout in 1.3
 
-These notes describe release 1.2, whose figures come from run
-signoff-12, a clean checkout of commit b27b9bc with an empty build
-folder. The 904 ps grade's layout and views there are those of release 1.1
-(run signoff-11, commit 3579330) byte for byte.
+These notes describe release 1.3, whose figures come from run
+signoff-13, a clean checkout of commit 91d8051 with an empty build
+folder. Release 1.3 lowers the power of both grades with clock gates
+(sections 4 and 5.2), and keeps release 1.2's outline, pins, macro
+places, periods, latency and pipeline schedule. ``make
+check-release-layout`` holds each grade's LEF and final DEF to release
+1.2's, and ``make check-measurement`` holds the settings behind the power
+figure (workload, mode, corner, SRAM views, parasitics and bench runs) to
+release 1.2's, so that the power of the two releases compares.
 
 Timing inside the block is flat: every register, clock gate and SRAM pin
 is timed in one netlist with the block's own parasitics, so the block has
@@ -127,9 +132,10 @@ them, at every corner, are estimates, and the constraints derate them by
 
 Both grades have the outline, pins and macro places given here, which the
 drop-in check holds equal in their abstracts and routed layouts (``make
-check-dropin``). The block is an L: a bounding box of 216.27 x 144.18 um
-with a notch at the northeast corner above x = 129.762 um and
-y = 79.380 um, left for the framer's packet buffer. The notch holds no row, cell, wire or supply shape.
+check-dropin``). They are those of release 1.2, the clock pin included.
+The block is an L: a bounding box of 216.27 x 144.18 um with a notch at
+the northeast corner above x = 129.762 um and y = 79.380 um, left for the
+framer's packet buffer. The notch holds no row, cell, wire or supply shape.
 The core lies 1.08 um inside the die. The block routes signals on M1 to M7,
 and M8 and M9 carry only its supply mesh. The table below gives the pins by
 side and layer.
@@ -168,28 +174,75 @@ apart, with their port buffers and the output register in the strip under
 the notch. The level above reaches them on M6 from the notch, where the
 abstract leaves a strip open.
 
-4. Supply
-=========
+4. Supply and power
+===================
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-12 measured, at
-the workload and fed at the M9 straps as ideal sources, 0.61% on VDD and
-0.73% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
-for each 256x32, and 0.75% and 0.88% in the 1228.8 MHz grade, with the
-SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is the block's
-own drop: in a hierarchy the drops of the levels add, so the top
-must hold its own share of the supply budget outside this figure.
+requirements allow 3% of static drop per rail. Run signoff-13 measured, at
+the workload and fed at the M9 straps as ideal sources, 0.71% on VDD and
+0.60% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
+for each 256x32, and 0.55% and 0.75% in the 1228.8 MHz grade,
+with the SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is
+the block's own drop: in a hierarchy the drops of the levels add, so the
+top must hold its own share of the supply budget outside this figure.
+
+The table below gives the block's power on the testbench's workload at TT
+in mode ``func`` (sign-off's ``power_mw``), split into the SRAMs and the
+standard cells, for release 1.2 (run signoff-12) and release 1.3 (run
+signoff-13). The SRAMs' column holds the power per SRAM given above for
+the IR drop (40.0 and 44.48 mW in all), which sign-off adds to their views
+and no clock gate changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Grade
+     - Release
+     - Block (mW)
+     - SRAMs (mW)
+     - Standard cells (mW)
+   * - ``fhtx``
+     - 1.2
+     - 78.754
+     - 64.887
+     - 13.867
+   * - ``fhtx``
+     - 1.3
+     - 67.447
+     - 54.582
+     - 12.865
+   * - ``fhtx_1229``
+     - 1.2
+     - 88.073
+     - 72.005
+     - 16.068
+   * - ``fhtx_1229``
+     - 1.3
+     - 75.593
+     - 60.562
+     - 15.032
+
+Most of the saving is the SRAMs' clock energy (section 5.2). It rests on
+the SRAMs' timing views, which charge 1.345 pJ on every clock edge,
+selected or not. A compiled SRAM's deselected clock energy can be lower,
+and the saving would then be smaller. The activity comes from a
+simulation without cell delays, so glitch power is not in these figures.
 
 5. Clock and reset
 ==================
 
 ``clk`` is the only clock: 904 ps in the ``fhtx`` grade's ``func``,
 813.8 ps in the ``fhtx_1229`` grade's, and 10 ns in ``shift`` in both. The
-block's tree is built from the south-edge pin. The table below gives its
-arrival at the 4,034 register and 8 SRAM clock pins of each grade's routed
-layout in run signoff-12, which the timing views carry as the clock pin's
-latency.
+block's tree is built from the south-edge pin.
+
+5.1 Tree
+--------
+
+The table below gives the tree's arrival at the 4,034 register and 8 SRAM
+clock pins of each grade's routed layout in run signoff-13, which the
+timing views carry as the clock pin's latency.
 
 .. list-table::
    :header-rows: 1
@@ -203,37 +256,39 @@ latency.
      - Skew (ps)
    * - ``fhtx``
      - SS
-     - 182.6
-     - 196.6
-     - 188.8
-     - 14.0
+     - 177.3
+     - 196.2
+     - 185.0
+     - 18.9
    * - ``fhtx``
      - FF
-     - 108.6
-     - 118.9
-     - 114.5
-     - 10.3
+     - 103.6
+     - 119.5
+     - 111.5
+     - 15.8
    * - ``fhtx_1229``
      - SS
-     - 176.9
-     - 187.9
-     - 181.1
-     - 11.1
+     - 174.6
+     - 190.0
+     - 181.8
+     - 15.4
    * - ``fhtx_1229``
      - FF
-     - 103.1
-     - 115.2
-     - 108.9
-     - 12.1
+     - 103.4
+     - 118.0
+     - 109.6
+     - 14.6
 
 The port registers are clocked from the same tree as the rest, within
-6.5 ps (``fhtx``) and 6.4 ps (``fhtx_1229``) of the mean at SS. The table
-below gives the worst setup path of each port group at SS in each grade,
-from the flow's own timing of the recovered layout, with the clock arrival
-at its register: the ``lm_ready`` flop, the output register and its skid
-buffer, and the input register's control flops. Because the budgets count
-from the mean arrival (section 6), an output's slack does not lose the
-tree's insertion delay, and no port register needed an earlier tap.
+8.7 ps (``fhtx``) and 5.2 ps (``fhtx_1229``) of the mean at SS. The
+table below gives the worst setup path of each port group at SS in each
+grade, from the flow's own timing of the recovered layout, with the clock
+arrival at its register: the ``lm_ready`` flop, a flop of the output's
+head or first skid entry, the input register's bank flop, and a flop that
+samples ``rst_n`` (a reset tree branch in ``fhtx``, ``fh_valid`` in
+``fhtx_1229``). Because the budgets count from the mean arrival (section 6),
+an output's slack does not lose the tree's insertion delay, and no port
+register needed an earlier tap.
 
 .. list-table::
    :header-rows: 1
@@ -245,30 +300,74 @@ tree's insertion delay, and no port register needed an earlier tap.
      - ``fhtx_1229`` slack (ps)
      - ``fhtx_1229`` clock (ps)
    * - ``lm_ready``
-     - +56.5
-     - 185.3
-     - +28.1
-     - 183.7
+     - +82.7
+     - 188.1
+     - +20.7
+     - 184.3
    * - ``fh_*`` outputs
-     - +327.3
-     - 189.1
-     - +243.9
-     - 179.5
+     - +332.3
+     - 188.0
+     - +221.7
+     - 180.1
    * - ``lm_*`` inputs
-     - +45.8
-     - 193.1
+     - +41.1
+     - 192.6
      - +21.9
      - 184.1
    * - ``fh_ready``
-     - +23.2
-     - 188.6
-     - +20.1
-     - 179.4
+     - +13.0
+     - 187.6
+     - +21.4
+     - 179.6
    * - ``rst_n``
-     - +58.9
-     - 189.1
-     - +29.3
-     - 179.0
+     - +60.7
+     - 177.6
+     - +22.8
+     - 178.5
+
+5.2 SRAM clock gates
+--------------------
+
+Every SRAM clock pin is behind a clock gate, which release 1.3 adds so
+that an SRAM is clocked only in the cycles that need it. Each weight bank's
+three SRAMs share one gate in the bank's wrapper. It is open while the bank
+is active, so every read ahead of an RE keeps its edge, and while a write
+to the bank is pending, which only the inactive bank takes. Each grid SRAM
+has a gate of its own, opened by its chip enable. Both enables come from
+flops, and ``scan_en`` opens every gate, so in ``shift`` the SRAMs are
+clocked in every cycle. The table below gives the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Gate
+     - SRAMs
+     - Enable
+   * - ``u_bank_a.u_gate.u_icg``
+     - ``u_bank_a.g_macro[0..2].u_ram``
+     - bank A active, or a write pending
+   * - ``u_bank_b.u_gate.u_icg``
+     - ``u_bank_b.g_macro[0..2].u_ram``
+     - bank B active, or a write pending
+   * - ``u_beam_path.g_grid[0].u_grid.u_gate.u_icg``
+     - ``u_beam_path.g_grid[0].u_grid.u_ram``
+     - the SRAM's chip enable
+   * - ``u_beam_path.g_grid[1].u_grid.u_gate.u_icg``
+     - ``u_beam_path.g_grid[1].u_grid.u_ram``
+     - the SRAM's chip enable
+
+The tree balances the SRAM clock pins through their gates together with
+the registers, and the own clock check (``make check-clock``) holds every
+SRAM clock pin within 5% of the period of the register mean at SS and FF
+(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-13 the SRAM pins
+arrived from 183.4 to 196.2 ps at SS and from 111.3 to 119.5 ps at FF in
+the 904 ps grade, and from 186.0 to 190.0 ps at SS and from 112.2 to
+118.0 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
+and ``clk`` stays its only clock pin.
+
+5.3 Reset
+---------
 
 ``rst_n`` is synchronous and registered at its pin, so the top distributes
 it as data. ``lm_ready`` and ``fh_valid`` are low from the first edge that
@@ -360,7 +459,7 @@ The other corners and modes take their own library names in the same way
 commands on both grades' slow views, each in a one-instance top of its own
 (``build/fhtx_1229/views/derate.txt``),
 and read both grades' libraries into one session to see what each pattern
-matches, as the tables below give (run signoff-12).
+matches, as the tables below give (run signoff-13).
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +477,8 @@ matches, as the tables below give (run signoff-12).
 The second table gives the clock-to-output of ``fh_data[0]`` in each
 grade's top at SS before and after its commands. The view's arc holds the
 block's clock insertion, which the view's clock pin takes back as a
-negative latency (188.6 ps at 904 ps, 179.3 ps at 813.8 ps), so 5% of the
-arc, about 337 ps, moves the arrival by about 17 ps.
+negative latency (186.7 ps at 904 ps, 180.3 ps at 813.8 ps), so 5% of the
+arc, about 340 to 350 ps, moves the arrival by 15.6 to 17.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -391,20 +490,20 @@ arc, about 337 ps, moves the arrival by about 17 ps.
      - Earliest (ps)
    * - ``fhtx``
      - none
-     - 150.0
-     - 153.3
+     - 153.1
+     - 154.9
    * - ``fhtx``
      - 0.95 and 1.05
-     - 166.9
-     - 137.5
+     - 170.1
+     - 139.3
    * - ``fhtx_1229``
      - none
-     - 157.2
-     - 157.4
+     - 169.9
+     - 168.1
    * - ``fhtx_1229``
      - 0.95 and 1.05
-     - 174.0
-     - 141.7
+     - 187.4
+     - 152.0
 
 The view's clock-to-output arcs hold no on-chip variation of their own, and
 its setup and hold arcs already hold the block's (cell checks take no
@@ -423,8 +522,8 @@ The views carry the block's leakage at each corner, SRAMs included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, for each grade, from run signoff-12. The SRAMs
-add 1,031.2 uW by their typical view.
+before and after recovery, for each grade, from run signoff-13. The SRAMs
+add 1,031.2 uW by their typical view in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -438,28 +537,28 @@ add 1,031.2 uW by their typical view.
      - Cell leakage
    * - ``fhtx``
      - before recovery
-     - 3,366 (12.15%)
-     - 9,466 (34.17%)
-     - 14,872 (53.68%)
-     - 45.9 uW
+     - 3,315 (12.06%)
+     - 8,502 (30.92%)
+     - 15,681 (57.03%)
+     - 44.2 uW
    * - ``fhtx``
      - after recovery
-     - 974 (3.52%)
-     - 6,682 (24.12%)
-     - 20,048 (72.37%)
-     - 20.4 uW
+     - 1,071 (3.89%)
+     - 6,312 (22.95%)
+     - 20,115 (73.15%)
+     - 22.1 uW
    * - ``fhtx_1229``
      - before recovery
-     - 5,574 (19.27%)
-     - 9,839 (34.02%)
-     - 13,506 (46.70%)
-     - 67.3 uW
+     - 5,802 (19.83%)
+     - 9,453 (32.31%)
+     - 13,999 (47.85%)
+     - 66.4 uW
    * - ``fhtx_1229``
      - after recovery
-     - 1,998 (6.91%)
-     - 8,774 (30.34%)
-     - 18,147 (62.75%)
-     - 36.1 uW
+     - 2,107 (7.20%)
+     - 8,687 (29.70%)
+     - 18,460 (63.10%)
+     - 36.2 uW
 
 10. Timing views against the routed block
 =========================================
@@ -504,16 +603,16 @@ not the port's wires, and the view's own entries differ from the block by a
 few tenths of a ps even with the same slews on both sides (run views-03,
 runs/views_11.rst), which no bound built from the interpolation error alone
 covers. The load is the same on both sides by construction, and the
-comparison holds it so. At SS the clock's slew at ``clk`` is about 23.5 ps,
-in the cell from 20 to 40 ps, and at FF about 11.7 ps, in the cell from 10
-to 20 ps, which gives the tolerances of 2 to 24 ps in the table below. An
+comparison holds it so. At SS the clock's slew at ``clk`` is about 23.4 ps,
+in the cell from 20 to 40 ps, and at FF about 11.6 ps, in the cell from 10
+to 20 ps, which gives the tolerances of 2 to 14 ps in the tables below. An
 arc wrong by less than its tolerance passes: the tolerance is a bound, not
 the view's accuracy, which the differences below show.
 
 The table below gives, for each port group of the 904 ps grade, the
 largest difference between view and block (view less block) over the
 checks and ports of the group, with the tolerance at that figure, from run
-signoff-12, which equals run signoff-11.
+signoff-13.
 
 .. list-table::
    :header-rows: 1
@@ -525,30 +624,30 @@ signoff-12, which equals run signoff-11.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +0.40 of 12.07 (``lm_sym`` setup)
-     - +0.38 of 5.11 (``lm_sym`` setup)
-     - +0.40 of 12.07 (``lm_sym`` setup)
-     - +0.38 of 5.11 (``lm_sym`` setup)
+     - +0.49 of 12.86 (``lm_data[0]`` setup)
+     - +0.44 of 5.55 (``lm_data[0]`` setup)
+     - +0.49 of 12.86 (``lm_data[0]`` setup)
+     - +0.44 of 5.55 (``lm_data[0]`` setup)
    * - ``fh_*``
-     - +0.45 of 5.10 (``fh_data[18]`` latest)
-     - +0.37 of 2.02 (``fh_data[5]`` latest)
-     - +0.45 of 5.10 (``fh_data[18]`` latest)
-     - +0.37 of 2.02 (``fh_data[5]`` latest)
+     - +0.45 of 5.12 (``fh_valid`` latest)
+     - +0.36 of 2.02 (``fh_data[1]`` latest)
+     - +0.45 of 5.12 (``fh_valid`` latest)
+     - +0.36 of 2.02 (``fh_data[1]`` latest)
    * - ``rst_n``
-     - +0.03 of 8.68 (setup)
-     - +0.11 of 4.87 (hold)
-     - +0.03 of 8.68 (setup)
-     - +0.11 of 4.87 (hold)
+     - +0.02 of 6.63 (hold)
+     - +0.11 of 4.83 (hold)
+     - +0.02 of 6.63 (hold)
+     - +0.11 of 4.83 (hold)
    * - ``scan_*``
-     - +0.54 of 11.00 (``scan_out[3]`` latest)
-     - -0.39 of 6.27 (``scan_in[11]`` hold)
-     - +0.54 of 11.00 (``scan_out[3]`` latest)
-     - -0.39 of 6.27 (``scan_in[11]`` hold)
+     - +0.49 of 11.01 (``scan_out[3]`` latest)
+     - +0.33 of 4.46 (``scan_out[4]`` latest)
+     - +0.49 of 11.01 (``scan_out[3]`` latest)
+     - +0.33 of 4.46 (``scan_out[4]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +1.79 of 21.20 (setup)
-     - +2.02 of 8.27 (setup)
+     - -0.15 of 10.53 (hold)
+     - +0.33 of 5.96 (setup)
 
 All figures are in ps: the difference, view less block, of the given
 figure, and its tolerance. Each corner and mode compares 472 figures (151
@@ -566,44 +665,46 @@ whose 1,888 figures are none over their tolerance either.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +0.29 of 16.36 (``lm_data[4]`` setup)
-     - +0.33 of 4.49 (``lm_ready`` latest)
-     - +0.29 of 16.36 (``lm_data[4]`` setup)
-     - +0.33 of 4.49 (``lm_ready`` latest)
+     - +0.41 of 12.85 (``lm_data[1]`` setup)
+     - +0.39 of 5.55 (``lm_data[1]`` setup)
+     - +0.41 of 12.85 (``lm_data[1]`` setup)
+     - +0.39 of 5.55 (``lm_data[1]`` setup)
    * - ``fh_*``
-     - +0.42 of 5.09 (``fh_data[46]`` latest)
-     - +0.35 of 2.04 (``fh_sym`` latest)
-     - +0.42 of 5.09 (``fh_data[46]`` latest)
-     - +0.35 of 2.04 (``fh_sym`` latest)
+     - +0.43 of 5.08 (``fh_data[63]`` latest)
+     - +0.36 of 2.03 (``fh_data[20]`` latest)
+     - +0.43 of 5.08 (``fh_data[63]`` latest)
+     - +0.36 of 2.03 (``fh_data[20]`` latest)
    * - ``rst_n``
-     - +0.02 of 8.66 (setup)
-     - +0.10 of 4.97 (hold)
-     - +0.02 of 8.66 (setup)
-     - +0.10 of 4.97 (hold)
+     - +0.02 of 6.63 (hold)
+     - +0.11 of 4.87 (hold)
+     - +0.02 of 6.63 (hold)
+     - +0.11 of 4.87 (hold)
    * - ``scan_*``
-     - -0.45 of 11.00 (``scan_out[15]`` earliest)
-     - +0.36 of 5.47 (``scan_in[13]`` setup)
-     - -0.45 of 11.00 (``scan_out[15]`` earliest)
-     - +0.36 of 5.47 (``scan_in[13]`` setup)
+     - -0.50 of 11.00 (``scan_out[3]`` earliest)
+     - +0.38 of 2.02 (``scan_out[4]`` latest)
+     - -0.50 of 11.00 (``scan_out[3]`` earliest)
+     - +0.38 of 2.02 (``scan_out[4]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +0.32 of 24.09 (setup)
-     - +0.59 of 5.91 (setup)
+     - +0.20 of 13.67 (setup)
+     - +0.26 of 6.01 (setup)
 
 The port figures do not depend on the period or the budgets, so ``func``
-and ``shift`` agree within 0.01 ps where both time a port. ``scan_en``,
-which reaches every scan flop and clock gate, differs most in both grades;
-its cause was not traced path by path.
+and ``shift`` agree within 0.02 ps where both time a port. The largest
+difference in either grade is 0.50 ps. ``scan_en``, which reaches every
+scan flop and clock gate, differed most in release 1.2 (2.02 ps at FF in
+the 904 ps grade) and by at most 0.33 ps here. Its cause was not traced
+path by path.
 
 ``make views`` then moves two arcs of a copy of the fast ``func`` view at
 every table entry, the hold arc at ``lm_data[0]`` by +20 ps and the
 earliest clock-to-output arc at ``fh_data[0]`` by -20 ps, and passes only
 if the comparison fails over tolerance on those two figures and no other
 (``make views-compare-fault`` runs it alone). In the 904 ps grade it
-failed there by +20.0 ps against 4.9 ps and by -18.9 ps against 4.5 ps,
-and in the 1228.8 MHz grade by +20.1 ps against 5.0 ps and by -18.9 ps
-against 4.5 ps (run signoff-12). Unit tests of the comparison on a small
+failed there by +19.6 ps against 6.7 ps and by -18.9 ps against 4.5 ps,
+and in the 1228.8 MHz grade by +20.0 ps against 4.9 ps and by -18.9 ps
+against 4.5 ps (run signoff-13). Unit tests of the comparison on a small
 view (``make compare-test``, a CI step) hold
 its reading of the tables' axes, of the early and late groups and of
 straddled cells.

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release.rst : release notes of fhtx 1.2
+.. release.rst : release notes of fhtx 1.3
 .. ==========================================================================
 
 ########################
-fhtx release notes, 1.2
+fhtx release notes, 1.3
 ########################
 
 1. Block
@@ -12,123 +12,149 @@ fhtx release notes, 1.2
 fhtx is the Vihuela-FHTX transmit precoding and beamspace compression
 engine: one flat hardened ASAP7 block with eight SRAM macros, an L-shaped
 outline of 216.27 x 144.18 um with the notch at the northeast, full scan in
-16 chains and clock gating. Release 1.2 has two speed grades that drop into
-the same place of the chip: the level ``fhtx`` at 1105.92 MHz (904 ps) and
-the level ``fhtx_1229`` at 1228.8 MHz (813.8 ps).
+16 chains and clock gating. It has two speed grades that drop into the same
+place of the chip: the level ``fhtx`` at 1105.92 MHz (904 ps) and the level
+``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.3 is a power recovery of
+both grades. Their outline, pins, macro places, periods and schedule are
+those of release 1.2.
 
-Release 1.2 is commit b27b9bc on main. Both grades' layouts, sign-offs and
+Release 1.3 is commit 91d8051 on main. Both grades' layouts, sign-offs and
 views come from a clean checkout of that commit with an empty build folder,
-run signoff-12, whose record is runs/signoff_12.rst. The commits after it on
-main add only documents and run records. Release 1.1 is commit 3579330
-(run signoff-11) and release 1.0 commit 48a931b (run signoff-09); the 904 ps
-grade of release 1.2 is release 1.1's layout byte for byte.
+run signoff-13, whose record is runs/signoff_13.rst. The commits after it
+on main add documents, run records, one more planted fault of the
+floorplan check (a die one row taller) and a correction to the power
+breakdown's table of gated registers. None of them changes the layout. Release 1.2 is commit b27b9bc
+(run signoff-12) and stays buildable from it, release 1.1 is commit
+3579330 and release 1.0 commit 48a931b. The changes from 1.1 to 1.2 are
+in section 2 of the release notes of 1.2, at commit b27b9bc.
 
-2. Changes from 1.1
+2. Changes from 1.2
 ===================
 
-The 904 ps grade is unchanged: run signoff-12 rebuilt its synthesized
-netlist, routed DEF, final netlist, SPEF, GDS and every view byte for byte
-as run signoff-11 had them, and sign-off's figures are the same. The
-changes add the second grade, as the table below gives.
+The changes come from the power breakdown of release 1.2 (run power-00)
+and are judged by three goals in each level's sign-off configuration. The
+table below gives them.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Point of 1.1
-     - Change in 1.2
-     - Result (run signoff-12)
-   * - One grade, at 904 ps.
-     - A second level, ``fhtx_1229``, with its own design file (813.8 ps),
-       sign-off configuration, build folder and views. ``LEVEL`` picks the
-       grade in every make target, and ``make signoff-all`` and ``make
-       views-all`` run both.
-     - SIGNOFF PASS for both levels, every own check passing on each
-   * - The RTL was closed at 904 ps only.
-     - The released RTL was synthesized and placed at 813.8 ps first (run
-       grade-01). No unit was more than 30 ps short, so the RTL is
-       unchanged and both grades elaborate to it.
-     - setup +20.0 ps at SS and hold +9.5 ps at FF at 813.8 ps
-   * - The clock pin moved to the mean x of each placement's flops.
-     - The 1228.8 MHz grade keeps the 904 ps grade's clock pin, and an own
-       check compares the grades' abstracts (size, pins) and layouts
-       (die, pins, macro places), seen to fail on a moved pin.
-     - abstracts and layouts equal; the check fails on ``lm_data[0]``
-       moved by 0.144 um
-   * - The SDC held the period at 904 ps.
-     - The SDC takes the period of the level's design file.
-     - the 904 ps grade's constraints and views unchanged
-   * - The integration notes derated ``fhtx_*/fhtx``, and said in one
-       section that the budgets count from the mean clock arrival and in
-       another from the clock edge at the pin.
-     - The notes name each grade's libraries, state the one reference
-       that sign-off uses (the mean arrival), and give both grades' clock
-       arrivals and port paths.
-     - the notes' derates tried on both grades' views (``make
-       views-derate``)
-   * - CI built one level.
-     - CI also runs the 1228.8 MHz grade's bench, synthesis, placement,
-       floorplan check, equivalence and early sign-off, and the drop-in
-       check of both placed layouts.
-     - 22 steps passed from a clean checkout of b27b9bc in 896 s, beside
-       run signoff-12
+   * - Point of 1.2
+     - Change in 1.3
+     - Result (run signoff-13)
+   * - Every SRAM's clock ran in every cycle, and the SRAMs' views charge
+       1.345 pJ on each edge, selected or not.
+     - A clock gate per weight bank, open while the bank is active or a
+       write to it is pending, and one per grid SRAM on its chip enable
+       (commit 9286d6f).
+     - the SRAMs' power from 64.887 to 54.582 mW and from 72.005 to
+       60.562 mW
+   * - The output's head and skid entries and the lane sum's carry were
+       clocked in every cycle, and lanes 2 to 4 switched on products that
+       the lane sum drops in the last lane cycle.
+     - A clock gate on each output place and on the carry, and a lane
+       without a pair keeps its weight and layer (commits 038592a and
+       91d8051).
+     - the standard cells from 13.867 to 12.865 mW and from 16.068 to
+       15.032 mW
+   * - Sign-off reported power without a bound.
+     - Each level's configuration holds ``power_mw`` to 90%, the standard
+       cells to 95% and ``bench_msps`` to 99.5% of release 1.2's figures.
+       Each goal was seen to fail on release 1.2 (run power-01).
+     - all three goals met in both grades
+   * - The measurement and the layout's outline, pins and macro places
+       were held to the last release by nothing but review.
+     - ``make check-measurement`` compares the power measurement's
+       settings, and ``make check-release-layout`` each grade's LEF and
+       final DEF, with release 1.2's. Both fail on planted faults.
+     - equal to release 1.2 in both grades
+   * - The floorplan check asked for the tallest outline at 54%, and the
+       904 ps grade's clock pin followed its placement.
+     - The check holds both grades to release 1.2's outline and reports
+       utilization, and the clock pin keeps release 1.2's place.
+     - 54.23% and 54.92% of the L, outline and clock pin as in release
+       1.2
+   * - CI had 22 steps.
+     - CI adds the power breakdown's test, the measurement check with its
+       faults on both grades and the release layout check of both placed
+       layouts.
+     - 28 steps passed from a clean checkout of 91d8051 in 935 s, beside
+       run signoff-13
+
+Four more trials were not kept: synthesis weighted for power
+(run power-04), a tree without its largest leaf buffer (run power-05,
+failed on hold) and larger leaf clusters (run power-07), and sizing down
+with spare slack before Vt recovery (run power-06). Each saved less than
+the spread between builds or cost a margin.
 
 3. Signed off
 =============
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
-modes ``func`` and ``shift`` at SS, TT and FF, and every own check passes on
-each final netlist and DEF. The table below gives the main figures of run
-signoff-12.
+modes ``func`` and ``shift`` at SS, TT and FF, with the goals of release
+1.3 met, and every own check passes on each final netlist and DEF. The
+table below gives the main figures of run signoff-13.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - Limit
+     - Limit or goal
      - ``fhtx``, 904 ps
      - ``fhtx_1229``, 813.8 ps
    * - setup slack, func at SS
      - at least 0
-     - +21.0 ps
-     - +20.0 ps
+     - +20.8 ps
+     - +21.1 ps
    * - hold slack at FF, both modes
      - at least 0
-     - +9.1 ps
-     - +9.5 ps
+     - +9.9 ps
+     - +8.7 ps
+   * - block power at TT on the workload
+     - at most 90% of release 1.2's (70.878 and 79.265 mW)
+     - 67.447 mW (78.754 in 1.2)
+     - 75.593 mW (88.073 in 1.2)
+   * - standard cells' power
+     - at most 95% of release 1.2's (13.173 and 15.264 mW)
+     - 12.865 mW (13.867 in 1.2)
+     - 15.032 mW (16.068 in 1.2)
+   * - SRAMs' power
+     - reported
+     - 54.582 mW (64.887 in 1.2)
+     - 60.562 mW (72.005 in 1.2)
+   * - throughput and PRB latency
+     - at least 99.5% of release 1.2's, at most 36 cycles
+     - 132.86 per us, 31 cycles
+     - 147.59 per us, 31 cycles
    * - static IR drop, VDD and VSS
      - at most 3%
-     - 0.61% and 0.73%
-     - 0.75% and 0.88%
+     - 0.71% and 0.60%
+     - 0.55% and 0.75%
    * - die area (bounding box of the L)
      - at most 31,600 um2
      - 31,182 um2
      - 31,182 um2
    * - utilization over the L, routed
-     - 54% (``fhtx``), reported (``fhtx_1229``)
-     - 54.27%
-     - 54.78%
+     - 54%, outline fixed
+     - 54.23%
+     - 54.92%
    * - SLVT and RVT after recovery
      - at most 32%, at least 30%
-     - 3.52% and 72.37%
-     - 6.91% and 62.75%
+     - 3.89% and 73.15%
+     - 7.20% and 63.10%
    * - cell leakage at TT, before and after recovery
      - reported
-     - 45.9 and 20.4 uW
-     - 67.3 and 36.1 uW
-   * - power at TT on the workload
+     - 44.2 and 22.1 uW
+     - 66.4 and 36.2 uW
+   * - cells, synthesized and routed
      - reported
-     - 78.8 mW
-     - 88.1 mW
+     - 24,574 and 27,498
+     - 25,909 and 29,254
    * - router markers
      - none
      - 0
      - 0
-   * - throughput and PRB latency
-     - at least 92 per us, at most 36
-     - 132.86 per us, 31 cycles
-     - 147.59 per us, 31 cycles
 
 4. Listed misses and weaknesses
 ===============================
@@ -137,17 +163,31 @@ No item of the sign-off or of the own checks fails in either grade, and the
 pending list is empty. The points below are weaker than the figures above
 suggest.
 
-- Hold at FF is 9.1 ps (904 ps) and 9.5 ps (813.8 ps) in sign-off, against
-  the ECO stage's target of 8 ps, which allows for the 4 to 6 ps that flat
+- The standard cells' goal is met by 0.31 mW (2.3%) at 904 ps and 0.23 mW
+  (1.5%) at 813.8 ps. Builds of one design differed by up to 0.19 mW in
+  the clock tree alone (runs power-04 and power-07), so a change of the RTL
+  or of the flow can take a grade over its bound, and each release must be
+  measured again.
+- The SRAMs' saving (10.3 and 11.4 mW) rests on the timing views' energy
+  of 1.345 pJ on every clock edge, selected or not. A compiled SRAM's
+  deselected clock energy can be lower, and the saving with it.
+- Hold at FF is 9.9 ps (904 ps) and 8.7 ps (813.8 ps) in sign-off. The flow
+  keeps 9 ps in its own timing after Vt recovery (10.1 and 9.3 ps there) and
+  the ECO stage aims at 8 ps, which allows for the 4 to 6 ps that flat
   timing at a top may lose. That loss is taken from the sign-off notes, not
   measured: no flat timing of a top was run.
-- The 1228.8 MHz grade fills 54.78% of the L, above the 54% of the
-  requirements, because it takes the 904 ps grade's outline to drop into
-  its place. The floorplan check holds it to at least 54% and does not ask
-  for the tallest outline at that figure, as it does for the 904 ps grade.
-- Vt recovery leaves the 1228.8 MHz grade 15 to 30 ps of setup on its
-  ports at SS (``lm_ready`` +28.1 ps, ``fh_ready`` +20.1 ps in the flow's
-  own timing), against 64.5 ps on ``lm_ready`` before recovery.
+- The clock check's port paths, which count the budgets from the mean
+  clock arrival as sign-off does, give ``fh_ready`` +13.0 ps at SS in the
+  904 ps grade (+23.2 ps in release 1.2), to the first skid entry's
+  load, where the flow's own worst slack after Vt recovery is +15.8 ps and
+  sign-off's worst setup +20.8 ps.
+- Sign-off's coverage counts three branches as never taken. One of them,
+  the second skid entry's load, was seen taken in a trial with a display,
+  and why coverage misses it was not found (verification plan, section 4).
+- A clock gate's mutant that holds its enable open only moves power, so no
+  test can catch it; one was drawn and proved equivalent. Two mutants
+  survive in each grade, as in release 1.2, both explained in the
+  verification plan.
 - The grades share one RTL, so a fault in it is in both; the bench,
   coverage and mutants ran on each grade's elaboration, which are the
   same, at each grade's period.
@@ -155,17 +195,9 @@ suggest.
   and the IR drop near them are estimates at every corner.
 - The views' tolerance rests on each table growing or falling steadily
   between index points, which the comparison checks at the index points
-  only. It spans the slew axes' index cells, 2 to 24 ps, while the largest
-  difference found is 2.0 ps, so an arc wrong by less than its tolerance
-  passes. A tighter tolerance from the interpolation error alone fails
-  figures where the view's own entries differ from the block, by up to
-  1.7 ps with the same slews on both sides (run views-03); the views are
-  no more exact than that.
+  only, so an arc wrong by less than its tolerance passes.
 - The top must derate the view's cell by 0.95 and 1.05 (integration notes,
-  section 8): the clock-to-output arcs hold no on-chip variation, and an
-  underated view reads about 12 ps of hold that the block does not have.
-- Two mutants survive in each grade's run (29 of 30 and 19 of 20 killed),
-  both explained in the verification plan as unobservable at the ports.
+  section 8): the clock-to-output arcs hold no on-chip variation.
 - The LEF abstract is a rectangle with the notch obstructed on every layer
   but an M6 strip in front of the framer pins, not a true cut-out.
 
@@ -194,11 +226,12 @@ describe the views, pins, budgets and clocking.
   views; the LVS check traces metal to the SRAMs' pins only, and the kit
   has no antenna rules.
 - No dynamic IR drop and no glitch power; the power figure comes from a
-  simulation without cell delays.
+  simulation without cell delays, and no saving is claimed for glitches.
 - The LEF carries no antenna information.
 - The TT view, meant for power, carries the block's leakage but no
   internal or switching power, and is not compared with the block.
-- No RTL variant for the 1228.8 MHz grade, such as the extra DFT stage of
-  the plan, was written or tried, because run grade-01 closed the released
-  RTL at 813.8 ps; no earlier clock tap for the port registers was tried
-  either.
+- No lane datapath of another operand order was written: at five lanes
+  the weights change in every cycle whatever the order, and the held
+  operands of lanes 2 to 4 took the wasted slots. ``LANES`` stays 5.
+- No power was measured at other corners, in mode ``shift`` or on other
+  traffic than the bench's workload.

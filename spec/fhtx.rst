@@ -449,7 +449,8 @@ in 14 symbols a 0.5 ms slot needs 91.7 M REs/s.
 
 The testbench's sustained workload also spends the re-fetch cycles of
 section 7 at each symbol and slot start, and measures 132.86 REs per
-microsecond at 904 ps and 147.59 at 813.8 ps (run signoff-12).
+microsecond at 904 ps and 147.59 at 813.8 ps (run signoff-13, as in release
+1.2).
 
 9. Clocks and modes
 ===================
@@ -691,9 +692,9 @@ The easternmost weight macro stands 1.1 um behind the notch edge above the
 notch corner and blocks M4 there, so the framer pins are on M6. They are
 packed two M6 tracks apart from 1.2 um above the notch corner, so that their
 port buffers and the output register sit in the strip under the notch, under
-10 um from the pins. ``clk`` is moved after global placement to the mean x of
-the flops, which put it at x = 104.464 um. The 1228.8 MHz grade keeps it
-there (section 13).
+10 um from the pins. ``clk`` was moved after the global placement of release
+1.1 to the mean x of the flops, which put it at x = 104.464 um. Both grades
+keep it there, so that their pins stay those of release 1.2 (section 13).
 
 12.4 Power grid
 ---------------
@@ -706,37 +707,54 @@ the block's supply pins. The M6 to M7 and M7 to M8 vias use a cut pitch of
 SRAMs' M4 supply pins meet the M5 straps that pass over them, and this
 connection is made for every orientation in which an SRAM stands (R0 and MY
 here). Static IR drop is at most 3% per rail at the workload's power, with
-6 mW for each 256x128 macro and 2 mW for each 256x32. Run signoff-09
-measured 0.61% on VDD and 0.73% on VSS.
+6 mW for each 256x128 macro and 2 mW for each 256x32, scaled to the clock
+in the 1228.8 MHz grade. Run signoff-13 measured 0.71% on VDD and 0.60% on
+VSS in the 904 ps grade, and 0.55% and 0.75% in the 1228.8 MHz grade.
 
 12.5 Vt mix and leakage
 -----------------------
 
 The routed layout is recovered to higher Vt where every scene keeps 15 ps of
 setup and 9 ps of hold slack. The table below gives the cell count by Vt and
-the leakage of the standard cells at TT before and after recovery, from run
-signoff-09. The limits are at most 32% SLVT and at least 30% RVT by count,
-after recovery. The SRAMs add 1,031.2 uW by their typical view.
+the leakage of the standard cells at TT before and after recovery, for each
+grade, from run signoff-13. The limits are at most 32% SLVT and at least
+30% RVT by count, after recovery. The SRAMs add 1,031.2 uW by their
+typical view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 14 20 17 17 17 15
 
-   * - Database
+   * - Grade
+     - Database
      - SLVT
      - LVT
      - RVT
      - Cell leakage
-   * - before recovery
-     - 3,366 (12.15%)
-     - 9,466 (34.17%)
-     - 14,872 (53.68%)
-     - 45.9 uW
-   * - after recovery
-     - 974 (3.52%)
-     - 6,682 (24.12%)
-     - 20,048 (72.37%)
-     - 20.4 uW
+   * - ``fhtx``
+     - before recovery
+     - 3,315 (12.06%)
+     - 8,502 (30.92%)
+     - 15,681 (57.03%)
+     - 44.2 uW
+   * - ``fhtx``
+     - after recovery
+     - 1,071 (3.89%)
+     - 6,312 (22.95%)
+     - 20,115 (73.15%)
+     - 22.1 uW
+   * - ``fhtx_1229``
+     - before recovery
+     - 5,802 (19.83%)
+     - 9,453 (32.31%)
+     - 13,999 (47.85%)
+     - 66.4 uW
+   * - ``fhtx_1229``
+     - after recovery
+     - 2,107 (7.20%)
+     - 8,687 (29.70%)
+     - 18,460 (63.10%)
+     - 36.2 uW
 
 13. Speed grade at 1228.8 MHz
 =============================
@@ -764,9 +782,9 @@ cycles. The sorter's compare-and-shift stays one cycle on power alone.
 ------------
 
 The table below gives the main figures of the two grades from run
-signoff-12. The limits are those of the requirements, with the SRAMs'
-power scaled to the clock for the IR drop (6.67 mW for each 256x128 macro
-and 2.23 mW for each 256x32 at 813.8 ps).
+signoff-13. The limits are those of the requirements and the power goals
+of section 14, with the SRAMs' power scaled to the clock for the IR drop
+(6.67 mW for each 256x128 macro and 2.23 mW for each 256x32 at 813.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -781,47 +799,180 @@ and 2.23 mW for each 256x32 at 813.8 ps).
      - 813.8 ps
      -
    * - setup slack at SS
-     - +21.0 ps
-     - +20.0 ps
+     - +20.8 ps
+     - +21.1 ps
      - at least 0
    * - hold slack at FF
-     - +9.1 ps
-     - +9.5 ps
+     - +9.9 ps
+     - +8.7 ps
      - at least 0
    * - cells, synthesized and routed
-     - 24,747 and 27,704
-     - 25,739 and 28,919
+     - 24,574 and 27,498
+     - 25,909 and 29,254
      -
    * - utilization over the L
-     - 54.27%
-     - 54.78%
-     - 54% (``fhtx``)
+     - 54.23%
+     - 54.92%
+     - 54% target, reported
    * - SLVT and RVT after recovery
-     - 3.52% and 72.37%
-     - 6.91% and 62.75%
+     - 3.89% and 73.15%
+     - 7.20% and 63.10%
      - at most 32%, at least 30%
    * - cell leakage at TT, before and after recovery
-     - 45.9 and 20.4 uW
-     - 67.3 and 36.1 uW
+     - 44.2 and 22.1 uW
+     - 66.4 and 36.2 uW
      -
    * - static IR drop, VDD and VSS
-     - 0.61% and 0.73%
-     - 0.75% and 0.88%
+     - 0.71% and 0.60%
+     - 0.55% and 0.75%
      - at most 3%
-   * - power at TT on the workload
-     - 78.8 mW
-     - 88.1 mW
+   * - power at TT on the workload, ``power_mw``
+     - 67.447 mW
+     - 75.593 mW
+     - at most 90% of release 1.2
+   * - standard cells, ``power_mw - macro_power_mw``
+     - 12.865 mW
+     - 15.032 mW
+     - at most 95% of release 1.2
+   * - macros, ``macro_power_mw``
+     - 54.582 mW
+     - 60.562 mW
      -
    * - REs per microsecond, workload
      - 132.86
      - 147.59
-     - at least 92
+     - at least 92, and 99.5% of release 1.2
    * - PRB latency
      - 31 cycles (28.0 ns)
      - 31 cycles (25.2 ns)
      - at most 36 cycles
 
-The faster grade's synthesis takes more SLVT and LVT cells (17.2% and 33.7%
-of the netlist against 10.1% and 24.9%), and its utilization follows from
-the cells that closure adds, since the outline is fixed by the 904 ps
-grade.
+The faster grade's synthesis takes more SLVT and LVT cells (17.2% and
+31.8% of the netlist against 10.8% and 26.2%), and its utilization follows
+from the cells that closure adds, since both grades keep release 1.2's
+outline.
+
+14. Power
+=========
+
+14.1 Goals
+----------
+
+Release 1.3 recovers power in both grades. The block's power is
+sign-off's ``power_mw``, taken on the testbench's workload at TT (0.70 V,
+25 C) in mode ``func`` with the activity of a simulation of the final
+netlist. It is the sum of the macros' power (``macro_power_mw``) and the
+standard cells'. Each level's sign-off configuration holds three goals,
+each bounded by a share of release 1.2's own figure from run signoff-12,
+rounded toward the bound. The table below gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 15 14 15 14
+
+   * - Goal
+     - Share
+     - ``fhtx``, release 1.2
+     - ``fhtx`` bound
+     - ``fhtx_1229``, release 1.2
+     - ``fhtx_1229`` bound
+   * - ``power_mw``, at most
+     - 90%
+     - 78.754 mW
+     - 70.878 mW
+     - 88.073 mW
+     - 79.265 mW
+   * - standard cells, ``power_mw - macro_power_mw``, at most
+     - 95%
+     - 13.867 mW
+     - 13.173 mW
+     - 16.068 mW
+     - 15.264 mW
+   * - ``bench_msps``, at least
+     - 99.5%
+     - 132.86
+     - 132.196
+     - 147.59
+     - 146.853
+
+The power is an average over the workload, so the throughput goal keeps a
+slower schedule from passing as a saving. The figures of release 1.3 are
+given in section 13.2.
+
+14.2 Clock gates
+----------------
+
+Release 1.3 adds eleven clock gates to the 33 of release 1.2, each built
+as in section 10, with ``scan_en`` on its test enable, so that scan shift
+and capture clock every register and macro behind them. The table below
+gives the new gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Gate
+     - Behind it
+     - Enable
+   * - weight bank A
+     - the bank's three ``fakeram_256x128`` macros
+     - bank A active, or a configuration write pending
+   * - weight bank B
+     - the bank's three ``fakeram_256x128`` macros
+     - bank B active, or a configuration write pending
+   * - grid macro 0
+     - its ``fakeram7_256x32`` macro
+     - the macro's chip enable, high for a write from the serializer or
+       a read by the scaler
+   * - grid macro 1
+     - its ``fakeram7_256x32`` macro
+     - the macro's chip enable
+   * - lane weight, lanes 2, 3 and 4 (one gate each)
+     - the lane's 24-bit weight register in the weight fetch
+     - the lane has a pair in the lane cycle that the weight is captured
+       for
+   * - output head
+     - the 67-bit output register
+     - reset, a beat in the first skid entry, or a new beat
+   * - first skid entry
+     - its 67-bit register
+     - a beat in the second skid entry, or a new beat while the head or
+       the first entry holds one
+   * - second skid entry
+     - its 67-bit register
+     - a new beat while a skid entry holds one
+   * - lane sum carry
+     - the 62-bit carry of the lane sum (I and Q)
+     - the lane sum keeps a partial antenna sum for the next cycle
+
+A configuration write always goes to the inactive bank (section 4.2), so
+the active bank's gate is open in every cycle and every read ahead of an
+RE keeps its edge. The inactive bank is clocked only in the cycles of its
+writes. The enables of the macro gates come from flops, and an assertion
+in the weight fetch holds every weight macro's chip enable under its bank's
+gate.
+
+At ``LANES`` = 5 the last of the seven lane cycles of an RE has pairs for
+lanes 0 and 1 only. Lanes 2 to 4 keep their weight through their gate
+and their layer select through a load enable, so their multipliers do not
+switch on products that the lane sum drops.
+
+14.3 Pipeline
+-------------
+
+The gates change no cycle of the schedule. The pipeline table of section 7,
+the PRB latency of 31 cycles and the throughput of section 8 are those of
+release 1.2.
+
+14.4 Macro power
+----------------
+
+The macros' timing views charge 1.345 pJ on every clock edge, selected or
+not, and most of the saving of release 1.3 is that energy on the edges
+that the macro gates remove. The macros' power fell by 10.3 mW at 904 ps
+and 11.4 mW at 813.8 ps, of the block's 11.3 and 12.5 mW (section 13.2
+against run signoff-12). A compiled SRAM's deselected clock energy
+can be lower, and the saving of the macro gates would then be smaller.
+The macros' power also holds the 6 mW of each 256x128 macro and 2 mW of
+each 256x32 that sign-off adds to the views (scaled to the clock at
+813.8 ps), which no gate changes.

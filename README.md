@@ -22,33 +22,38 @@ runs in [runs/](runs/).
 
 ## Status
 
-Release 1.2 is commit b27b9bc on main, with release notes in
-[doc/release.rst](doc/release.rst). Both grades are **signed off**: run
-signoff-12, `make signoff-all` and `make views-all` in a clean checkout of
-that commit with an empty build folder, gave **SIGNOFF PASS** for each level
-in both modes at SS, TT and FF, every own check passed on each final
-netlist and DEF, and the drop-in check found the two grades' abstracts and
-layouts equal in outline, pins and macro places. Figures are in
-[runs/signoff.csv](runs/signoff.csv) and the record in
-[runs/signoff_12.rst](runs/signoff_12.rst).
-[signoff/pending](signoff/pending) is the project's one list of open items
-for both levels, and it is empty.
+Release 1.3 is commit 91d8051 on main, with release notes in
+[doc/release.rst](doc/release.rst). It is a power recovery of release 1.2
+at both grades, with the same outline, pins, macro places, periods and
+schedule. Both grades are **signed off**: run signoff-13, `make
+signoff-all` and `make views-all` in a clean checkout of that commit with
+an empty build folder, gave **SIGNOFF PASS** for each level in both modes
+at SS, TT and FF, with the three power goals of release 1.3 met, every own
+check passed on each final netlist and DEF, and both grades' abstracts and
+layouts equal to release 1.2's in outline, pins and macro places. Figures
+are in [runs/signoff.csv](runs/signoff.csv) and the record in
+[runs/signoff_13.rst](runs/signoff_13.rst). The commits after 91d8051 add
+documents, run records, one more planted fault of the floorplan check and
+a correction to a table of the power breakdown, and none of them changes
+the layout. [signoff/pending](signoff/pending) is the project's one list
+of open items for both levels, and it is empty.
 
-The 904 ps grade is release 1.1 unchanged: run signoff-12 rebuilt its
-synthesized netlist, routed DEF, final netlist, SPEF, GDS and views byte for
-byte as run signoff-11 had them (commit 3579330). The 1228.8 MHz grade is
-new in 1.2. It has the same RTL, synthesized for its own clock, and the
-same floorplan and flow; run grade-01 showed that no RTL change was needed
-([runs/grade_01.rst](runs/grade_01.rst)).
+The block's power on the bench's workload at TT fell from 78.75 to
+67.45 mW at 904 ps and from 88.07 to 75.59 mW at 813.8 ps. Most of it
+comes from clock gates on the SRAMs, whose timing views charge energy on
+every clock edge, and the rest from gates on idle registers and held lane
+operands ([runs/power_00.rst](runs/power_00.rst) to
+[runs/power_07.rst](runs/power_07.rst)). The SRAM saving rests on the
+views' energy per edge, and a compiled SRAM's deselected clock energy can
+be lower. Release 1.2 stays buildable from commit b27b9bc.
 
 Some points stay open and are listed in the release notes (section 4):
 the SRAM figures rest on typical-only views, the views' comparison
-tolerance (2 to 24 ps) is wider than any difference it found, the LEF
-abstract obstructs the notch rather than cutting it out, the hold margin
-kept for a flat top is taken from notes and not measured, the 1228.8 MHz
-grade fills 54.78% of the L rather than 54% because it keeps the 904 ps
-grade's outline, and two mutants survive, as the verification plan
-explains.
+tolerance is wider than any difference it found, the LEF abstract
+obstructs the notch rather than cutting it out, the hold margin kept for a
+flat top is taken from notes and not measured, the standard cells' power
+goal is met by 0.31 and 0.23 mW (2.3% and 1.5% of it), and mutants that only move power survive, as the
+verification plan explains.
 
 ### Grades
 
@@ -65,77 +70,111 @@ every make target.
 
 The outline is an L of 216.27 x 144.18 um (534 rows, 31,182 um2 of
 bounding box against a limit of 31,600 um2) with the notch corner at
-x = 129.762 um, y = 79.380 um, the same for both grades. It is the tallest L
-on the row grid at which the 904 ps grade's cells after the tree and repair
-fill 54% of the core (datasheet, section 12.1). The six weight SRAMs stand
-west of the notch in a row at the north, in three facing pairs with
-9.072 um channels, and the band below them joins the strip under the notch
-(section 12.2). The 1228.8 MHz grade takes this outline and its pins as
-they stand, and fills 54.78% of the L.
+x = 129.762 um, y = 79.380 um, the same for both grades. It was set in
+release 1.1 as the tallest L on the row grid at which the 904 ps grade's
+cells after the tree and repair filled 54% of the core (datasheet, section
+12.1). The six weight SRAMs stand west of the notch in a row at the north,
+in three facing pairs with 9.072 um channels, and the band below them
+joins the strip under the notch (section 12.2). Since release 1.3 the
+outline, pins and macro places are held to release 1.2's in both grades,
+and the floorplan check reports utilization against 54% without moving the
+outline: 54.23% at 904 ps and 54.92% at 813.8 ps (run signoff-13).
 
 ### RTL freeze
 
 The RTL was frozen at commit e2b401a, which set `LANES` to 5. A later
 change of the RTL needs a reason from a report, a review or a failing test,
-named in its commit. One change followed, at commit 1017205, for the two
-faults of the review of the later decisions (design review table, L1 and
-L2). Neither the re-floorplan at the 54% outline nor the 1228.8 MHz grade
-changed the RTL.
+named in its commit. Commit 1017205 fixed the two faults of the review of
+the later decisions (design review table, L1 and L2). Release 1.3 changes
+it for power, for the reasons of run power-00: clock gates on the SRAMs
+(commit 9286d6f), held operands in the lanes' empty slots and gates on the
+output's places and the lane sum's carry (commit 038592a), and the output's
+skid entries as two registers (commit 91d8051). The schedule, the pipeline
+table and the PRB latency did not change.
 
 ## Targets and results
 
-The tables below give each target of the requirements against the figure
-measured, with the run that gave it. Run signoff-12 is the clean-checkout
-sign-off of release 1.2.
+The tables below give each target of the requirements and each goal of
+release 1.3 against the figure measured, with the run that gave it. Run
+signoff-13 is the clean-checkout sign-off of release 1.3, and run
+signoff-12 that of release 1.2, whose report gives the bounds of the power
+goals.
 
 ### fhtx, 904 ps
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Period | 904 ps | 904 ps | signoff-12 |
-| Setup at SS | met in both modes | +21.0 ps in func | signoff-12 |
-| Hold at FF | met in both modes | +9.1 ps (ECO target 8 ps) | signoff-12 |
-| Throughput | at least 92 REs per us | 132.86 | signoff-12, bench workload |
-| PRB latency | at most 36 cycles | 31 | signoff-12, bench workload |
-| Size | about 50,000 placed cells | 27,704 placed (plan corrected to about 30,000, datasheet section 11) | signoff-12 |
-| Utilization over the L | 54% | 54.27% | signoff-12, floorplan check |
-| Die area | at most 31,600 um2 | 31,182 um2 | signoff-12 |
-| Static IR drop | 3% per rail | 0.61% VDD, 0.73% VSS | signoff-12 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.52%, LVT 24.12%, RVT 72.37% (before: 12.15%, 34.17%, 53.68%) | signoff-12 |
-| Leakage at TT | reported | cells 20.4 uW after recovery (45.9 uW before); SRAMs 1,031 uW by their typical view | signoff-12 |
-| Power at TT | reported | 78.8 mW on the workload | signoff-12 |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-12 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-12 |
-| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-12 |
-| Equivalence | routed netlist equal to the RTL | proved | signoff-12 |
-| Router markers | none | 0 | signoff-12 |
-| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 2.0 ps against 8.3 ps | signoff-12, `make views-all` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-12 |
+| Period | 904 ps | 904 ps | signoff-13 |
+| Setup at SS | met in both modes | +20.8 ps in func | signoff-13 |
+| Hold at FF | met in both modes | +9.9 ps (ECO target 8 ps) | signoff-13 |
+| Throughput | at least 92 REs per us | 132.86 | signoff-13, bench workload |
+| PRB latency | at most 36 cycles | 31 | signoff-13, bench workload |
+| Size | about 50,000 placed cells | 27,498 placed (plan corrected to about 30,000, datasheet section 11) | signoff-13 |
+| Utilization over the L | 54% | 54.23% | signoff-13, floorplan check |
+| Die area | at most 31,600 um2 | 31,182 um2, release 1.2's outline | signoff-13 |
+| Outline, pins and macro places | those of release 1.2 | equal (LEF and routed DEF) | signoff-13, `make views-all` |
+| Static IR drop | 3% per rail | 0.71% VDD, 0.60% VSS | signoff-13 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.89%, LVT 22.95%, RVT 73.15% (before: 12.06%, 30.92%, 57.03%) | signoff-13 |
+| Leakage at TT | reported | cells 22.1 uW after recovery (44.2 uW before); SRAMs 1,031 uW by their typical view | signoff-13 |
+| Block power at TT | at most 70.878 mW (90% of release 1.2's 78.754 mW) | 67.447 mW on the workload | signoff-13 |
+| Standard cells' power | at most 13.173 mW (95% of release 1.2's 13.867 mW) | 12.865 mW | signoff-13 |
+| Throughput goal | at least 132.196 (99.5% of release 1.2's 132.86) | 132.86 | signoff-13 |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | signoff-13 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-13 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-13 |
+| Equivalence | routed netlist equal to the RTL | proved | signoff-13 |
+| Router markers | none | 0 | signoff-13 |
+| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 0.49 ps against 11.0 ps | signoff-13, `make views-all` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-13 |
+
+The block's power by sign-off's groups, before and after, is given below
+(mW, workload at TT).
+
+| Group | Release 1.2 (signoff-12) | Release 1.3 (signoff-13) |
+|---|---|---|
+| SRAMs (`macro_power_mw`) | 64.887 | 54.582 |
+| Clock network | 1.755 | 1.647 |
+| Sequential | 4.061 | 3.683 |
+| Combinational | 8.051 | 7.536 |
+| Block (`power_mw`) | 78.754 | 67.447 |
 
 ### fhtx_1229, 813.8 ps
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Period | 813.8 ps | 813.8 ps | signoff-12 |
-| Setup at SS | met in both modes | +20.0 ps in func | signoff-12 |
-| Hold at FF | met in both modes | +9.5 ps (ECO target 8 ps) | signoff-12 |
-| Throughput | at least 92 REs per us | 147.59 (peak 153.6) | signoff-12, bench workload |
-| PRB latency | at most 36 cycles | 31 (25.2 ns) | signoff-12, bench workload |
-| Size | at most 60,000 cells | 28,919 placed, 25,739 synthesized | signoff-12 |
-| Utilization over the L | reported, outline of `fhtx` | 54.78% | signoff-12, floorplan check |
-| Die area | at most 31,600 um2 | 31,182 um2 | signoff-12 |
-| Drop-in | outline, pins and macro places of `fhtx` | equal (abstract and routed layout) | signoff-12, drop-in check |
-| Static IR drop | 3% per rail | 0.75% VDD, 0.88% VSS | signoff-12 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 6.91%, LVT 30.34%, RVT 62.75% (before: 19.27%, 34.02%, 46.70%) | signoff-12 |
-| Leakage at TT | reported | cells 36.1 uW after recovery (67.3 uW before); SRAMs 1,031 uW by their typical view | signoff-12 |
-| Power at TT | reported | 88.1 mW on the workload at 813.8 ps | signoff-12 |
-| Coverage | 90% of lines and branches | 99.6% and 99.5% | signoff-12 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-12 |
-| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-12 |
-| Equivalence | routed netlist equal to the RTL | proved | signoff-12 |
-| Router markers | none | 0 | signoff-12 |
-| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 0.6 ps against 5.9 ps | signoff-12, `make views-all` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-12 |
+| Period | 813.8 ps | 813.8 ps | signoff-13 |
+| Setup at SS | met in both modes | +21.1 ps in func | signoff-13 |
+| Hold at FF | met in both modes | +8.7 ps (ECO target 8 ps) | signoff-13 |
+| Throughput | at least 92 REs per us | 147.59 (peak 153.6) | signoff-13, bench workload |
+| PRB latency | at most 36 cycles | 31 (25.2 ns) | signoff-13, bench workload |
+| Size | at most 60,000 cells | 29,254 placed, 25,909 synthesized | signoff-13 |
+| Utilization over the L | 54% | 54.92% | signoff-13, floorplan check |
+| Die area | at most 31,600 um2 | 31,182 um2, release 1.2's outline | signoff-13 |
+| Outline, pins and macro places | those of release 1.2 and of `fhtx` | equal (LEF and routed DEF) | signoff-13, `make views-all` |
+| Static IR drop | 3% per rail | 0.55% VDD, 0.75% VSS | signoff-13 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 7.20%, LVT 29.70%, RVT 63.10% (before: 19.83%, 32.31%, 47.85%) | signoff-13 |
+| Leakage at TT | reported | cells 36.2 uW after recovery (66.4 uW before); SRAMs 1,031 uW by their typical view | signoff-13 |
+| Block power at TT | at most 79.265 mW (90% of release 1.2's 88.073 mW) | 75.593 mW on the workload at 813.8 ps | signoff-13 |
+| Standard cells' power | at most 15.264 mW (95% of release 1.2's 16.068 mW) | 15.032 mW | signoff-13 |
+| Throughput goal | at least 146.853 (99.5% of release 1.2's 147.59) | 147.59 | signoff-13 |
+| Coverage | 90% of lines and branches | 99.3% and 98.6% | signoff-13 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-13 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-13 |
+| Equivalence | routed netlist equal to the RTL | proved | signoff-13 |
+| Router markers | none | 0 | signoff-13 |
+| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 0.50 ps against 11.0 ps | signoff-13, `make views-all` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-13 |
+
+The block's power by sign-off's groups, before and after, is given below
+(mW, workload at TT).
+
+| Group | Release 1.2 (signoff-12) | Release 1.3 (signoff-13) |
+|---|---|---|
+| SRAMs (`macro_power_mw`) | 72.005 | 60.562 |
+| Clock network | 2.072 | 1.969 |
+| Sequential | 4.685 | 4.235 |
+| Combinational | 9.312 | 8.827 |
+| Block (`power_mw`) | 88.073 | 75.593 |
 
 ## Build and test
 
@@ -150,12 +189,16 @@ check, the scan shift and four-state reset checks with their planted
 faults, the equivalence check of the placed netlist and the early sign-off
 of the 904 ps grade; then the testbench at 813.8 ps, synthesis, placement,
 floorplan check, equivalence check and early sign-off of the 1228.8 MHz
-grade; and last the drop-in check of the two placed layouts, with its
-planted fault.
+grade; then the drop-in check of the two placed layouts, with its
+planted fault; and last the power breakdown's own test, the check that
+each grade's power measurement is release 1.2's, with its planted faults,
+and the check of both placed layouts against release 1.2's die, pins and
+macro places.
 
 `make signoff` rebuilds the 904 ps grade's layout to GDS from the committed
-files, runs the whole sign-off and then the own checks on the final
-netlist; `make signoff LEVEL=fhtx_1229` does the same for the 1228.8 MHz
+files, checks that the power measurement is release 1.2's, runs the whole
+sign-off, breaks its power down (`make power-breakdown`) and then runs the
+own checks on the final netlist; `make signoff LEVEL=fhtx_1229` does the same for the 1228.8 MHz
 grade, and `make signoff-all` runs both. `make views` writes a grade's
 hand-off views (GDS, LEF, Liberty in mode `func` at SS, FF and TT and in
 mode `shift` at SS and FF, netlist, SPEF, SDC) from its routed layout,
@@ -163,8 +206,10 @@ reads each one back and compares each timing view with the routed block
 timed flat, seeing the comparison fail on a copy of a view with two moved
 arcs; `make views-fault` sees the readback fail on a broken SPEF. `make
 views-all` runs both for each grade, then the drop-in check of the views
-and routed layouts (`make check-dropin`, with its planted fault) and the
-integration notes' derates on both grades (`make views-derate`). The
+and routed layouts (`make check-dropin`, with its planted fault), the
+check of each grade's LEF and routed DEF against release 1.2's (`make
+check-release-layout`, with its planted fault) and the integration notes'
+derates on both grades (`make views-derate`). The
 [integration notes](doc/integration.rst) describe them.
 
 Tools needed on the machine: `signoff` (the project's sign-off command;
