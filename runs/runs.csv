@@ -40,3 +40,5 @@ power-03,gds,24574,216.3x144.2,0.62,C,15.8,0.0,10.1,0,0,4214.9,54.23,power_03.rs
 power-03-1229,gds,25909,216.3x144.2,0.62,C,15.2,0.0,9.3,0,0,4385.2,54.92,power_03.rst
 signoff-13,signoff,24574,216.3x144.2,0.62,C,20.8,0.0,9.9,0,0,4214.9,54.23,signoff_13.rst
 signoff-13-1229,signoff,25909,216.3x144.2,0.62,C,21.1,0.0,8.7,0,0,4385.2,54.92,signoff_13.rst
+signoff-14,signoff,24574,216.3x144.2,0.62,C,20.8,0.0,9.9,0,0,4214.9,54.23,signoff_14.rst
+signoff-14-1229,signoff,25909,216.3x144.2,0.62,C,21.1,0.0,8.7,0,0,4385.2,54.92,signoff_14.rst

@@ -32,7 +32,10 @@ at SS, TT and FF, with the three power goals of release 1.3 met, every own
 check passed on each final netlist and DEF, and both grades' abstracts and
 layouts equal to release 1.2's in outline, pins and macro places. Figures
 are in [runs/signoff.csv](runs/signoff.csv) and the record in
-[runs/signoff_13.rst](runs/signoff_13.rst). The commits after 91d8051 add
+[runs/signoff_13.rst](runs/signoff_13.rst). Run signoff-14 repeated both
+commands on a replaced machine from a clean checkout of 6a49faa, and every
+recorded figure came out equal ([runs/signoff_14.rst](runs/signoff_14.rst)).
+The commits after 91d8051 add
 documents, run records, one more planted fault of the floorplan check and
 a correction to a table of the power breakdown, and none of them changes
 the layout. [signoff/pending](signoff/pending) is the project's one list
