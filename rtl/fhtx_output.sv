@@ -46,7 +46,7 @@ module fhtx_output (
 
   // The scaler holds a credit for every beat it has started, so a beat
   // never arrives while all three places are full.
-  beat_t  stay       [3];
+  beat_t  stay       [2];
   logic   stay_valid [3];
 
   always_comb begin
@@ -55,14 +55,12 @@ module fhtx_output (
       stay_valid[0] = skid_valid[0];
       stay[1]       = skid_second;
       stay_valid[1] = skid_valid[1];
-      stay[2]       = skid_second;
       stay_valid[2] = 1'b0;
     end else begin
       stay[0]       = head;
       stay_valid[0] = fh_valid;
       stay[1]       = skid_first;
       stay_valid[1] = skid_valid[0];
-      stay[2]       = skid_second;
       stay_valid[2] = skid_valid[1];
     end
   end
@@ -113,10 +111,10 @@ module fhtx_output (
     else if (stay_valid[0] && in_valid)
       skid_first <= incoming;
 
+  // The second entry's clock runs only when a beat arrives, which never
+  // happens while that entry must keep its own beat, so it has no keep arm.
   always_ff @(posedge clk_skid_second)
-    if (stay_valid[2])
-      skid_second <= stay[2];
-    else if (stay_valid[1] && in_valid)
+    if (stay_valid[1] && in_valid)
       skid_second <= incoming;
 
   // fh_valid also falls at the first edge that samples the pin's reset low.
