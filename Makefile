@@ -120,11 +120,12 @@ early: $(PNR_DIR)/placed.def
 # ------------------------------------------------------------------------------
 
 .PHONY: ci signoff signoff-all views-all views-derate
-CI_STEPS := model-test compare-test cases-check verify synth place check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
+CI_STEPS := model-test compare-test cases-check verify synth place check-floorplan check-floorplan-fault \
+            check-spares check-spares-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
 
 # The 1228.8 MHz grade shares the RTL, so its bench runs at its own period
 # without a second coverage and mutant run.
-CI_LEVEL_STEPS := bench synth place check-floorplan equiv early
+CI_LEVEL_STEPS := bench synth place check-floorplan check-spares equiv early
 
 CI_JOBS := $(addprefix fhtx:,$(CI_STEPS)) $(addprefix fhtx_1229:,$(CI_LEVEL_STEPS)) \
            fhtx:check-dropin-placed fhtx:check-dropin-fault \
@@ -150,6 +151,7 @@ signoff: route
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory power-breakdown
 	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final
+	$(MAKE) --no-print-directory check-spares-final
 	$(MAKE) --no-print-directory check-vt-fault check-clock-fault
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(FINAL_NETLIST)

@@ -64,10 +64,16 @@ $(PNR_DIR)/stamps/6_global_place.sha: FORCE $(PNR_DIR)/stamps/5_scan_swap.sha
 $(PNR_DIR)/6_global_place.odb: $(PNR_DIR)/stamps/6_global_place.sha | $(PNR_DIR)/5_scan_swap.odb
 	$(call run_stage,global_place,6_global_place)
 
-$(PNR_DIR)/stamps/7_scan_stitch.sha: FORCE $(PNR_DIR)/stamps/6_global_place.sha
-	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/6_global_place.sha)
+$(PNR_DIR)/stamps/6_spares.sha: FORCE $(PNR_DIR)/stamps/6_global_place.sha
+	$(call content_stamp,flow/spares.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/6_global_place.sha)
 
-$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/stamps/7_scan_stitch.sha | $(PNR_DIR)/6_global_place.odb
+$(PNR_DIR)/6_spares.odb: $(PNR_DIR)/stamps/6_spares.sha | $(PNR_DIR)/6_global_place.odb
+	$(call run_stage,spares,6_spares)
+
+$(PNR_DIR)/stamps/7_scan_stitch.sha: FORCE $(PNR_DIR)/stamps/6_spares.sha
+	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/6_spares.sha)
+
+$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/stamps/7_scan_stitch.sha | $(PNR_DIR)/6_spares.odb
 	$(call run_stage,scan_stitch,7_scan_stitch)
 
 $(PNR_DIR)/stamps/8_detail_place.sha: FORCE $(PNR_DIR)/stamps/7_scan_stitch.sha
@@ -152,6 +158,40 @@ check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def $(PNR
 	$(call floorplan_fault,$(PNR_DIR)/supply_fault.def,supplies,mirrored SRAMs without supply vias)
 	$(call floorplan_fault,$(PNR_DIR)/outline_fault.def,outline,a die one row taller than release 1.2's)
 
+# ------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------
+
+# The spare groups of the plan that the spare stage wrote, on the placed
+# layout in CI and on the final one at sign-off.
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --plan $(FLOW_REPORTS)/spares.txt --platform $(PLATFORM_DIR) \
+    --pitch $(SPARE_PITCH_UM) --origin $(FLOOR_CORE_MARGIN_UM) --reach $(SPARE_REACH_UM) \
+    --min-span $(SPARE_MIN_SPAN_UM)
+SPARE_FAULT_GROUP ?= spare_3_1
+
+check-spares: $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v scripts/check_spares.py
+	$(SPARE_CHECK) --def $(PNR_DIR)/placed.def --netlist $(PNR_DIR)/placed.v | tee $(FLOW_REPORTS)/spares_placed.txt
+
+check-spares-final: $(PNR_DIR)/final.def $(PNR_DIR)/final.v scripts/check_spares.py
+	$(SPARE_CHECK) --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v | tee $(FLOW_REPORTS)/spares_final.txt
+
+# The check must fail on a copy of the placed layout without one group,
+# its flops taken out of their chain.
+check-spares-fault: $(PNR_DIR)/placed.def flow/spare_fault.tcl scripts/check_spares.py
+	@mkdir -p $(PNR_DIR)/spare-fault
+	CHECK_DEF=$(PNR_DIR)/placed.def SPARE_FAULT_GROUP=$(SPARE_FAULT_GROUP) \
+	FAULT_DEF=$(PNR_DIR)/spare-fault/placed.def FAULT_NETLIST=$(PNR_DIR)/spare-fault/placed.v \
+	    $(OPENROAD) -no_splash -exit flow/spare_fault.tcl > $(PNR_DIR)/spare-fault/fault.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/spare-fault/fault.log; exit 1; }
+	@status=0; \
+	$(SPARE_CHECK) --def $(PNR_DIR)/spare-fault/placed.def --netlist $(PNR_DIR)/spare-fault/placed.v \
+	    > $(PNR_DIR)/spare-fault/check.log || status=$$?; \
+	grep -E '^FAIL' $(PNR_DIR)/spare-fault/check.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL groups .*missing $(SPARE_FAULT_GROUP)_' $(PNR_DIR)/spare-fault/check.log \
+	   || ! grep -q '^FAIL reach_' $(PNR_DIR)/spare-fault/check.log; then \
+	    echo "check-spares did not fail on the layout without $(SPARE_FAULT_GROUP)"; exit 1; fi; \
+	echo "check-spares fails on the layout without $(SPARE_FAULT_GROUP) as it must"
+
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
@@ -161,7 +201,8 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: floorplan place check-floorplan check-floorplan-final check-floorplan-fault picture
+.PHONY: floorplan place check-floorplan check-floorplan-final check-floorplan-fault picture \
+        check-spares check-spares-final check-spares-fault
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 

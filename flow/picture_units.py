@@ -38,16 +38,18 @@ UNITS = [
     ("output",             "#e04a4a", ["u_beam_path.u_output."]),
     ("clock tree",         "#ff6ec7", []),
     ("reset and other",    "#8a8a8a", ["u_reset_tree."]),
+    ("spare cells",        "#ffffff", ["spare_"]),
 ]
 CLOCK = 8
 OTHER = 9
+SPARE = 10
 
 BACKGROUND = "#000000"
 CORE_FILL  = "#181818"
 OUTLINE    = "#d8d8d8"
 SRAM_FILL  = "#3c3c3c"
 SRAM_FRAME = "#f0f0f0"
-PIN        = "#ffffff"
+PIN        = "#b0b0b0"
 TEXT       = "#e8e8e8"
 
 # ------------------------------------------------------------------
@@ -173,6 +175,8 @@ FANOUT_LIMIT = 32
 
 
 def seed_unit(name, master):
+    if name.startswith("spare_"):
+        return SPARE
     if master.startswith("ICG") or name.startswith("clkbuf"):
         return CLOCK
     for index, (_, _, prefixes) in enumerate(UNITS):
@@ -195,7 +199,7 @@ for name, master in masters.items():
     seed = seed_unit(name, master)
     if seed is not None:
         unit[name] = seed
-        if seed != CLOCK:
+        if seed not in (CLOCK, SPARE):
             queue.append(name)
 
 for net, members in net_members.items():

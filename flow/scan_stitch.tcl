@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-open_stage 6_global_place
+open_stage 6_spares
 
 set block  [ord::get_db_block]
 set chains $::env(PLACE_CHAINS)

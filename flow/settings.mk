@@ -67,6 +67,19 @@ export PLACE_CHAINS  = 16
 export PLACE_CLOCK_X_UM = 104.464
 
 # ------------------------------------------------------------------
+# Spare cell settings
+# ------------------------------------------------------------------
+
+# One group a tile of the grid, at the tile's centre, where logic lies
+# within reach of it. Rows narrower than the span are SRAM channels.
+# The reach is the grid's half diagonal and half a group's width.
+export SPARE_PITCH_UM     = 20
+export SPARE_REACH_UM     = 16
+export SPARE_MIN_SPAN_UM  = 10
+export SPARE_MIN_CELLS    = 20
+export SPARE_ROWS         = 3
+
+# ------------------------------------------------------------------
 # Clock tree settings
 # ------------------------------------------------------------------
 
