@@ -105,24 +105,53 @@ verdict outline [expr {
 # target: routed as it stands, placed with the allowance for the tree
 # and repair buffers still to come. No cell is added to reach it.
 set used 0.0
+set spares 0.0
+set decap_cells 0
+set decap_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" || [string match {FILLER*} [$master getName]]
-        || [string match {DECAP*} [$master getName]]} {
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[string match {DECAP*} [$master getName]]} {
+        incr decap_cells
+        set decap_area [expr {$decap_area + $area}]
         continue
     }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master getType] eq "CORE_SPACER" || [string match {FILLER*} [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spares [expr {$spares + $area}]
+    }
 }
-set utilization [expr {100.0 * $used / [core_area $margin]}]
-if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+set core [core_area $margin]
+set utilization [expr {100.0 * $used / $core}]
+set without [expr {100.0 * ($used - $spares) / $core}]
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {$routed} {
     verdict utilization [expr {$utilization >= $target_utilization}] \
-        [format "%.2f%% of the L-shaped core routed, target %g%%" $utilization $target_utilization]
+        [format "%.2f%% of the L-shaped core routed, %.2f%% without the spares, target %g%%" \
+             $utilization $without $target_utilization]
 } else {
     set expected [expr {$used + $::env(FLOOR_TREE_ALLOWANCE_UM2)}]
-    set at_outline [expr {100.0 * $expected / [core_area $margin]}]
+    set at_outline [expr {100.0 * $expected / $core}]
     verdict utilization [expr {$at_outline >= $target_utilization}] \
-        [format "%.2f%% of the L-shaped core placed, %.2f%% with the tree allowance, target %g%%" \
-             $utilization $at_outline $target_utilization]
+        [format "%.2f%% of the L-shaped core placed, %.2f%% without the spares, %.2f%% with the tree allowance, target %g%%" \
+             $utilization $without $at_outline $target_utilization]
+}
+
+# ------------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------------
+
+# On the final layout every decap cell that the decap stage placed
+# must still stand, whatever repair came after it.
+if {$routed} {
+    set placed_decap [expr {[info exists ::env(CHECK_DECAP_CELLS)] ? $::env(CHECK_DECAP_CELLS) : ""}]
+    verdict decap [expr {[string is integer -strict $placed_decap] && $placed_decap > 0
+                         && $decap_cells == $placed_decap}] \
+        [format "%d decap cells, %.1f um2, on the final layout, %s placed before routing" \
+             $decap_cells $decap_area [expr {$placed_decap eq "" ? "none read as" : $placed_decap}]]
 }
 
 # ------------------------------------------------------------------

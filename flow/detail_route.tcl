@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/route_setup.tcl
-open_routed 11_groute
+open_routed 11_decap
 
 # ------------------------------------------------------------------
 # Detailed routing

@@ -8,8 +8,19 @@ open_routed 13_fill
 file delete -force $reports/14_eco_drc.rpt
 time_extracted 13_fill
 
+proc decap_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match DECAP* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 open_figures 14_eco_before
 stage_figures
+figure decap_cells [decap_count]
 close_figures
 
 # ------------------------------------------------------------------
@@ -31,10 +42,15 @@ if {$mend} {
     # Repair on extracted wires
     # --------------------------------------------------------------
 
-    # Fillers leave the rows so that sized and new cells find room.
-    # The repair keeps the logic as it is and works by sizing,
-    # buffering and Vt swaps alone.
-    remove_fillers
+    # Plain fillers leave the rows so that sized and new cells find
+    # room. They go by name, because remove_fillers would take the
+    # decap too. The repair keeps the logic as it is and works by
+    # sizing, buffering and Vt swaps alone.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::env(FILL_MASTERS)} {
+            odb::dbInst_destroy $inst
+        }
+    }
     set before [llength [[ord::get_db_block] getInsts]]
 
     global_route -start_incremental
@@ -81,6 +97,7 @@ if {$mend} {
 open_figures 14_eco
 stage_figures
 figure eco_cells_added $added
+figure decap_cells [decap_count]
 set markers 0
 if {$mend} {
     set markers [drc_markers $reports/14_eco_drc.rpt]

@@ -13,7 +13,14 @@ open_routed 15_vt_recover
 # metal patches of the router. Taps and fillers carry no logic and stay out of the
 # netlist.
 write_def $results/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $::env(FILL_MASTERS)] $results/final.v
+set physical [concat TAPCELL_ASAP7_75t_R $::env(FILL_MASTERS)]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DECAP* $master] && $master ni $physical} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells $physical $results/final.v
 
 check_placement -verbose
 

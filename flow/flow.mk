@@ -96,13 +96,18 @@ $(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha | $(PNR_D
 # sign-off, where it also sees the wires, fill and supply shapes.
 define floorplan_check
 	@status=0; \
-	CHECK_DEF=$(1) CHECK_ROUTED=$(3) $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
+	CHECK_DEF=$(1) CHECK_ROUTED=$(3) CHECK_DECAP_CELLS=$(DECAP_PLACED) \
+	    $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
 	    > $(PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|check_floorplan:)' $(PNR_DIR)/logs/$(2).log || true; \
 	if ! grep -q '^check_floorplan:' $(PNR_DIR)/logs/$(2).log; then \
 	    tail -n 20 $(PNR_DIR)/logs/$(2).log; exit 1; fi; \
 	python3 scripts/pending.py floorplan $(PNR_DIR)/logs/$(2).log signoff/pending
 endef
+
+# Decap cells that the decap stage placed, which the final layout must
+# still hold.
+DECAP_PLACED = $$(awk '$$1 == "decap_cells" { print $$2 }' $(FLOW_REPORTS)/11_decap.txt 2> /dev/null)
 
 check-floorplan: $(PNR_DIR)/placed.def flow/check_floorplan.tcl flow/outline.tcl
 	$(call floorplan_check,$(PNR_DIR)/placed.def,check_floorplan,0)
@@ -136,6 +141,10 @@ $(PNR_DIR)/outline_fault.def: $(PNR_DIR)/placed.def
 	         n = 0; for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/ && n++ % 2 && $$i == top) { $$i = top + 270; grown = 1 } } \
 	     { print } END { if (!grown) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
 
+$(PNR_DIR)/decap_fault.def: $(PNR_DIR)/final.def flow/decap_fault.tcl
+	CHECK_DEF=$< FAULT_DEF=$@ $(OPENROAD) -no_splash -exit flow/decap_fault.tcl \
+	    > $(PNR_DIR)/logs/decap_fault.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/decap_fault.log; rm -f $@; exit 1; }
+
 $(PNR_DIR)/supply_fault.def: $(PNR_DIR)/placed.def flow/supply_fault.tcl
 	CHECK_DEF=$< FAULT_DEF=$@ $(OPENROAD) -no_splash -exit flow/supply_fault.tcl \
 	    > $(PNR_DIR)/logs/supply_fault.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/supply_fault.log; rm -f $@; exit 1; }
@@ -157,6 +166,17 @@ check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def $(PNR
 	$(call floorplan_fault,$(PNR_DIR)/pin_fault.def,pins,a pin off its edge)
 	$(call floorplan_fault,$(PNR_DIR)/supply_fault.def,supplies,mirrored SRAMs without supply vias)
 	$(call floorplan_fault,$(PNR_DIR)/outline_fault.def,outline,a die one row taller than release 1.2's)
+
+# On the final layout, the decap count must fail once every decap cell
+# is gone, as remove_fillers would leave it.
+check-floorplan-decap-fault: $(PNR_DIR)/decap_fault.def flow/check_floorplan.tcl flow/outline.tcl
+	@status=0; \
+	CHECK_DEF=$< CHECK_ROUTED=1 CHECK_DECAP_CELLS=$(DECAP_PLACED) \
+	    $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(<:.def=.log) 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(<:.def=.log) || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL decap ' $(<:.def=.log); then \
+	    echo "check-floorplan did not fail on a final layout without decap"; exit 1; fi; \
+	echo "check-floorplan fails on a final layout without decap as it must"
 
 # ------------------------------------------------------------------
 # Spares
@@ -202,7 +222,7 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 # ------------------------------------------------------------------
 
 .PHONY: floorplan place check-floorplan check-floorplan-final check-floorplan-fault picture \
-        check-spares check-spares-final check-spares-fault
+        check-floorplan-decap-fault check-spares check-spares-final check-spares-fault
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 

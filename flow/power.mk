@@ -30,3 +30,21 @@ power-breakdown:
 # The script on the toy layout of tests/power, with its planted faults
 power-test:
 	$(PYTHON) -m unittest discover -s tests/power -p 'test_power_breakdown.py' -v
+
+# ------------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------------
+
+# The decap cells' capacitance from the kit's netlist of their layouts
+# and its typical models, beside the capacitance switched in one cycle
+# at TT (0.70 V). Both are estimates.
+DECAP_KIT ?= $(PDK_ROOT)/asap7
+
+.PHONY: decap-estimate
+decap-estimate:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/decap_estimate.py --def $(PNR_DIR)/final.def \
+	    --netlists $(foreach vt,R L SL,$(DECAP_KIT)/netlist/asap7sc7p5t_28_$(vt).cdl) \
+	    --model $(DECAP_KIT)/models/ngspice/7nm_TT.pm --report $(POWER_REPORT) \
+	    --voltage 0.70 --period-ns $$($(PYTHON) -c 'print($(CLOCK_PERIOD_PS) / 1000)') \
+	    | tee $(POWER_OUT)/decap.txt

@@ -56,10 +56,16 @@ $(PNR_DIR)/stamps/11_groute.sha: FORCE $(PNR_DIR)/stamps/10_repair.sha
 $(PNR_DIR)/11_groute.odb: $(PNR_DIR)/stamps/11_groute.sha | $(PNR_DIR)/10_repair.odb
 	$(call route_stage,global_route,11_groute,$(ROUTE_THREADS))
 
-$(PNR_DIR)/stamps/12_droute.sha: FORCE $(PNR_DIR)/stamps/11_groute.sha
-	$(call content_stamp,flow/detail_route.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/11_groute.sha)
+$(PNR_DIR)/stamps/11_decap.sha: FORCE $(PNR_DIR)/stamps/11_groute.sha
+	$(call content_stamp,flow/decap.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/11_groute.sha)
 
-$(PNR_DIR)/12_droute.odb: $(PNR_DIR)/stamps/12_droute.sha | $(PNR_DIR)/11_groute.odb
+$(PNR_DIR)/11_decap.odb: $(PNR_DIR)/stamps/11_decap.sha | $(PNR_DIR)/11_groute.odb
+	$(call route_stage,decap,11_decap,$(FLOW_THREADS))
+
+$(PNR_DIR)/stamps/12_droute.sha: FORCE $(PNR_DIR)/stamps/11_decap.sha
+	$(call content_stamp,flow/detail_route.tcl $(ROUTE_COMMON) $(PNR_DIR)/stamps/11_decap.sha)
+
+$(PNR_DIR)/12_droute.odb: $(PNR_DIR)/stamps/12_droute.sha | $(PNR_DIR)/11_decap.odb
 	$(call route_stage,detail_route,12_droute,$(ROUTE_THREADS))
 
 $(PNR_DIR)/stamps/13_fill.sha: FORCE $(PNR_DIR)/stamps/12_droute.sha

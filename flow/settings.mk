@@ -100,6 +100,19 @@ export REPAIR_SETUP_MARGIN = 10
 export REPAIR_HOLD_MARGIN  = 10
 
 # ------------------------------------------------------------------
+# Decap settings
+# ------------------------------------------------------------------
+
+# Before detailed routing, decap takes part of every gap of at least
+# the given sites between cells of a bin with logic: half of it where
+# most registers of the bin are the lanes' or the lane sum's, an eighth
+# elsewhere. The rest stays free for repair on the routed database.
+export DECAP_BIN_UM          = 10
+export DECAP_MIN_GAP_SITES   = 8
+export DECAP_LANE_FRACTION   = 0.5
+export DECAP_OTHER_FRACTION  = 0.125
+
+# ------------------------------------------------------------------
 # Routing settings
 # ------------------------------------------------------------------
 
