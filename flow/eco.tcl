@@ -56,7 +56,7 @@ if {$mend} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning
-    repair_timing -hold  -hold_margin  $hold_target
+    hold_repair $hold_target
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

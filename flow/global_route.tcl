@@ -29,7 +29,7 @@ close_figures
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(REPAIR_HOLD_MARGIN)
+hold_repair $::env(REPAIR_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

@@ -29,7 +29,7 @@ repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 
 # Hold is repaired in every scene at once, so the shift paths of the
 # chains and the 50 ps hold of the SRAM pins at FF are covered.
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+hold_repair $::env(REPAIR_HOLD_MARGIN)
 
 # ------------------------------------------------------------------
 # Legal placement

@@ -64,6 +64,7 @@ proc open_routed {name {corners {slow fast}} {modes {func shift}} {tree_built 1}
     read_db $::results/$name.odb
 
     set ::clock_tree_built $tree_built
+    set ::routed_modes $modes
     foreach mode $modes {
         set_mode $mode
         set ::SIGNOFF_MODE $mode
@@ -83,6 +84,26 @@ proc open_routed {name {corners {slow fast}} {modes {func shift}} {tree_built 1}
 
 proc save_stage {name} {
     write_db $::results/$name.odb
+}
+
+# ------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------
+
+# Hold cells go only where an end misses the margin, and they may be the
+# kit's delay cells, which give more delay for less input capacitance
+# than a buffer. The bar on the other weak cells stays for setup repair.
+# Options of the router's own come from a hook kept with the tools:
+# without it one ECO took 886 buffers on the scan links to mend 3 ends.
+proc hold_repair {margin} {
+    set hold_args {}
+    if {$::env(ROUTE_HOOKS) ne ""} {
+        source $::env(ROUTE_HOOKS)/hold.tcl
+    }
+    set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin {*}$hold_args
+    set_dont_use $hold_cells
 }
 
 # ------------------------------------------------------------------
@@ -149,6 +170,20 @@ proc time_extracted {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::results/$name.spef
     read_spef $::results/$name.spef
+    read_constraints
+}
+
+# The port budgets count from the mean clock arrival, which the SDC takes
+# from the tree when it is read. Read again on extracted wires, as
+# sign-off reads it, the arrival moved by 4 ps and a port's hold from
+# 4.9 to 8.3 ps.
+proc read_constraints {} {
+    foreach mode $::routed_modes {
+        set_mode $mode
+        set ::SIGNOFF_MODE $mode
+        read_sdc $::env(FLOW_SDC)
+    }
+    set_mode [lindex $::routed_modes 0]
 }
 
 # Pins over the slew, capacitance or fanout limits of Liberty and SDC.

@@ -23,8 +23,11 @@ export SIGNOFF_MODE  ?= func
 # M8 and M9 carry only the supply mesh.
 export FLOW_SIGNAL_LAYERS = M2-M7
 export FLOW_CLOCK_LAYERS  = M4-M7
+# Repair sizes no scan flop above x2. A larger flop loads the clock on
+# every edge, where a buffer behind it switches only with the data.
 export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* \
-                            DFFLQ*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+                            DFFLQ*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* \
+                            SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*
 
 # ------------------------------------------------------------------
 # Floorplan settings
@@ -129,9 +132,10 @@ export FILL_MASTERS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
 
 # The routed database is repaired only where a scene misses these
 # slacks on extracted wires. Hold inside a block reads 4 to 6 ps worse
-# in the flat timing of a top than alone, so hold is repaired to 8 ps.
+# in the flat timing of a top than alone, and sign-off must keep 9 ps.
+# It read hold up to 0.6 ps under the flow, so hold is repaired to 10.
 export ECO_SETUP_TARGET_PS = 0
-export ECO_HOLD_TARGET_PS  = 8
+export ECO_HOLD_TARGET_PS  = 10
 
 # ------------------------------------------------------------------
 # Vt recovery settings
@@ -142,9 +146,9 @@ export ECO_HOLD_TARGET_PS  = 8
 # swap is judged on its own paths with a further local margin, and a
 # cell is tried only if its slack exceeds the local floor by the guard.
 # Hold keeps the ECO's target and a picosecond more, because sign-off
-# read hold 0.2 ps under the flow on the recovered layout.
+# read hold up to 0.6 ps under the flow on the recovered layout.
 export VT_SETUP_KEEP_PS   = 15
-export VT_HOLD_KEEP_PS    = 9
+export VT_HOLD_KEEP_PS    = 11
 export VT_LOCAL_MARGIN_PS = 5
 export VT_GUARD_PS        = 5
 export VT_SLVT_MAX_PCT    = 32

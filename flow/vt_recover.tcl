@@ -129,8 +129,7 @@ foreach {from to} {SL L L R} {
 # ------------------------------------------------------------------
 
 # Where a path still ends under the setup floor, every swapped cell on
-# it goes back to its first master. Swaps only slow cells down, so a
-# hold miss has no swap to take back and stops the stage.
+# it goes back to its first master.
 proc restore_paths {} {
     set restored 0
     foreach path_end [find_timing_paths -path_delay max -slack_max $::setup_floor \
@@ -147,11 +146,86 @@ proc restore_paths {} {
     return $restored
 }
 
+# A swap slows its own cell, which only helps hold, but a register of
+# another Vt loads its clock leaf differently, and a cell of another Vt
+# loads its input net differently. Where hold ends under its floor, the
+# swapped cells on the leaves of both registers and on the path's nets
+# go back.
+proc restore_hold {} {
+    set restored 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$::hold_floor - 0.001}] \
+                          -group_path_count 100 -endpoint_path_count 1] {
+        set pins [[$path_end path] pins]
+        set nets {}
+        foreach end [list [lindex $pins 0] [lindex $pins end]] {
+            if {[$end is_top_level_port]} {
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects [get_cells [get_full_name [$end instance]]] -filter "direction == input"] {
+                if {[sta::is_clock $pin]} {
+                    lappend nets [get_nets -of_objects $pin]
+                }
+            }
+        }
+        foreach pin $pins {
+            lappend nets [get_nets -quiet -of_objects $pin]
+        }
+        foreach net $nets {
+            if {$net eq ""} {
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net] {
+                set name [get_full_name [$load instance]]
+                if {[dict exists $::swapped $name]} {
+                    replace_cell [get_cells $name] [get_lib_cells */[dict get $::swapped $name]]
+                    dict unset ::swapped $name
+                    incr restored
+                }
+            }
+        }
+    }
+    return $restored
+}
+
+# A swapped driver is a weaker one, so where a limit fails, the driver
+# of each failing pin goes back as well.
+proc restore_limits {} {
+    set restored 0
+    if {[limit_faults] <= $::faults_before} {
+        return 0
+    }
+    set file $::reports/15_vt_recover_limits.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {![string match "*VIOLATED*" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set name [get_full_name [$driver instance]]
+            if {[dict exists $::swapped $name]} {
+                replace_cell [get_cells $name] [get_lib_cells */[dict get $::swapped $name]]
+                dict unset ::swapped $name
+                incr restored
+            }
+        }
+    }
+    close $channel
+    return $restored
+}
+
 while {![timing_holds]} {
-    set restored [restore_paths]
+    set restored [expr {[restore_paths] + [restore_limits] + [restore_hold]}]
     puts "vt_recover: $restored cells restored on paths under the floor"
     if {!$restored} {
-        error "vt_recover: hold or a limit fails, or setup on a path without swaps"
+        report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+            -fields {fanout capacitance slew} -digits 1 > $reports/15_vt_recover_failed.rpt
+        error [format "vt_recover: setup %.1f ps, hold %.1f ps and %d limit faults against %.1f, %.1f and %d, with no swap to take back" \
+                   [worst_slack -max] [worst_slack -min] [limit_faults] $setup_floor $hold_floor $faults_before]
     }
 }
 

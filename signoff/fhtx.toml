@@ -87,3 +87,13 @@ max    = 13.173
 [[goal]]
 figure = "bench_msps"
 min    = 132.196
+
+# ------------------------------------------------------------------------------
+# Hold goal of release 1.4
+# ------------------------------------------------------------------------------
+
+# A top's flat timing reads hold inside the block 4 to 6 ps worse than
+# the block alone, so sign-off keeps 9 ps at FF.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.009

@@ -90,3 +90,13 @@ max    = 15.264
 [[goal]]
 figure = "bench_msps"
 min    = 146.853
+
+# ------------------------------------------------------------------------------
+# Hold goal of release 1.4
+# ------------------------------------------------------------------------------
+
+# A top's flat timing reads hold inside the block 4 to 6 ps worse than
+# the block alone, so sign-off keeps 9 ps at FF.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.009
