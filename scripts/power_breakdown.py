@@ -100,6 +100,7 @@ KINDS = [
     ("remapped logic",        "remap*",                 "10_repair repair_timing, rebuilt cones"),
     ("port buffers",          "input*, output*",        "8_detail_place buffer_ports"),
     ("tie cells",             "TIE*",                   "synthesis; 8_detail_place repair_design"),
+    ("spare cells",           "spare_*",                "6_spares, tied and unused"),
     ("logic",                 "_N_",                    "synthesis"),
 ]
 KIND_PREFIXES = [
@@ -470,7 +471,9 @@ class Design:
         for name, (master, _) in self.cells.items():
             if name in self.physical or name in self.macros:
                 continue
-            if name in self.gates:
+            if name.startswith("spare_"):
+                kind[name] = "spare_*"
+            elif name in self.gates:
                 kind[name] = "ICG*"
             elif name in self.clock_cells:
                 kind[name] = "clkbuf_leaf_*" if name.startswith("clkbuf_leaf") else "other cells on clock nets"
