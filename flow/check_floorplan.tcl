@@ -324,7 +324,7 @@ verdict macros [expr {[llength $faults] == 0}] \
 # Scan chains
 # ------------------------------------------------------------------
 
-# From a net, through buffers and inverters only, to the scan inputs
+# From a net, through buffers, delay cells and inverters only, to the scan inputs
 # and scan outputs that it reaches.
 proc reached {net} {
     set found {}
@@ -345,7 +345,7 @@ proc reached {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -412,7 +412,7 @@ if {[llength $plain_flops]} {
 verdict chains [expr {[llength $chain_faults] == 0}] \
     [expr {[llength $chain_faults] ? [some $chain_faults] : "$chains chains of $shortest to $longest flops"}]
 
-# scan_en reaches every scan flop and clock gate through buffers and
+# scan_en reaches every scan flop and clock gate through buffers, delay cells and
 # pairs of inverters alone, with a short fanout at the port.
 set enable_port [$block findNet scan_en]
 if {$enable_port eq "NULL"} {
@@ -429,7 +429,7 @@ while {[llength $queue]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             incr repeaters
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
@@ -450,7 +450,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict scan_enable [expr {$enables == $scan_flops + $gates && ![llength $stray] && $port_fanout <= 32}] \
-    "$enables of [expr {$scan_flops + $gates}] enables through $repeaters buffers and inverters, $port_fanout loads at the port[expr {[llength $stray] ? ", also [some $stray]" : ""}]"
+    "$enables of [expr {$scan_flops + $gates}] enables through $repeaters buffers, delay cells and inverters, $port_fanout loads at the port[expr {[llength $stray] ? ", also [some $stray]" : ""}]"
 
 # ------------------------------------------------------------------
 # Supplies

@@ -220,7 +220,7 @@ def driven_by_port(net, port, members, instances):
             return True
         drivers = [(instance, pin) for instance, pin in members.get(net, [])
                    if pin in output_pins(instances[instance][0])]
-        if len(drivers) != 1 or not re.match(r"(BUF|INV)", instances[drivers[0][0]][0]):
+        if len(drivers) != 1 or not re.match(r"(BUF|INV|HB)", instances[drivers[0][0]][0]):
             return False
         net = instances[drivers[0][0]][1].get("A")
         if net is None:
