@@ -367,12 +367,17 @@ for position, (label, layer) in enumerate(entries):
     top.shapes(layer).insert(um_box(x, y, x + SWATCH_UM, y + SWATCH_UM))
     write(label, x + SWATCH_UM - 0.6, y + SWATCH_UM / 2)
 
+# The scale bar takes two places, so it starts a row of its own when
+# only the last place of a row is left.
 SCALE_UM = 50
-x = left + (len(entries) % COLUMNS) * column_um
-y = legend_top - (len(entries) // COLUMNS + 1) * ROW_UM + SWATCH_UM / 2
+place = len(entries)
+if place % COLUMNS == COLUMNS - 1:
+    place += 1
+x = left + (place % COLUMNS) * column_um
+y = legend_top - (place // COLUMNS + 1) * ROW_UM + SWATCH_UM / 2
 top.shapes(scale_layer).insert(um_box(x, y - 0.4, x + SCALE_UM, y + 0.4))
 write(f"{SCALE_UM} \u00b5m", x + SCALE_UM - 0.6, y)
-legend_bottom = legend_top - ((len(entries) + 2 + COLUMNS - 1) // COLUMNS) * ROW_UM
+legend_bottom = legend_top - ((place + 2 + COLUMNS - 1) // COLUMNS) * ROW_UM
 
 # ------------------------------------------------------------------
 # Picture
