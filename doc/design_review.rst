@@ -674,3 +674,138 @@ plan, each with the run that covers it.
        and 9 ps of hold or more, sizing ran ahead of Vt recovery and was
        not kept (run power-06), and sign-off reads +20.8 and +21.1
        ps of setup (run signoff-13)
+
+9. ECO-ready base review
+========================
+
+The plan for release 1.4, spare and decoupling cells at both grades
+(architecture plan, section 11), was read against the requirements,
+sign-off's description of its frozen, equivalence and gate-simulation
+checks and its notes on ECOs, the flow's scripts and the run records of
+releases 1.2 and 1.3. The table below gives the faults found and fixed in
+the plan, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 24 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - E1
+     - The kit's decap cells are spacers to the placer, and the ECO stage
+       removed every spacer and refilled with plain fillers, so each
+       repair on the routed database (401 hold cells at 813.8 ps in run
+       grade-01) would delete all decap without a report. Rows full of
+       decap would also leave that repair no room.
+     - high
+     - The ECO stage removes plain fillers by name, decap takes only part
+       of each gap so that hold repair still finds sites near the lanes,
+       and the floorplan check counts the decap on the final DEF.
+     - a build in which the ECO stage repairs, with the decap count
+       before and after it (run signoff-15), and the floorplan check on a
+       final DEF without decap (``make check-floorplan-decap-fault``)
+     - closed: in both grades the ECO stage added 84 and 29
+       cells, with 7,149 and 7,188 decap cells before it and
+       the same numbers after, and the decap item fails on the final
+       DEF without decap in both grades (run signoff-15)
+   * - E2
+     - A rehearsal ECO on the released bench, model and design file would
+       fail gate simulation on its changed sorter compare and the
+       equivalence of the final netlist with the released RTL. Made under
+       the requirements' ECO rule instead, it would be a signed-off level
+       whose function was never asked for.
+     - high
+     - No rehearsal is made. A metal-only ECO is made when a change is
+       asked for, under that rule (integration notes, section 12).
+     - none, because no change was asked for. The spare check holds the
+       spares instead (E3).
+     - closed in the plan, and no ECO was made
+   * - E3
+     - About 86% of the flops sit behind unit clock gates, so a spare
+       flop on the nearest tree leaf would usually take an unrelated
+       enable, and 60 spare flops on free-running leaves would cost about
+       0.1 mW at 813.8 ps, half of the 0.23 mW left on that grade's
+       standard-cell power goal.
+     - medium
+     - Each group's two flops sit behind the group's own clock gate, with
+       ``scan_en`` on its test enable, so they shift in test and draw no
+       functional clock power beyond the gate's clock pin. The gate's
+       enable is held low by the group's second flop (E6).
+     - the standard cells' and the block's power of both grades with the
+       spares placed, before the decap and the hold settings (run
+       spare-01), the scan shift check through the chains that hold the
+       spare flops, and the spare check on a placed layout without group
+       ``spare_3_1`` (``make check-spares-fault``)
+     - closed: with the spares the standard cells took 13.170 and
+       15.436 mW against goals of 13.173 and 15.264 mW (run spare-01).
+       The spares drew about 12 uW of it; the rest came from repair, and
+       the 813.8 ps grade missed its goal until hold repair and flop
+       sizing changed (run spare-02). Release 1.4 signs off at 13.162
+       and 15.159 mW (run signoff-15). The scan shift check passes on
+       both grades' final netlists (run signoff-15), and the spare check
+       fails without ``spare_3_1`` (``make ci`` on commit 6cadf8e).
+   * - E4
+     - A fresh synthesis of a patched sorter restructures its 36-bit
+       compare, its gate names match nothing in the base, and mapping it
+       in copies whole fan-in cones as new cells and sweeps dead ones,
+       which the frozen base layers forbid.
+     - medium
+     - No resynthesized patch is asked for. The group is sized for a
+       netlist edit by hand of a few gates and one register, proved equal
+       to the synthesis of the patched RTL when a change is asked for.
+     - none, because no change was asked for
+     - closed in the plan, and no ECO was made
+   * - E5
+     - A new short flop-to-flop path through one spare gate, launched and
+       captured on different leaves, meets 8 ps of hold uncertainty at FF
+       with no cell to add, and release 1.3 signs off the 813.8 ps grade
+       at +8.7 ps of hold.
+     - medium
+     - Each group holds two hold buffers, and a goal in each level's
+       configuration holds hold at FF in sign-off to at least 9 ps. The
+       flow repairs hold to 11 ps and Vt recovery keeps 12 ps, because
+       sign-off read hold up to 1.2 ps under the flow (run spare-03).
+     - the goal on release 1.3's 813.8 ps database (run hold-01), and
+       both grades' sign-off (run signoff-15)
+     - closed: the goal fails at +8.7 ps on release 1.3's 813.8 ps
+       database (run hold-01), and sign-off reads +9.4 and
+       +9.7 ps at FF (run signoff-15)
+   * - E6
+     - Found in run spare-01. The timer reads a clock gate whose enable
+       is tied low as closed in every mode, although its test enable is
+       live in ``shift``. The spare flops then had no clock, and the scan
+       inputs after them were unconstrained: 28 endpoints in each mode,
+       which fails sign-off's constrained check.
+     - high
+     - The gate's enable comes from the group's second flop, whose data
+       input is tied high. That flop closes the gate at its first clock
+       edge and keeps it closed, so the flops still draw no functional
+       clock power, and the timer sees a clock.
+     - sign-off's constrained check on both grades (run signoff-15)
+     - closed: the constrained check passes on both grades, 19 of 19 items (run signoff-15)
+   * - E7
+     - Found in the first build with the hold target of 10 ps. The
+       router's hold repair also pads ends that already meet the target,
+       so the ECO stage added 886 hold buffers on the scan links to mend
+       3 ends at 813.8 ps.
+     - medium
+     - A hook kept with the tools restricts the ECO stage's hold repair
+       to the ends under the target.
+     - the same build again: the ECO stage added 2 cells at 813.8 ps and
+       6 at 904 ps
+     - closed
+   * - E8
+     - Found in run spare-02. The port budgets count from the mean clock
+       arrival, which the SDC takes from the tree when it is read. The
+       flow read it before the extracted parasitics, so at 904 ps its ECO
+       stage saw the hold of ``lm_data[116]`` at +10.2 ps where sign-off
+       read +7.9 ps, under the hold goal.
+     - medium
+     - Every stage that times extracted wires reads the SDC again after
+       them, as sign-off does.
+     - both grades' sign-off with the hold goal (run signoff-15)
+     - closed: sign-off reads hold at +9.4 and +9.7 ps at FF (run signoff-15)

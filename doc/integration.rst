@@ -32,11 +32,13 @@ sign-off, build folder and views.
      - ``build/fhtx_1229/views``, files ``fhtx_1229*``
      - first in 1.2, new layout in 1.3
 
-These notes describe release 1.3, whose figures come from run
-signoff-13, a clean checkout of commit 91d8051 with an empty build
-folder. Release 1.3 lowers the power of both grades with clock gates
-(sections 4 and 5.2), and keeps release 1.2's outline, pins, macro
-places, periods, latency and pipeline schedule. ``make
+These notes describe release 1.4, whose figures come from run
+signoff-15, a clean checkout of commit 6cadf8e with an empty build
+folder, unless a section names run signoff-13 of release 1.3. Release 1.4
+adds spare cells and decap to both grades' base layers (section 11) and
+keeps release 1.3's clock gates, which lowered the power (sections 4 and
+5.2), and release 1.2's outline, pins, macro places, periods, latency and
+pipeline schedule. ``make
 check-release-layout`` holds each grade's LEF and final DEF to release
 1.2's, and ``make check-measurement`` holds the settings behind the power
 figure (workload, mode, corner, SRAM views, parasitics and bench runs) to
@@ -179,18 +181,18 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-13 measured, at
-the workload and fed at the M9 straps as ideal sources, 0.71% on VDD and
+requirements allow 3% of static drop per rail. Run signoff-15 measured, at
+the workload and fed at the M9 straps as ideal sources, 0.50% on VDD and
 0.60% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
-for each 256x32, and 0.55% and 0.75% in the 1228.8 MHz grade,
+for each 256x32, and 0.78% and 0.67% in the 1228.8 MHz grade,
 with the SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is
 the block's own drop: in a hierarchy the drops of the levels add, so the
 top must hold its own share of the supply budget outside this figure.
 
 The table below gives the block's power on the testbench's workload at TT
 in mode ``func`` (sign-off's ``power_mw``), split into the SRAMs and the
-standard cells, for release 1.2 (run signoff-12) and release 1.3 (run
-signoff-13). The SRAMs' column holds the power per SRAM given above for
+standard cells, for release 1.2 (run signoff-12), release 1.3 (run
+signoff-13) and release 1.4 (run signoff-15). The SRAMs' column holds the power per SRAM given above for
 the IR drop (40.0 and 44.48 mW in all), which sign-off adds to their views
 and no clock gate changes.
 
@@ -213,6 +215,11 @@ and no clock gate changes.
      - 67.447
      - 54.582
      - 12.865
+   * - ``fhtx``
+     - 1.4
+     - 67.742
+     - 54.580
+     - 13.162
    * - ``fhtx_1229``
      - 1.2
      - 88.073
@@ -223,6 +230,11 @@ and no clock gate changes.
      - 75.593
      - 60.562
      - 15.032
+   * - ``fhtx_1229``
+     - 1.4
+     - 75.721
+     - 60.563
+     - 15.159
 
 Most of the saving is the SRAMs' clock energy (section 5.2). It rests on
 the SRAMs' timing views, which charge 1.345 pJ on every clock edge,
@@ -424,9 +436,10 @@ Every input is driven by a BUFx2 in RVT and every output drives 4 fF. In
 7. Scan
 =======
 
-Every flop is a scan flop, in 16 chains of 251 or 252 flops from
+Every flop is a scan flop, in 16 chains of 255 or 256 flops from
 ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` on every scan enable and
-clock gate. The scan flop has only an inverted output, so data is inverted
+clock gate. The chains hold the spare flops too, whose clock gate opens in
+``shift`` only. The scan flop has only an inverted output, so data is inverted
 at each flop along a chain. Shift runs in mode ``shift`` at 10 ns.
 
 8. Timing views
@@ -522,7 +535,7 @@ The views carry the block's leakage at each corner, SRAMs included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, for each grade, from run signoff-13. The SRAMs
+before and after recovery, for each grade, from run signoff-15. The SRAMs
 add 1,031.2 uW by their typical view in both grades.
 
 .. list-table::
@@ -537,28 +550,28 @@ add 1,031.2 uW by their typical view in both grades.
      - Cell leakage
    * - ``fhtx``
      - before recovery
-     - 3,315 (12.06%)
-     - 8,502 (30.92%)
-     - 15,681 (57.03%)
-     - 44.2 uW
+     - 3,417 (12.33%)
+     - 9,493 (34.25%)
+     - 14,805 (53.42%)
+     - 45.4 uW
    * - ``fhtx``
      - after recovery
-     - 1,071 (3.89%)
-     - 6,312 (22.95%)
-     - 20,115 (73.15%)
-     - 22.1 uW
+     - 1,142 (4.12%)
+     - 7,134 (25.74%)
+     - 19,439 (70.14%)
+     - 23.1 uW
    * - ``fhtx_1229``
      - before recovery
-     - 5,802 (19.83%)
-     - 9,453 (32.31%)
-     - 13,999 (47.85%)
-     - 66.4 uW
+     - 5,358 (18.06%)
+     - 10,460 (35.25%)
+     - 13,856 (46.69%)
+     - 63.0 uW
    * - ``fhtx_1229``
      - after recovery
-     - 2,107 (7.20%)
-     - 8,687 (29.70%)
-     - 18,460 (63.10%)
-     - 36.2 uW
+     - 2,051 (6.91%)
+     - 9,059 (30.53%)
+     - 18,564 (62.56%)
+     - 35.1 uW
 
 10. Timing views against the routed block
 =========================================
@@ -708,3 +721,53 @@ against 4.5 ps (run signoff-13). Unit tests of the comparison on a small
 view (``make compare-test``, a CI step) hold
 its reading of the tables' axes, of the early and late groups and of
 straddled cells.
+
+In run signoff-15 of release 1.4 no figure of either grade was over its
+tolerance. The largest difference at 904 ps was +2.30 ps against 6.35 ps,
+at the setup of ``rst_n`` at FF, and -0.64 ps against 11.01 ps, at the earliest clock-to-output of ``scan_out[11]``, at 813.8 ps. The
+reset input's figures moved most against release 1.3 (0.49 ps at most),
+and why was not looked into.
+
+11. Spare cells and decap
+=========================
+
+From release 1.4 both grades carry spare cell groups and decoupling cells
+in their base layers, so that a functional fix found after the base layers
+are made can be wired in metal alone (section 12). The datasheet (section
+15) gives the grid, the mix of a group, how its cells are tied and
+clocked, and the decap's placement and estimated capacitance. For the
+level above, the spares are ordinary cells of the block: the spare flops
+shift on the scan chains, and their clock gate stays closed in ``func``
+after the first clock edge. The decap adds capacitance between VDD and VSS
+that no timing or power view shows, and sign-off's IR check, which is
+static, does not use it.
+
+12. Metal-only ECO on this base
+===============================
+
+No ECO has been made on this base, because no change has been asked for.
+A change asked for after the base layers are released is made in the
+steps below, in each grade that takes it.
+
+1. The released RTL, scripts and sign-off configurations stay as they
+   are, so that make still rebuilds the released database. The change
+   stands as a patch in ``eco/`` that make applies to a copy, together
+   with the model and test changes that it needs.
+2. The routed netlist is edited by hand onto spare cells near the logic
+   that changes. A fresh synthesis of the patched unit restructures its
+   logic and renames its gates, so it cannot be mapped onto the spares.
+   The edited netlist is proved equal, with the equivalence checker, to
+   the synthesized netlist of the patched RTL.
+3. A spare flop is taken into use by tying its group's gate enable to the
+   enable that the new register needs, or high, and by moving its data
+   input from the tie cell to the new logic.
+4. Only the changed nets are routed, with every other net held. The router
+   also moves wires of nets that the change does not touch, so those nets
+   are held as special nets, or the routed layout is compared with the
+   released one afterwards.
+5. A new short path through a spare takes its hold delay from the group's
+   two hold buffers. The base keeps at least 9 ps of hold at FF in
+   sign-off for paths that the change does not touch.
+6. The ECO has a sign-off configuration of its own with the same limits,
+   a ``[frozen]`` table that holds ``base_layers``, ``pins`` and
+   ``outline`` to the released base, and targets of its own.

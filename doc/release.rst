@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release.rst : release notes of fhtx 1.3
+.. release.rst : release notes of fhtx 1.4
 .. ==========================================================================
 
 ########################
-fhtx release notes, 1.3
+fhtx release notes, 1.4
 ########################
 
 1. Block
@@ -14,22 +14,265 @@ engine: one flat hardened ASAP7 block with eight SRAM macros, an L-shaped
 outline of 216.27 x 144.18 um with the notch at the northeast, full scan in
 16 chains and clock gating. It has two speed grades that drop into the same
 place of the chip: the level ``fhtx`` at 1105.92 MHz (904 ps) and the level
-``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.3 is a power recovery of
-both grades. Their outline, pins, macro places, periods and schedule are
-those of release 1.2.
+``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.4 prepares the base
+layers of both grades for a metal-only ECO, with spare cell groups and
+decoupling cells, and keeps at least 9 ps of hold at FF in sign-off. The
+outline, pins, macro places, periods, schedule and function are those of
+release 1.3.
 
-Release 1.3 is commit 91d8051 on main. Both grades' layouts, sign-offs and
-views come from a clean checkout of that commit with an empty build folder,
-run signoff-13, whose record is runs/signoff_13.rst. The commits after it
-on main add documents, run records, one more planted fault of the
-floorplan check (a die one row taller) and a correction to the power
-breakdown's table of gated registers. None of them changes the layout. Release 1.2 is commit b27b9bc
-(run signoff-12) and stays buildable from it, release 1.1 is commit
-3579330 and release 1.0 commit 48a931b. The changes from 1.1 to 1.2 are
-in section 2 of the release notes of 1.2, at commit b27b9bc.
+Release 1.4 is commit 6cadf8e on main. Both grades' layouts, sign-offs
+and views come from one clean checkout with an empty build folder, run
+signoff-15. It started at commit 6cd33e8, whose layout files 6cadf8e
+keeps, and was brought to 6cadf8e after the 904 ps grade's sign-off, when
+two own checks and the power breakdown met the spare cells for the first
+time (run record signoff-15).
+Release 1.3 is commit 91d8051 (run signoff-13) and stays buildable from
+it. Release 1.2 is commit b27b9bc, release 1.1 commit 3579330 and release
+1.0 commit 48a931b.
 
-2. Changes from 1.2
+2. Changes from 1.3
 ===================
+
+The changes follow the plan for an ECO-ready base (architecture plan,
+section 11) and the faults found in it (design review table, section 9).
+The table below gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Point of 1.3
+     - Change in 1.4
+     - Result (run signoff-15)
+   * - The base layers held no spare cell, so a functional fix found after
+       them would need a new base.
+     - Spare groups of 18 cells on a 20 um grid over the logic, placed
+       after global placement with their inputs tied low, and two flops
+       on the scan chains behind the group's own clock gate, which the
+       second flop holds closed (datasheet, section 15.1). ``make check-spares`` holds them on the
+       placed layout in CI, ``make check-spares-final`` on the final
+       layout at sign-off, and ``make check-spares-fault`` sees the check
+       fail without one group.
+     - 28 and 27 groups, every held
+       cell within 15.2 and 15.3 um of a spare of each
+       kind
+   * - The fill stage placed plain fillers only.
+     - Decap takes part of each row gap before detailed routing, half of
+       it beside the lanes and lane sum and an eighth elsewhere
+       (datasheet, section 15.2). ``make decap-estimate`` gives
+       its capacitance as an estimate.
+     - 7,149 and 7,188 decap cells, about
+       16.8 and 16.5 pF
+   * - The ECO stage removed every spacer before its repair, which would
+       have taken the decap with it.
+     - The ECO stage removes plain fillers by name. The floorplan check's
+       decap item holds the final layout's decap count to the decap
+       stage's, and ``make check-floorplan-decap-fault`` sees it fail
+       without decap.
+     - decap count kept through the ECO stage in both grades
+   * - Sign-off held hold at FF only to 0, and signed off the 813.8 ps
+       grade at +8.7 ps.
+     - A goal holds ``hold_slack_ns`` to at least 0.009 ns in each level's
+       configuration. It fails on release 1.3's 813.8 ps database (run
+       hold-01). The ECO stage repairs hold to 11 ps instead of 8 ps, and
+       Vt recovery keeps 12 ps instead of 9 ps, because sign-off read hold
+       up to 1.2 ps under the flow (run spare-03).
+     - +9.4 and +9.7 ps at FF
+   * - The spares, the decap and the hold settings took the standard
+       cells to 15.44 mW at 813.8 ps, over the goal of 15.264 mW (run
+       spare-01), mostly through flops sized up by repair and hold cells.
+     - Hold repair takes only the ends that miss its margin and may use
+       the kit's delay cells, and repair sizes no scan flop above x2 (run
+       spare-02).
+     - 13.162 and 15.159 mW against 13.173 and
+       15.264 mW
+   * - The flow read the SDC before the extracted parasitics, so its port
+       budgets stood 4 ps off sign-off's (design review, E8).
+     - Every stage that times extracted wires reads the SDC again after
+       them.
+     - the flow's hold within 1.2 ps of sign-off's
+   * - Vt recovery stopped where a swap moved hold or a limit on another
+       cell.
+     - It takes back the swaps on the clock leaves and nets of a hold path
+       under its floor and the drivers of pins over a limit.
+     - no stop in the builds since
+   * - Coverage counted the second skid entry's load of a new beat as a
+       branch never taken.
+     - The entry's keep arm, which could never run, is removed (commit
+       961e075).
+     - 99.57% of lines and 99.06% of
+       branches
+
+The coverage point of the skid entry was the entry's keep arm, the first
+arm of its if and else-if chain, which the simulator's coverage reports
+under the label of the else-if. That arm only assigned the entry to
+itself, and it could never run, because the entry's gated clock ticks only
+when a beat arrives, and a beat never arrives while the entry must keep
+its own (the assertion at the end of the output module). The load of a
+new beat was taken 295 times in the bench. In a trial run on the changed
+RTL, coverage rose from 99.281% (690 of 695) to 99.567% (690 of 693) of
+lines and from 98.598% (211 of 214) to 99.061% (211 of 213) of branches.
+The entry behaves as before.
+
+The spares' cost was measured on both grades before the decap and the
+hold settings went in (run spare-01), because release 1.3 met its
+standard-cell power goal by 0.31 and 0.23 mW.
+
+3. Signed off
+=============
+
+The whole sign-off gives SIGNOFF PASS with ``--record`` for each
+level in modes ``func`` and ``shift`` at SS, TT and FF, with the goals of
+releases 1.3 and 1.4, and every own check passed on each final netlist and DEF. The table below gives
+the main figures of run signoff-15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit or goal
+     - ``fhtx``, 904 ps
+     - ``fhtx_1229``, 813.8 ps
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup slack, func at SS
+     - at least 0
+     - +21.1 ps (+20.8 in 1.3)
+     - +19.6 ps (+21.1 in 1.3)
+   * - hold slack at FF, both modes
+     - at least 9 ps
+     - +9.4 ps (+9.9 in 1.3)
+     - +9.7 ps (+8.7 in 1.3)
+   * - block power at TT on the workload
+     - at most 70.878 and 79.265 mW
+     - 67.742 mW (67.447 in 1.3)
+     - 75.721 mW (75.593 in 1.3)
+   * - standard cells' power
+     - at most 13.173 and 15.264 mW
+     - 13.162 mW (12.865 in 1.3)
+     - 15.159 mW (15.032 in 1.3)
+   * - SRAMs' power
+     - reported
+     - 54.580 mW (54.582 in 1.3)
+     - 60.563 mW (60.562 in 1.3)
+   * - throughput
+     - at least 132.196 and 146.853 REs per us
+     - 132.86 (132.86 in 1.3)
+     - 147.59 (147.59 in 1.3)
+   * - spare groups and cells
+     - reported
+     - 28 and 504
+     - 27 and 486
+   * - utilization over the L, routed, with and without the spares
+     - 54%, outline fixed
+     - 54.38% and 54.11% (54.23% in 1.3)
+     - 55.08% and 54.82% (54.92% in 1.3)
+   * - decap cells and capacitance (estimate)
+     - reported
+     - 7,149 and 16.8 pF
+     - 7,188 and 16.5 pF
+   * - SLVT, LVT and RVT after recovery
+     - SLVT at most 32%, RVT at least 30%
+     - 4.12%, 25.74% and 70.14%
+     - 6.91%, 30.53% and 62.56%
+   * - cell leakage at TT, before and after recovery
+     - reported
+     - 45.4 and 23.1 uW
+     - 63.0 and 35.1 uW
+   * - cells, synthesized and routed
+     - reported
+     - 24,650 and 27,715
+     - 26,316 and 29,674
+
+4. Weaknesses
+=============
+
+The points below are weaker than the figures above suggest.
+
+- The spare check holds only the cells in the standard-cell area to its
+  bound. Cells of the held units that the placer put in SRAM channels,
+  mostly sorter and scaler cells in the channel between the two beam grid
+  SRAMs and a few cells of the lanes in the weight channels, have no group
+  of their own. They number 611 and
+  578, and the farthest lies 75.5 and
+  91.7 um from a spare of its kind.
+- The reach bound is 16 um, the half diagonal of the 20 um grid and half a
+  group's width, where the architecture plan (section 11) asked for about
+  15 um.
+- The decap's capacitance is an estimate from the cells' devices and the
+  typical model, and no dynamic IR drop was analysed. Sign-off charges no
+  leakage for the decap, because the kit has no Liberty view of it.
+- Every spare is RVT, and a metal-only change cannot swap a cell's Vt, so
+  a fix on a tight path of the lanes may lack the speed it needs.
+- Coverage still lists two points of the lane sum as never taken. They
+  look like the skid entry's case and were not investigated.
+- The standard cells' power goal is met by 0.011 and
+  0.105 mW. Builds of one design differed by up to 0.19 mW
+  in the clock tree alone in release 1.3, so each release must be
+  measured again.
+- Hold at FF is held to 9 ps in sign-off to allow for the 4 to 6 ps that
+  flat timing at a top may lose. That loss is taken from the sign-off
+  notes, and no flat timing of a top was run.
+- The SRAMs have typical-only timing views, so SRAM paths, the SRAMs'
+  power and the IR drop near them are estimates at every corner. The
+  SRAMs' clock-gate saving rests on the views' energy on every edge.
+- The views' tolerance is wider than any difference it found, and it
+  rests on each table growing or falling steadily between index points,
+  which the comparison checks at the index points only.
+- The LEF abstract is a rectangle with the notch obstructed on every layer
+  but an M6 strip in front of the framer pins, not a true cut-out.
+
+5. Views
+========
+
+``make views`` builds a grade's hand-off views from the routed files of its
+layout (``make route`` or ``make signoff`` first), reads each one back, and
+compares each timing view with the routed block: GDS, LEF abstract, Liberty
+in ``func`` at SS, FF and TT and in ``shift`` at SS and FF, the routed
+netlist, SPEF for each corner and the SDC of each mode. It also sees the
+comparison fail on a copy of a view with two moved arcs, and ``make
+views-fault`` sees the readback fail on a broken SPEF. The 904 ps grade's
+views are in ``build/views`` with names ``fhtx*``, and the 1228.8 MHz
+grade's in ``build/fhtx_1229/views`` with names and library names
+``fhtx_1229*``. ``make views-all`` builds both, runs the drop-in check and
+tries the integration notes' derates on both. The integration notes
+describe the views, pins, budgets and clocking.
+
+6. Not run
+==========
+
+- No top-level flat timing: the views are compared with the block alone,
+  in a top that holds nothing else.
+- No SRAM layout, model or timing beyond the kit's abstracts and typical
+  views; the LVS check traces metal to the SRAMs' pins only, and the kit
+  has no antenna rules.
+- No dynamic IR drop and no glitch power; the power figure comes from a
+  simulation without cell delays, and no saving is claimed for glitches.
+- The LEF carries no antenna information.
+- The TT view, meant for power, carries the block's leakage but no
+  internal or switching power, and is not compared with the block.
+- No lane datapath of another operand order was written: at five lanes
+  the weights change in every cycle whatever the order, and the held
+  operands of lanes 2 to 4 took the wasted slots. ``LANES`` stays 5.
+- No power was measured at other corners, in mode ``shift`` or on other
+  traffic than the bench's workload.
+- No metal-only ECO was made on the base of release 1.4, because no
+  change was asked for.
+
+7. Release 1.3
+==============
+
+Release 1.3 is commit 91d8051 on main, signed off in run signoff-13 from
+a clean checkout of that commit and repeated in run signoff-14. It is a
+power recovery of both grades of release 1.2, with the same outline,
+pins, macro places, periods and schedule. Its notes follow as written
+for that release.
+
+7.1 Changes from 1.2
+--------------------
 
 The changes come from the power breakdown of release 1.2 (run power-00)
 and are judged by three goals in each level's sign-off configuration. The
@@ -87,8 +330,8 @@ failed on hold) and larger leaf clusters (run power-07), and sizing down
 with spare slack before Vt recovery (run power-06). Each saved less than
 the spread between builds or cost a margin.
 
-3. Signed off
-=============
+7.2 Signed off
+--------------
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
 modes ``func`` and ``shift`` at SS, TT and FF, with the goals of release
@@ -156,8 +399,8 @@ table below gives the main figures of run signoff-13.
      - 0
      - 0
 
-4. Listed misses and weaknesses
-===============================
+7.3 Listed misses and weaknesses
+--------------------------------
 
 No item of the sign-off or of the own checks fails in either grade, and the
 pending list is empty. The points below are weaker than the figures above
@@ -200,38 +443,3 @@ suggest.
   section 8): the clock-to-output arcs hold no on-chip variation.
 - The LEF abstract is a rectangle with the notch obstructed on every layer
   but an M6 strip in front of the framer pins, not a true cut-out.
-
-5. Views
-========
-
-``make views`` builds a grade's hand-off views from the routed files of its
-layout (``make route`` or ``make signoff`` first), reads each one back, and
-compares each timing view with the routed block: GDS, LEF abstract, Liberty
-in ``func`` at SS, FF and TT and in ``shift`` at SS and FF, the routed
-netlist, SPEF for each corner and the SDC of each mode. It also sees the
-comparison fail on a copy of a view with two moved arcs, and ``make
-views-fault`` sees the readback fail on a broken SPEF. The 904 ps grade's
-views are in ``build/views`` with names ``fhtx*``, and the 1228.8 MHz
-grade's in ``build/fhtx_1229/views`` with names and library names
-``fhtx_1229*``. ``make views-all`` builds both, runs the drop-in check and
-tries the integration notes' derates on both. The integration notes
-describe the views, pins, budgets and clocking.
-
-6. Not run
-==========
-
-- No top-level flat timing: the views are compared with the block alone,
-  in a top that holds nothing else.
-- No SRAM layout, model or timing beyond the kit's abstracts and typical
-  views; the LVS check traces metal to the SRAMs' pins only, and the kit
-  has no antenna rules.
-- No dynamic IR drop and no glitch power; the power figure comes from a
-  simulation without cell delays, and no saving is claimed for glitches.
-- The LEF carries no antenna information.
-- The TT view, meant for power, carries the block's leakage but no
-  internal or switching power, and is not compared with the block.
-- No lane datapath of another operand order was written: at five lanes
-  the weights change in every cycle whatever the order, and the held
-  operands of lanes 2 to 4 took the wasted slots. ``LANES`` stays 5.
-- No power was measured at other corners, in mode ``shift`` or on other
-  traffic than the bench's workload.

@@ -86,13 +86,14 @@ elaboration, which are the same.
 4. Coverage and mutants
 =======================
 
-The figures below come from the whole sign-off of release 1.3, run
-signoff-13, and are the same for both grades, whose elaborations are the
-same. Coverage reached 99.3% of lines and 98.6% of branches, against 90%.
-Of 30 mutants drawn over all modules, 29 were caught (bar 26), after two
-were set aside by the command's rule for idle logic and redrawn, and one
-was proved equivalent and not counted. Of 20 in control logic, 19 were
-caught (bar 14). The survivors are the two of release 1.2 (run
+The figures below come from the whole sign-off of release 1.4, run
+signoff-15, and are the same for both grades, whose elaborations are the
+same. Coverage reached 99.57% of lines and 99.06% of
+branches, against 90%. Of 30 mutants drawn over all modules, 29
+were caught (bar 26), after two were set aside by the command's rule for
+idle logic and redrawn, and one was proved equivalent and not counted. Of
+20 in control logic, 19 were caught (bar 14). Release 1.3 had
+99.3% and 98.6% of coverage, and the same mutant counts (run signoff-13). The survivors are the two of release 1.2 (run
 signoff-12). The table below gives them, after the first mutant set aside,
 and why no test can catch each.
 
@@ -130,15 +131,19 @@ enable with ``skid_valid[0]`` stuck at 1) was proved equivalent by the
 command and not counted. The power goals, not the testbench, hold the
 gates open no more often than needed.
 
-The coverage of release 1.3 lists three branches as never taken. Two are
-in the lane sum's carry: its second arm, never taken at five lanes as in
-release 1.2, and its implied else, which the carry's gate now leaves
-without an edge. The third is the second skid entry's load of a new beat
-(``fhtx_output.sv`` line 117). A trial with a display in that arm, on a
-scratch copy, saw it taken 21 times in the run ``stalls`` seed 1 and 136
-times in ``config`` with ``+hold=300``, against the same count of cycles
-in which its condition held, so the arm runs and the bench checks its
-beats. Why the coverage build does not count it was not found.
+The coverage of release 1.4 lists two branches as never taken, both in
+the lane sum's carry: its second arm, never taken at five lanes as in
+release 1.2, and its implied else, which the carry's gate leaves without an
+edge. Release 1.3 listed a third, at the output unit's line 117, whose
+cause is now known. The simulator's line coverage names the outer if of an
+if/else-if chain "elsif" and counts its then-arm, so the point was the
+second skid entry's keep arm (a self-assignment), not its load, which the
+bench takes 295 times. That arm could never run, because the entry's gated
+clock runs only when a beat arrives and a beat never arrives while the
+entry must keep its own beat. Release 1.4 removes the arm from the RTL.
+Coverage then reads 688 of 691 lines (99.57%) and 211 of 213 branches
+(99.06%). The lane sum's two points have the same shape, a chain under a
+gated clock, and were not investigated further.
 
 5. Own checks
 =============
@@ -169,16 +174,26 @@ check fails on it. The table below lists them.
    * - ``check-floorplan``
      - the outline of release 1.2 to the database unit, utilization over
        the L against 54% (placed with the tree allowance, routed as it
-       stands), nothing in the notch, pins on the free stretches of their
+       stands, with and without the spares), on the final DEF the decap
+       count of the decap stage, nothing in the notch, pins on the free stretches of their
        edges, SRAM pairs and channels, chains, the scan enable tree,
        supplies and both grids reaching every instance, and layers
      - a cell moved into the notch; ``lm_data[0]`` moved to the north-west
        corner; the supply vias over the mirrored SRAMs taken out; the die
-       one row taller than release 1.2's
+       one row taller than release 1.2's; on the final DEF, every decap
+       cell removed (``check-floorplan-decap-fault``)
+   * - ``check-spares``
+     - every spare group of the spare stage's plan present, fixed in its
+       tile, tied and unused, and for each kind of spare the largest
+       distance from a cell of the lanes, lane sum, DFT, sorter and scaler
+       outside the SRAM channels, at most 16 um (placed layout in CI,
+       final layout at sign-off)
+     - group ``spare_3_1`` removed and its chain closed around it
+       (``check-spares-fault``)
    * - ``check-vt``
      - SLVT at most 32% and RVT at least 30% of cells, and leakage at TT,
        before and after recovery
-     - every RVT cell made SLVT
+     - every RVT cell but the dont_touch spares made SLVT
    * - ``check-clock``
      - every register and SRAM clock pin reached, SRAM pins and port
        registers within 5% of the period of the mean arrival

@@ -42,3 +42,11 @@ signoff-13,signoff,24574,216.3x144.2,0.62,C,20.8,0.0,9.9,0,0,4214.9,54.23,signof
 signoff-13-1229,signoff,25909,216.3x144.2,0.62,C,21.1,0.0,8.7,0,0,4385.2,54.92,signoff_13.rst
 signoff-14,signoff,24574,216.3x144.2,0.62,C,20.8,0.0,9.9,0,0,4214.9,54.23,signoff_14.rst
 signoff-14-1229,signoff,25909,216.3x144.2,0.62,C,21.1,0.0,8.7,0,0,4385.2,54.92,signoff_14.rst
+hold-01,signoff-timing,25909,216.3x144.2,0.62,C,21.1,0.0,8.7,0,,,,hold_01.rst
+spare-01,signoff-power,24658,216.3x144.2,0.62,C,20.3,0.0,9.8,0,0,,,spare_01.rst
+spare-01-1229,signoff-power,26316,216.3x144.2,0.62,C,,,,0,0,,,spare_01.rst
+spare-02,signoff-power,24650,216.3x144.2,0.62,C,21.8,0.0,7.9,0,0,,,spare_01.rst
+spare-03,signoff,24650,216.3x144.2,0.62,C,21.8,0.0,8.9,0,0,4250.2,54.38,spare_01.rst
+spare-03-1229,signoff-timing,26316,216.3x144.2,0.62,C,19.6,0.0,8.8,0,0,,,spare_01.rst
+signoff-15,signoff,24650,216.3x144.2,0.62,C,21.1,0.0,9.4,0,0,4252.7,54.38,signoff_15.rst
+signoff-15-1229,signoff,26316,216.3x144.2,0.62,C,19.6,0.0,9.7,0,0,4427.1,55.08,signoff_15.rst

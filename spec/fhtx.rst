@@ -976,3 +976,178 @@ can be lower, and the saving of the macro gates would then be smaller.
 The macros' power also holds the 6 mW of each 256x128 macro and 2 mW of
 each 256x32 that sign-off adds to the views (scaled to the clock at
 813.8 ps), which no gate changes.
+
+15. Spare cells and decap
+=========================
+
+From release 1.4 both grades carry spare cell groups and decoupling cells
+in their base layers, so that a functional fix found after the base layers
+are made can be wired in metal alone (integration notes, section 12). Neither kind of cell
+changes the outline, pins, macro places, periods or function.
+
+15.1 Spare groups
+-----------------
+
+The spare groups stand on a grid of 20 um tiles that starts at the core
+origin, 1.08 um inside the die. They are placed after global placement and
+before the scan chains are stitched. A tile gets one group where at least
+20 logic cells lie within 16 um of its centre, and the group is placed at
+that centre, or moved along its row segment where the centre lies near the
+segment's end. Rows narrower than 10 um are SRAM channels and get no
+group, and neither do the SRAMs or the notch. The table below gives the
+cells of one group, all in RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gates of a small logic change
+   * - ``INVx1``
+     - 2
+     - inversion, and the select of a multiplexer
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or functions, and with an inverter a two-input multiplexer
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare or parity bit
+   * - ``BUFx2``
+     - 1
+     - drive for a long new net
+   * - ``HB1xp67``, ``HB4xp67``
+     - 1 each
+     - short and long hold delay on a new short path
+   * - ``SDFHx1``
+     - 2
+     - a new register of up to two bits, on the scan chains
+   * - ``ICGx1``
+     - 1
+     - clock gate of the group's two flops
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - tie the group's inputs low, and the second flop's data input high
+
+The mix serves a netlist edit of a few gates and one register. The kit has
+no two-input multiplexer, so a select is built from an AOI22 or OAI22 and
+an inverter. The hold buffers are there because a metal-only change can add
+no cell, and a new short path must take its hold delay from the group. A
+group of 18 cells stands in three rows and is about 3 um wide.
+
+The group's tie-low cell holds every input of the combinational cells and
+the first flop's data input low. The combinational cells' outputs are left
+open, and each flop's output drives the next scan input of its chain. All
+cells are placed fixed. The combinational cells and the tie cells are
+marked dont_touch, so no later stage sizes, removes or reuses them. The
+flops and the clock gate are left to the clock tree builder like any other
+sink and gate. The gate takes ``clk`` and has ``scan_en`` on its test
+enable, and the flops take their clock from it.
+
+The gate's enable comes from the second flop, whose data input is tied
+high by the group's tie-high cell. At its first clock edge that flop's
+output falls and closes the gate, which then stays closed in ``func``, so
+the flops draw no clock power beyond the gate's clock pin. In ``shift``
+the gate is open, and the flops shift on the scan chains, which take them
+by location like every other flop. An enable tied low would do the same
+in silicon, but the timer reads such a gate as closed in every mode, which
+leaves the flops without a clock and the scan inputs after them
+unconstrained (design review table, E6). A fix that needs a register moves the
+gate's enable to the register's own enable, or high, and the flop's data
+input to the new logic.
+
+The spare check (``make check-spares`` on the placed layout in CI, ``make
+check-spares-final`` on the final layout at sign-off) holds every group
+present, fixed in its tile, tied and unused. For each kind of spare it
+also gives the largest distance from a cell of the lanes, lane sum, DFT,
+sorter or scaler to the nearest spare of that kind, and fails beyond
+16 um, which is the half diagonal of the 20 um grid (14.1 um) and half a
+group's width. Cells of these units that the placer put in an SRAM channel
+are reported apart and not held to that bound, because the channels get no
+group. ``make check-spares-fault`` removes group ``spare_3_1`` from a copy
+of the placed layout, with its flops taken out of their chain, and passes
+only if the check then fails. The table below gives the spares of each
+grade, with utilization over the L as the floorplan check reports it,
+with and without the spares. Decap and fillers are not counted in either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 16 16 28
+
+   * - Grade
+     - Groups
+     - Cells
+     - Utilization with spares
+     - Utilization without spares
+     - Farthest held cell from a spare
+   * - ``fhtx``
+     - 28
+     - 504
+     - 54.38%
+     - 54.11%
+     - 15.2 um (clock gates)
+   * - ``fhtx_1229``
+     - 27
+     - 486
+     - 55.08%
+     - 54.82%
+     - 15.3 um (clock gates)
+
+15.2 Decap
+----------
+
+Decoupling cells are placed after global routing and before detailed
+routing, because cells added after routing can break the spacing to wires
+already on M1 and M2. The core is divided into bins of 10 by 10 um. In
+every gap of at least 8 sites between two cells of a row outside the SRAM
+channels, in a bin that holds logic, decap abuts the cell on the left, in that cell's Vt, widest
+first (``DECAPx10``, ``x6``, ``x4``, ``x2`` and ``x1``). It takes half of
+the gap where most of the bin's registers and clock gates belong to the
+lanes or the lane sum, whose switching is densest, and an eighth of it
+elsewhere. The rest of each gap stays free for hold repair on the routed
+database, and plain fillers take what is left after routing.
+
+The kit's decap cells are spacers to the placer, like the fillers. The ECO
+stage therefore removes plain fillers by name and keeps the decap, and the
+floorplan check's decap item requires the final layout to hold exactly as
+many decap cells as the decap stage placed. ``make
+check-floorplan-decap-fault`` sees that item fail on a copy of the final
+layout without decap.
+
+The kit has no Liberty view of its decap cells, so sign-off charges no
+leakage for them and knows nothing of their capacitance, and the Vt mix
+leaves them out like fillers. ``make decap-estimate`` estimates the
+capacitance between VDD and VSS from the fins and gate length of each
+cell's two devices in the kit's cell netlists, with the oxide thickness,
+fin shape and overlap capacitance of the kit's typical model. Beside it,
+it gives the capacitance switched in one cycle as P / (V\ :sup:`2` f),
+from sign-off's power on the workload at TT and 0.70 V. Both figures are
+estimates. Sign-off's IR check is static, and no dynamic drop is claimed
+for the block, with or without the decap. The table below gives the
+figures of each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 19 19
+
+   * - Grade
+     - Decap cells
+     - Decap area (um2)
+     - Decap capacitance, estimate (pF)
+     - Switched in one cycle, block (pF)
+     - Switched in one cycle, standard cells (pF)
+   * - ``fhtx``
+     - 7,149
+     - 1,353.6
+     - 16.8
+     - 125.0
+     - 24.3
+   * - ``fhtx_1229``
+     - 7,188
+     - 1,336.4
+     - 16.5
+     - 125.8
+     - 25.2
