@@ -49,10 +49,10 @@ The table below gives them.
      - Spare groups of 18 cells on a 20 um grid over the logic, placed
        after global placement with their inputs tied low, and two flops
        on the scan chains behind the group's own clock gate, which the
-       second flop holds closed (datasheet, section 15.1). ``make check-spares`` holds them on the
-       placed layout in CI, ``make check-spares-final`` on the final
-       layout at sign-off, and ``make check-spares-fault`` sees the check
-       fail without one group.
+       second flop holds closed (datasheet, section 15.1). ``make
+       check-spares`` holds them on the placed layout in CI, ``make
+       check-spares-final`` on the final layout at sign-off, and ``make
+       check-spares-fault`` sees the check fail without one group.
      - 28 and 27 groups, every held
        cell within 15.2 and 15.3 um of a spare of each
        kind

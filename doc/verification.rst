@@ -88,13 +88,14 @@ elaboration, which are the same.
 
 The figures below come from the whole sign-off of release 1.4, run
 signoff-15, and are the same for both grades, whose elaborations are the
-same. Coverage reached 99.57% of lines and 99.06% of
-branches, against 90%. Of 30 mutants drawn over all modules, 29
-were caught (bar 26), after two were set aside by the command's rule for
-idle logic and redrawn, and one was proved equivalent and not counted. Of
-20 in control logic, 19 were caught (bar 14). Release 1.3 had
-99.3% and 98.6% of coverage, and the same mutant counts (run signoff-13). The survivors are the two of release 1.2 (run
-signoff-12). The table below gives them, after the first mutant set aside,
+same. Coverage reached 99.57% of lines and 99.06% of branches, against
+90%. Of 30 mutants drawn over all modules, 29 were caught (bar 26), after
+two were set aside by the command's rule for idle logic and redrawn, and
+one was proved equivalent and not counted. Of 20 in control logic, 19 were
+caught (bar 14). Release 1.3 had 99.3% and 98.6% of coverage and the same
+mutant counts (run signoff-13). The survivors of run signoff-15, the lane
+sum's RE index condition inverted and ``u_input.list_pending`` stuck at 0,
+are two of those of release 1.2 (run signoff-12). The table below gives them, after the first mutant set aside,
 and why no test can catch each.
 
 .. list-table::
