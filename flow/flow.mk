@@ -58,8 +58,13 @@ $(PNR_DIR)/stamps/5_scan_swap.sha: FORCE $(PNR_DIR)/stamps/4_pdn.sha
 $(PNR_DIR)/5_scan_swap.odb: $(PNR_DIR)/stamps/5_scan_swap.sha | $(PNR_DIR)/4_pdn.odb
 	$(call run_stage,scan_swap,5_scan_swap)
 
+# A placement seed other than the flow's own, for builds that measure the
+# spread over seeds, goes into the stamp with the files.
 $(PNR_DIR)/stamps/6_global_place.sha: FORCE $(PNR_DIR)/stamps/5_scan_swap.sha
-	$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON) $(PNR_DIR)/stamps/5_scan_swap.sha)
+	@mkdir -p $(dir $@)
+	@{ sha256sum flow/global_place.tcl $(FLOW_COMMON) $(wildcard $(ROUTE_HOOKS)/global_place.tcl) \
+	      $(PNR_DIR)/stamps/5_scan_swap.sha; echo "seed $(PLACE_SEED)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR_DIR)/6_global_place.odb: $(PNR_DIR)/stamps/6_global_place.sha | $(PNR_DIR)/5_scan_swap.odb
 	$(call run_stage,global_place,6_global_place)

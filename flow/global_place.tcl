@@ -14,7 +14,11 @@ set units [$block getDbUnitsPerMicron]
 
 # The flops are not chained yet, so their SI pins are open and the
 # chains leave no trace on where the cells go.
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set place_args [list -timing_driven -density $::env(PLACE_DENSITY)]
+if {$::env(ROUTE_HOOKS) ne ""} {
+    source $::env(ROUTE_HOOKS)/global_place.tcl
+}
+global_placement {*}$place_args
 
 # ------------------------------------------------------------------
 # Clock pin
