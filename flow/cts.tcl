@@ -14,7 +14,15 @@ set_wire_rc -clock -layer M5
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# Sink clusters are bounded by count and span, so that the leaf drivers
+# stay small and the large buffers stand only at the root and trunk.
 set cts_args [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT)]
+if {$::env(CTS_LEAF_BUFFER) ne ""} {
+    lappend cts_args -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+        -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM)
+}
 
 # Options of the router's own, such as the bound on skew, come from a
 # hook kept with the tools.

@@ -145,6 +145,20 @@ define route_check_fault
 	echo "$(1) fails on $(2) as it must"
 endef
 
+# Clock tree after the builder and on the final netlist. The final
+# network's power comes from the sign-off run.
+$(FLOW_REPORTS)/tree_%.txt: flow/tree_report.tcl $(ROUTE_COMMON) $(PNR_DIR)/%.odb
+	$(call route_check,tree_report,$*)
+
+TREE_POWER_REPORT ?= $(BUILD)/signoff/report.json
+
+tree-report: $(FLOW_REPORTS)/tree_9_cts.txt $(FLOW_REPORTS)/tree_15_vt_recover.txt
+	@test -f $(TREE_POWER_REPORT) || { echo "tree-report: no sign-off report $(TREE_POWER_REPORT)"; exit 1; }
+	$(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print("clock network at TT (sign-off): %.3f mW of %.3f mW in standard cells" \
+	          % (figures["clock_power_mw"], figures["power_mw"] - figures["macro_power_mw"]))' \
+	    $(TREE_POWER_REPORT) | tee $(FLOW_REPORTS)/tree_power.txt
+
 check-vt-fault: $(PNR_DIR)/15_vt_recover.odb flow/vt_fault.tcl flow/check_vt.tcl
 	$(call route_check_fault,check_vt,vt_fault,slvt)
 
@@ -155,7 +169,7 @@ check-clock-fault: $(PNR_DIR)/9_cts.odb flow/clock_fault.tcl flow/check_clock.tc
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: cts eco final gds route check-vt check-clock check-vt-fault check-clock-fault
+.PHONY: cts eco final gds route check-vt check-clock check-vt-fault check-clock-fault tree-report
 
 cts: $(PNR_DIR)/10_repair.odb
 

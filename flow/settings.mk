@@ -93,6 +93,16 @@ export CTS_BUFFERS  = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CTS_ROOT     = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 
+# Leaves aim at 60 ps of slew at SS rather than the libraries' 33 ps,
+# which took x12 buffers to most leaves. A flop's clock energy is flat
+# from 20 to 80 ps of slew, and sign-off allows 60 ps at TT. At 60 ps an
+# x8 drives about 35 fF: 40 clock pins of 0.45 fF and the wire of a
+# cluster 30 um across.
+export CTS_LEAF_BUFFER         = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_SINK_SLEW_PS        = 60
+export CTS_CLUSTER_SIZE        = 40
+export CTS_CLUSTER_DIAMETER_UM = 30
+
 # ------------------------------------------------------------------
 # Repair settings
 # ------------------------------------------------------------------
