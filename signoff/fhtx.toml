@@ -97,3 +97,15 @@ min    = 132.196
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.009
+
+# ------------------------------------------------------------------------------
+# Standard-cell goal of release 1.5
+# ------------------------------------------------------------------------------
+
+# Release 1.3's bound less 0.19 mW, the most that builds of one design
+# moved the clock tree alone, so that a rebuild of this layout still
+# meets release 1.3's bound.
+[[goal]]
+figure = "cell_power_1_5_mw"
+value  = "power_mw - macro_power_mw"
+max    = 12.98
