@@ -125,29 +125,34 @@ module fhtx_lane_sum #(
 
   // Every antenna fits in one cycle at four lanes
   if (LANES % 4 != 0) begin : g_carry
-    logic  keep_first;
-    logic  keep_second;
+    // Only fewer than four lanes leave a lone antenna unfinished
+    localparam bit LONE_WAITS = |(~TWO & ~ENDS);
 
+    logic  keep;
     logic  clk_carry;
 
-    assign keep_first  = prod_valid && !two && !ends;
-    assign keep_second = prod_valid && two && !ends;
+    assign keep = prod_valid && !ends;
 
     fhtx_clock_gate u_gate_carry (
       .clk          (clk),
-      .enable       (keep_first || keep_second),
+      .enable       (keep),
       .test_enable  (scan_en),
       .gated_clk    (clk_carry)
     );
 
-    always_ff @(posedge clk_carry)
-      if (keep_first) begin
-        carry_re <= first_re;
-        carry_im <= first_im;
-      end else if (keep_second) begin
+    // The gate opens only in a cycle that leaves a sum to keep, so the carry
+    // loads at every edge of its clock and has no hold arm.
+    if (LONE_WAITS) begin : g_lone
+      always_ff @(posedge clk_carry) begin
+        carry_re <= two ? second_re : first_re;
+        carry_im <= two ? second_im : first_im;
+      end
+    end else begin : g_pair
+      always_ff @(posedge clk_carry) begin
         carry_re <= second_re;
         carry_im <= second_im;
       end
+    end
   end else begin : g_no_carry
     assign carry_re = '0;
     assign carry_im = '0;
