@@ -82,6 +82,15 @@ export SPARE_MIN_SPAN_UM  = 10
 export SPARE_MIN_CELLS    = 20
 export SPARE_ROWS         = 3
 
+# A channel group keeps the grid group's cells in six rows, about
+# 1.6 um wide, and leaves a 2 um lane, a flop and a buffer, along each
+# SRAM's pin edge. Groups follow the channel cells that the grid leaves
+# out of reach, with a margin for the cells that detailed placement,
+# the tree and repair still move or add.
+export SPARE_CHANNEL_ROWS      = 6
+export SPARE_CHANNEL_LANE_UM   = 2.0
+export SPARE_CHANNEL_MARGIN_UM = 2.0
+
 # ------------------------------------------------------------------
 # Clock tree settings
 # ------------------------------------------------------------------
