@@ -186,7 +186,7 @@ check-floorplan-decap-fault: $(PNR_DIR)/decap_fault.def flow/check_floorplan.tcl
 # layout in CI and on the final one at sign-off.
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --plan $(FLOW_REPORTS)/spares.txt --platform $(PLATFORM_DIR) \
     --pitch $(SPARE_PITCH_UM) --origin $(FLOOR_CORE_MARGIN_UM) --reach $(SPARE_REACH_UM) \
-    --min-span $(SPARE_MIN_SPAN_UM)
+    --min-span $(SPARE_MIN_SPAN_UM) --lane $(SPARE_CHANNEL_LANE_UM)
 SPARE_FAULT_GROUP ?= spare_3_1
 
 check-spares: $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v scripts/check_spares.py

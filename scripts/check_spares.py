@@ -5,14 +5,16 @@
 """Holds a placed or routed layout to the plan of its spare groups.
 
 Every group of the plan must be present with all its cells, each cell
-fixed where the spare stage put it and inside its tile of the grid,
-every input tied low by the group's own tie cell (the flops' scan
+fixed where the spare stage put it, inside its tile of the grid or, in
+a channel group, in the rows of an SRAM channel clear of the lanes
+along its pin edges, every input tied low by the group's own tie cell (the flops' scan
 inputs and enables, the gate's clock and test enable, the second flop's
 data input, tied high, and the gate's enable, on that flop, aside), and
 no output driving logic. For every kind of spare it reports the largest
-distance from a cell of the named units to the nearest spare of that
-kind, and fails beyond the reach. Prints a PASS or FAIL line an item
-and a summary line.
+distance from a logic cell, in the channels or not, to the nearest
+spare of that kind, and fails beyond the reach. Tree buffers, tie
+cells, decap, fillers and taps are not held. Prints a PASS or FAIL
+line an item and a summary line.
 """
 
 import argparse
@@ -47,6 +49,9 @@ UNITS = {
 }
 FANOUT_LIMIT = 32
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+UNHELD = PHYSICAL + ("TIELO", "TIEHI")
+TREE = ("clkbuf", "clkload")
+CHANNEL_GROUP = "spare_ch"
 
 # Inputs of a spare that are not tied low, by kind
 FREE_INPUTS = {
@@ -213,14 +218,14 @@ def through_buffers(net, members, instances, seen=None):
     return loads
 
 
-def driven_by_port(net, port, members, instances):
+def driven_by_port(net, port, members, instances, through=r"(BUF|INV|HB)"):
     """True if net is the port's net, or one behind buffers and inverters of it."""
     for _ in range(64):
         if net == port:
             return True
         drivers = [(instance, pin) for instance, pin in members.get(net, [])
                    if pin in output_pins(instances[instance][0])]
-        if len(drivers) != 1 or not re.match(r"(BUF|INV|HB)", instances[drivers[0][0]][0]):
+        if len(drivers) != 1 or not re.match(through, instances[drivers[0][0]][0]):
             return False
         net = instances[drivers[0][0]][1].get("A")
         if net is None:
@@ -239,8 +244,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance to a spare, um")
     parser.add_argument("--min-span", type=float, required=True,
                         help="narrowest row of the standard-cell area, um; narrower rows are SRAM channels")
-    parser.add_argument("--units", default="lanes,lane sum,DFT,sorter,scaler",
-                        help="units held to the reach")
+    parser.add_argument("--lane", type=float, required=True,
+                        help="sites kept free along each pin edge of a channel, um")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
@@ -254,6 +259,13 @@ def main():
     # --------------------------------------------------------------
     # Presence and place
     # --------------------------------------------------------------
+
+    def channel_span(x, y):
+        """The row segment of an SRAM channel that holds x, y, or None."""
+        for low, high in rows.get(y, []):
+            if low <= x < high and high - low < args.min_span * units_per_um:
+                return low, high
+        return None
 
     missing = []
     moved = []
@@ -278,16 +290,25 @@ def main():
             if (placed_x, placed_y, placed_orient, status) != (x, y, orient, "FIXED"):
                 moved.append(name)
             width, height = sizes.get(placed_master, (0.0, 0.0))
-            if not (tile[0] <= placed_x and placed_x + width * units_per_um <= tile[2]
+            if group.startswith(CHANNEL_GROUP):
+                span = channel_span(placed_x, placed_y)
+                lane = args.lane * units_per_um
+                if (span is None or placed_x < span[0] + lane
+                        or placed_x + width * units_per_um > span[1] - lane):
+                    off_tile.append(name)
+            elif not (tile[0] <= placed_x and placed_x + width * units_per_um <= tile[2]
                     and tile[1] <= placed_y and placed_y + height * units_per_um <= tile[3]):
                 off_tile.append(name)
     cells = sum(len(entry["cells"]) for entry in plan.values())
+    channel_groups = sum(group.startswith(CHANNEL_GROUP) for group in plan)
     report.item("groups", not missing,
-                f"{len(plan)} groups of the plan, {cells - len(missing)} of {cells} cells present"
+                f"{len(plan) - channel_groups} grid and {channel_groups} channel groups of the plan, "
+                f"{cells - len(missing)} of {cells} cells present"
                 + (f", missing {some(missing)}" if missing else ""))
     report.item("fixed", not moved and not off_tile,
                 f"{cells - len(moved)} cells fixed where the spare stage put them, "
-                f"{cells - len(off_tile)} inside their tile of {args.pitch:g} um"
+                f"{cells - len(off_tile)} inside their tile of {args.pitch:g} um "
+                f"or their channel's rows clear of the {args.lane:g} um lanes"
                 + (f", moved {some(moved)}" if moved else "")
                 + (f", off their tile {some(off_tile)}" if off_tile else ""))
 
@@ -323,7 +344,12 @@ def main():
                     wanted = high_net
                 elif kind == "gate" and pin == "ENA":
                     wanted = enable_net
-                if pins.get(pin) != wanted:
+                # Repair may buffer the enable where the second flop's scan
+                # output runs far to the next link of its chain.
+                if kind == "gate" and pin == "ENA":
+                    if not driven_by_port(pins.get(pin, ""), wanted, members, instances, r"(BUF|HB)"):
+                        untied.append(f"{name}/{pin}")
+                elif pins.get(pin) != wanted:
                     untied.append(f"{name}/{pin}")
             for pin in output_pins(master):
                 net = pins.get(pin)
@@ -344,7 +370,7 @@ def main():
                     untied.append(f"{name}/{pin} off scan_en")
     report.item("tied", not untied,
                 f"every input tied low by its group's tie cell, the second flop's data high, "
-                f"the gate's enable on that flop, test enables on scan_en"
+                f"the gate's enable on that flop or its buffers, test enables on scan_en"
                 + (f", but not {some(untied)}" if untied else ""))
     report.item("unused", not used,
                 "no spare drives logic, the flops only scan inputs and their gate's enable, "
@@ -358,7 +384,7 @@ def main():
     spare_names = {f"{group}_{kind}" for group, entry in plan.items() for kind in entry["cells"]}
     clock_nets = set()
     for name, (master, pins) in instances.items():
-        if master.startswith("ICG") or name.startswith("clkbuf"):
+        if master.startswith("ICG") or name.startswith(TREE):
             clock_nets.update(net for pin, net in pins.items() if pin in ("GCLK", "Y", "CLK"))
         elif master.startswith("SDFH"):
             clock_nets.add(pins.get("CLK"))
@@ -392,30 +418,17 @@ def main():
         width, height = sizes.get(master, (0.0, 0.0))
         return (x / units_per_um + width / 2, y / units_per_um + height / 2)
 
-    held_units = [label.strip() for label in args.units.split(",")]
-    unknown = [label for label in held_units if label not in UNITS]
-    if unknown:
-        sys.exit(f"check_spares: no unit {', '.join(unknown)}")
     logic = [name for name, (master, *_rest) in components.items()
              if name not in spare_names and name in instances
-             and not master.startswith(PHYSICAL) and not master.startswith("fakeram")]
-    # Cells of the held units that the placer put in an SRAM channel are
-    # reported apart, because the grid gives the channels no group.
-    def in_channel(name):
-        _, x, y, _, _ = components[name]
-        for low, high in rows.get(y, []):
-            if low <= x < high:
-                return high - low < args.min_span * units_per_um
-        return False
-
-    named = [name for name in logic if unit.get(name) in held_units]
-    held = [name for name in named if not in_channel(name)]
-    channel = [name for name in named if in_channel(name)]
+             and not master.startswith(UNHELD) and not master.startswith("fakeram")]
+    held = [name for name in logic if not name.startswith(TREE)]
     if not held:
-        sys.exit("check_spares: no cell of the held units in the standard-cell area")
+        sys.exit("check_spares: no logic cell to hold")
+    for name in held:
+        unit.setdefault(name, "other")
+    labels = [label for label in list(UNITS) + ["other"] if any(unit[name] == label for name in held)]
     points = numpy.array([centre(name) for name in held])
-    everything = numpy.array([centre(name) for name in logic])
-    channel_points = numpy.array([centre(name) for name in channel]) if channel else None
+    channel = numpy.array([channel_span(*components[name][1:3]) is not None for name in held])
 
     kinds = collections.OrderedDict()
     for group, entry in plan.items():
@@ -423,26 +436,25 @@ def main():
             name = f"{group}_{kind}"
             if kind_of(kind) not in ("tie", "tie_high") and name in components:
                 kinds.setdefault(kind_of(kind), []).append(centre(name))
-    print(f"check_spares: {len(held)} cells of {', '.join(held_units)} in the standard-cell area "
-          f"held to {args.reach:g} um, {len(channel)} more in SRAM channels, {len(logic)} logic cells in all")
-    def nearest(cells, spots):
-        return numpy.sqrt(((cells[:, None, :] - spots[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+    print(f"check_spares: {len(held)} logic cells held to {args.reach:g} um, {int(channel.sum())} of them "
+          f"in SRAM channels, {len(logic) - len(held)} tree cells left out")
 
     for kind, spots in kinds.items():
         spots = numpy.array(spots)
-        distance = nearest(points, spots)
-        overall = nearest(everything, spots)
+        distance = numpy.sqrt(((points[:, None, :] - spots[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
         worst = int(distance.argmax())
         by_unit = collections.defaultdict(float)
         for name, value in zip(held, distance):
             by_unit[unit[name]] = max(by_unit[unit[name]], float(value))
+        x, y = points[worst]
         report.item(f"reach_{kind}", distance.max() <= args.reach,
-                    f"{len(spots)} spares, farthest held cell {distance.max():.1f} um "
-                    f"({held[worst]}, {unit[held[worst]]}), "
-                    + ", ".join(f"{label} {by_unit[label]:.1f}" for label in held_units)
-                    + (f", channel cells of these units {nearest(channel_points, spots).max():.1f}"
-                       if channel_points is not None else "")
-                    + f", any logic cell {overall.max():.1f} um")
+                    f"{len(spots)} spares, farthest cell {distance.max():.1f} um "
+                    f"({held[worst]}, {unit[held[worst]]}, at {x:.1f} {y:.1f}"
+                    + (", in a channel" if channel[worst] else "") + "), "
+                    + (f"channel cells {distance[channel].max():.1f}, " if channel.any() else "")
+                    + ", ".join(f"{label} {by_unit[label]:.1f}" for label in labels)
+                    + (f", {int((distance > args.reach).sum())} cells beyond the reach"
+                       if distance.max() > args.reach else ""))
 
     print(f"check_spares: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
