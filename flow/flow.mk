@@ -187,7 +187,8 @@ check-floorplan-decap-fault: $(PNR_DIR)/decap_fault.def flow/check_floorplan.tcl
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --plan $(FLOW_REPORTS)/spares.txt --platform $(PLATFORM_DIR) \
     --pitch $(SPARE_PITCH_UM) --origin $(FLOOR_CORE_MARGIN_UM) --reach $(SPARE_REACH_UM) \
     --min-span $(SPARE_MIN_SPAN_UM) --lane $(SPARE_CHANNEL_LANE_UM)
-SPARE_FAULT_GROUP ?= spare_3_1
+SPARE_FAULT_GROUP         ?= spare_3_1
+SPARE_CHANNEL_FAULT_GROUP ?= spare_ch1_3
 
 check-spares: $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v scripts/check_spares.py
 	$(SPARE_CHECK) --def $(PNR_DIR)/placed.def --netlist $(PNR_DIR)/placed.v | tee $(FLOW_REPORTS)/spares_placed.txt
@@ -196,21 +197,29 @@ check-spares-final: $(PNR_DIR)/final.def $(PNR_DIR)/final.v scripts/check_spares
 	$(SPARE_CHECK) --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v | tee $(FLOW_REPORTS)/spares_final.txt
 
 # The check must fail on a copy of the placed layout without one group,
-# its flops taken out of their chain.
-check-spares-fault: $(PNR_DIR)/placed.def flow/spare_fault.tcl scripts/check_spares.py
-	@mkdir -p $(PNR_DIR)/spare-fault
-	CHECK_DEF=$(PNR_DIR)/placed.def SPARE_FAULT_GROUP=$(SPARE_FAULT_GROUP) \
-	FAULT_DEF=$(PNR_DIR)/spare-fault/placed.def FAULT_NETLIST=$(PNR_DIR)/spare-fault/placed.v \
-	    $(OPENROAD) -no_splash -exit flow/spare_fault.tcl > $(PNR_DIR)/spare-fault/fault.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/spare-fault/fault.log; exit 1; }
+# its flops taken out of their chain: a grid group, and a channel group
+# whose channel cells no grid group reaches.
+# $(1) group, $(2) folder
+define spare_fault
+	@mkdir -p $(2)
+	CHECK_DEF=$(PNR_DIR)/placed.def SPARE_FAULT_GROUP=$(1) \
+	FAULT_DEF=$(2)/placed.def FAULT_NETLIST=$(2)/placed.v \
+	    $(OPENROAD) -no_splash -exit flow/spare_fault.tcl > $(2)/fault.log 2>&1 \
+	    || { tail -n 20 $(2)/fault.log; exit 1; }
 	@status=0; \
-	$(SPARE_CHECK) --def $(PNR_DIR)/spare-fault/placed.def --netlist $(PNR_DIR)/spare-fault/placed.v \
-	    > $(PNR_DIR)/spare-fault/check.log || status=$$?; \
-	grep -E '^FAIL' $(PNR_DIR)/spare-fault/check.log || true; \
-	if [ $$status -ne 1 ] || ! grep -q '^FAIL groups .*missing $(SPARE_FAULT_GROUP)_' $(PNR_DIR)/spare-fault/check.log \
-	   || ! grep -q '^FAIL reach_' $(PNR_DIR)/spare-fault/check.log; then \
-	    echo "check-spares did not fail on the layout without $(SPARE_FAULT_GROUP)"; exit 1; fi; \
-	echo "check-spares fails on the layout without $(SPARE_FAULT_GROUP) as it must"
+	$(SPARE_CHECK) --def $(2)/placed.def --netlist $(2)/placed.v > $(2)/check.log || status=$$?; \
+	grep -E '^FAIL' $(2)/check.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL groups .*missing $(1)_' $(2)/check.log \
+	   || ! grep -q '^FAIL reach_' $(2)/check.log; then \
+	    echo "check-spares did not fail on the layout without $(1)"; exit 1; fi; \
+	echo "check-spares fails on the layout without $(1) as it must"
+endef
+
+check-spares-fault: $(PNR_DIR)/placed.def flow/spare_fault.tcl scripts/check_spares.py
+	$(call spare_fault,$(SPARE_FAULT_GROUP),$(PNR_DIR)/spare-fault)
+
+check-spares-channel-fault: $(PNR_DIR)/placed.def flow/spare_fault.tcl scripts/check_spares.py
+	$(call spare_fault,$(SPARE_CHANNEL_FAULT_GROUP),$(PNR_DIR)/spare-channel-fault)
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 QT_QPA_PLATFORM=offscreen \
@@ -222,7 +231,8 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 # ------------------------------------------------------------------
 
 .PHONY: floorplan place check-floorplan check-floorplan-final check-floorplan-fault picture \
-        check-floorplan-decap-fault check-spares check-spares-final check-spares-fault
+        check-floorplan-decap-fault check-spares check-spares-final check-spares-fault \
+        check-spares-channel-fault
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 
