@@ -7,10 +7,10 @@
 Every group of the plan must be present with all its cells, each cell
 fixed where the spare stage put it, inside its tile of the grid or, in
 a channel group, in the rows of an SRAM channel clear of the lanes
-along its pin edges, every input tied low by the group's own tie cell (the flops' scan
-inputs and enables, the gate's clock and test enable, the second flop's
-data input, tied high, and the gate's enable, on that flop, aside), and
-no output driving logic. For every kind of spare it reports the largest
+along its pin edges, every input tied low by the group's own tie cell
+(the flops' scan inputs and enables, the gate's clock and test enable,
+the second flop's data input, tied high, and the gate's enable, on
+that flop, aside), and no output driving logic. For every kind of spare it reports the largest
 distance from a logic cell, in the channels or not, to the nearest
 spare of that kind, and fails beyond the reach. Tree buffers, tie
 cells, decap, fillers and taps are not held. Prints a PASS or FAIL
