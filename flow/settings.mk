@@ -84,12 +84,11 @@ export SPARE_ROWS         = 3
 
 # A channel group keeps the grid group's cells in six rows, about
 # 1.6 um wide, and leaves a 2 um lane, a flop and a buffer, along each
-# SRAM's pin edge. Groups follow the channel cells that the grid leaves
-# out of reach, with a margin for the cells that detailed placement,
-# the tree and repair still move or add.
+# SRAM's pin edge. Groups reach every row of the channel that the grid
+# does not, with a margin for rounding them to rows and sites.
 export SPARE_CHANNEL_ROWS      = 6
 export SPARE_CHANNEL_LANE_UM   = 2.0
-export SPARE_CHANNEL_MARGIN_UM = 2.0
+export SPARE_CHANNEL_MARGIN_UM = 1.0
 
 # ------------------------------------------------------------------
 # Clock tree settings

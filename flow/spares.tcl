@@ -215,8 +215,8 @@ for {set line 0} {$line < $lines} {incr line} {
 # ------------------------------------------------------------------
 
 # Global placement leaves some cells over the SRAMs, and detailed
-# placement moves them into the channels beside. The channel groups
-# follow the places of a trial legalization, after which every cell
+# placement moves them into the channels beside. The pin registers are
+# found where a trial legalization puts them, after which every cell
 # goes back to its global place for the scan stitch.
 set global_places {}
 foreach inst [$block getInsts] {
@@ -225,15 +225,6 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-set legal {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match TIE* [$master getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    lappend legal [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Cells that drive or load a signal pin of an SRAM, the clock aside:
 # the address, write and read registers at the channel's pin edges.
@@ -264,9 +255,9 @@ foreach item $global_places {
     $inst setOrient $orient
 }
 
-# A logic cell is near a group when a spare of every kind lies within
-# reach of it: its distance to the group's centre plus half the group's
-# diagonal, with a margin for detailed placement, repair and the tree.
+# A place is near a group when a spare of every kind lies within reach
+# of it: its distance to the group's centre plus half the group's
+# diagonal, with a margin for the rounding of groups to rows and sites.
 set margin [expr {$::env(SPARE_CHANNEL_MARGIN_UM) * $units}]
 set grid_half [expr {hypot($widest, $group_rows * $row_height) / 2}]
 set grid_centres {}
@@ -322,13 +313,19 @@ foreach channel $channels {
         }
     }
 
-    # Channel cells out of reach of the grid groups, south to north
+    # Both ends of every channel row out of reach of the grid groups,
+    # south to north. Repair and the tree put cells into rows of the
+    # channel that held none at placement, so the groups reach all of it.
+    set ends {}
     set far {}
-    foreach cell $legal {
-        lassign $cell x y
-        if {$x < $channel_low || $x >= $channel_high || $y < $bottom || $y >= $top} {
-            continue
+    foreach row $rows {
+        set y [expr {[lindex $row 0] + $row_height / 2}]
+        foreach x [list [expr {$channel_low + $site_width / 2}] [expr {$channel_high - $site_width / 2}]] {
+            lappend ends [list $x $y]
         }
+    }
+    foreach cell $ends {
+        lassign $cell x y
         set near 0
         foreach centre $grid_centres {
             lassign $centre centre_x centre_y
@@ -343,9 +340,9 @@ foreach channel $channels {
     }
     set far [lsort -integer -index 1 $far]
 
-    # The southmost cell left sets the next group, as far north as
-    # reaches it from the lanes' edge. A group on taken rows moves south,
-    # which keeps that cell within reach.
+    # The southmost place left sets the next group, as far north as
+    # reaches it. A group on taken rows moves south, which keeps that
+    # place within reach.
     set span_y [expr {sqrt(max(0.0, $cover * $cover - pow(($channel_high - $channel_low) / 2.0, 2)))}]
     set k 0
     while {[llength $far]} {
@@ -356,7 +353,7 @@ foreach channel $channels {
             incr first -1
         }
         if {$first < 0 || $bottom + ($first + $channel_group_rows / 2.0) * $row_height < $south - $span_y} {
-            error [format "spares: no free rows for a group by the cell at %.3f %.3f um" \
+            error [format "spares: no free rows for a group by the place at %.3f %.3f um" \
                        [expr {double([lindex $far 0 0]) / $units}] [expr {double($south) / $units}]]
         }
 
