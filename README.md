@@ -222,7 +222,8 @@ planted fault; and last the power breakdown's own test, the check that
 each grade's power measurement is release 1.2's, with its planted faults,
 and the check of both placed layouts against release 1.2's die, pins and
 macro places. The spare check runs on both grades' placed layouts, and is
-seen to fail on a copy of the 904 ps layout without one group.
+seen to fail on a copy of the 904 ps layout without one grid group, and
+on another without one SRAM channel group.
 
 `make signoff` rebuilds the 904 ps grade's layout to GDS from the committed
 files, checks that the power measurement is release 1.2's, runs the whole
