@@ -185,12 +185,13 @@ check fails on it. The table below lists them.
        cell removed (``check-floorplan-decap-fault``)
    * - ``check-spares``
      - every spare group of the spare stage's plan present, fixed in its
-       tile, tied and unused, and for each kind of spare the largest
-       distance from a cell of the lanes, lane sum, DFT, sorter and scaler
-       outside the SRAM channels, at most 16 um (placed layout in CI,
-       final layout at sign-off)
-     - group ``spare_3_1`` removed and its chain closed around it
-       (``check-spares-fault``)
+       tile or in its SRAM channel clear of the pin lanes, tied and
+       unused, and for each kind of spare the largest distance from any
+       logic cell, SRAM channels included, at most 16 um (placed layout
+       in CI, final layout at sign-off)
+     - grid group ``spare_3_1`` removed and its chain closed around it
+       (``check-spares-fault``); channel group ``spare_ch1_0`` removed
+       the same way (``check-spares-channel-fault``)
    * - ``check-vt``
      - SLVT at most 32% and RVT at least 30% of cells, and leakage at TT,
        before and after recovery
