@@ -993,9 +993,9 @@ origin, 1.08 um inside the die. They are placed after global placement and
 before the scan chains are stitched. A tile gets one group where at least
 20 logic cells lie within 16 um of its centre, and the group is placed at
 that centre, or moved along its row segment where the centre lies near the
-segment's end. Rows narrower than 10 um are SRAM channels and get no
-group, and neither do the SRAMs or the notch. The table below gives the
-cells of one group, all in RVT.
+segment's end. Rows narrower than 10 um are SRAM channels, which take
+groups of their own (below), and the SRAMs and the notch get none. The
+table below gives the cells of one group, all in RVT.
 
 .. list-table::
    :header-rows: 1
@@ -1038,6 +1038,25 @@ an inverter. The hold buffers are there because a metal-only change can add
 no cell, and a new short path must take its hold delay from the group. A
 group of 18 cells stands in three rows and is about 3 um wide.
 
+From release 1.5 the SRAM channels carry groups too, named
+``spare_ch<N>_<k>``: channel ``N`` counts from 0 at the west weight channel
+to 3 at the grid pair's, and ``k`` from 0 at the channel's south end. A
+channel group holds the same 18 cells, wired as a grid group, in six rows
+about 1.6 um wide. It stands in the channel's middle sites and leaves a
+lane of 2 um, room for a flop and a buffer, along each SRAM's pin edge,
+where the address, write and read registers stand. A pin register that
+detailed placement would put between the lanes keeps its row and the
+rows beside it free of a group; global placement leaves some of these
+registers over the SRAMs, so the spare stage finds them in a trial
+legalization and then puts every cell back. The groups reach every row
+of the channel that no grid group reaches, not only the rows that hold
+cells at placement, because repair and the tree later put cells into
+empty rows of a channel. From the southmost place left, each group is
+placed as far north as still reaches it, with 1 um kept for rounding to
+rows and sites. Each weight channel takes three or four groups and the
+grid pair's channel two, and every site of every channel lies within
+14.5 um of a spare of each kind.
+
 The group's tie-low cell holds every input of the combinational cells and
 the first flop's data input low. The combinational cells' outputs are left
 open, and each flop's output drives the next scan input of its chain. All
@@ -1061,40 +1080,43 @@ input to the new logic.
 
 The spare check (``make check-spares`` on the placed layout in CI, ``make
 check-spares-final`` on the final layout at sign-off) holds every group
-present, fixed in its tile, tied and unused. For each kind of spare it
-also gives the largest distance from a cell of the lanes, lane sum, DFT,
-sorter or scaler to the nearest spare of that kind, and fails beyond
-16 um, which is the half diagonal of the 20 um grid (14.1 um) and half a
-group's width. Cells of these units that the placer put in an SRAM channel
-are reported apart and not held to that bound, because the channels get no
-group. ``make check-spares-fault`` removes group ``spare_3_1`` from a copy
-of the placed layout, with its flops taken out of their chain, and passes
-only if the check then fails. The table below gives the spares of each
-grade, with utilization over the L as the floorplan check reports it,
-with and without the spares. Decap and fillers are not counted in either.
+present, fixed in its tile or in its channel's rows clear of the lanes,
+tied and unused. For each kind of spare it also gives the largest
+distance from any logic cell, in a channel or not, to the nearest spare
+of that kind, and fails beyond 16 um, which is the half diagonal of the
+20 um grid (14.1 um) and half a group's width. Clock tree buffers, tie
+cells, decap, fillers and taps are not held. ``make check-spares-fault``
+removes grid group ``spare_3_1`` from a copy of the placed layout, with
+its flops taken out of their chain, and ``make
+check-spares-channel-fault`` removes channel group ``spare_ch1_0``, at
+the south end of the middle weight channel among its densest cells;
+each passes only if the check then fails. The table below gives the
+spares of each grade on the routed layout, with utilization over the L
+as the floorplan check reports it, with and without the spares. Decap
+and fillers are not counted in either.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 12 12 16 16 28
 
    * - Grade
-     - Groups
+     - Groups, grid and channel
      - Cells
      - Utilization with spares
      - Utilization without spares
      - Farthest held cell from a spare
    * - ``fhtx``
-     - 28
-     - 504
-     - 54.38%
-     - 54.11%
-     - 15.2 um (clock gates)
+     - 28 and 12
+     - 720
+     - 54.55%
+     - 54.17%
+     - 15.2 um (clock gates), 13.9 um in a channel
    * - ``fhtx_1229``
-     - 27
-     - 486
-     - 55.08%
-     - 54.82%
-     - 15.3 um (clock gates)
+     - 27 and 12
+     - 702
+     - 55.21%
+     - 54.84%
+     - 14.8 um (clock gates), 14.1 um in a channel
 
 15.2 Decap
 ----------
