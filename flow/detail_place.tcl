@@ -18,6 +18,21 @@ buffer_ports
 # the stitched chains get their buffers here too.
 estimate_parasitics -placement
 repair_design
+
+# buffer_ports skips scan_en, and repair can leave flops and gates on the
+# port net itself, such as a spare group's gate. These move behind a
+# buffer of their own, because sign-off fails a port that meets logic.
+set port_loads {}
+foreach pin [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] {
+    if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend port_loads $pin
+    }
+}
+if {[llength $port_loads]} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port_loads \
+        -buffer_name scan_en_port -net_name scan_en_port
+    puts "detail_place: [llength $port_loads] loads of scan_en moved behind a buffer"
+}
 global_connect
 
 # ------------------------------------------------------------------
