@@ -147,10 +147,40 @@ proc restore_paths {} {
 }
 
 # A swap slows its own cell, which only helps hold, but a register of
-# another Vt loads its clock leaf differently, and a cell of another Vt
+# another Vt loads its clock net differently, and a cell of another Vt
 # loads its input net differently. Where hold ends under its floor, the
-# swapped cells on the leaves of both registers and on the path's nets
-# go back.
+# swapped cells on the path's nets and on every clock net from the root
+# to either register go back. A gated branch's head can drive flops and
+# leaf buffers at once, so the nets above a leaf count too.
+proc clock_nets_above {pin} {
+    set nets {}
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne "" && [get_full_name $net] ni [lmap item $nets { get_full_name $item }]} {
+        lappend nets $net
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set net ""
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {[sta::is_clock $input]} {
+                set net [get_nets -quiet -of_objects $input]
+            }
+        }
+    }
+    return $nets
+}
+
+# A port's budget counts from the clock pin of the register nearest the
+# mean arrival, which the SDC names as the ports' reference pin. A swap
+# on that register's clock nets moves every port path.
+proc port_reference_nets {} {
+    if {![info exists ::outside] || [set at [lsearch -exact $::outside -reference_pin]] < 0} {
+        return {}
+    }
+    clock_nets_above [lindex $::outside [expr {$at + 1}]]
+}
+
 proc restore_hold {} {
     set restored 0
     foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$::hold_floor - 0.001}] \
@@ -159,11 +189,12 @@ proc restore_hold {} {
         set nets {}
         foreach end [list [lindex $pins 0] [lindex $pins end]] {
             if {[$end is_top_level_port]} {
+                lappend nets {*}[port_reference_nets]
                 continue
             }
             foreach pin [get_pins -quiet -of_objects [get_cells [get_full_name [$end instance]]] -filter "direction == input"] {
                 if {[sta::is_clock $pin]} {
-                    lappend nets [get_nets -of_objects $pin]
+                    lappend nets {*}[clock_nets_above $pin]
                 }
             }
         }
