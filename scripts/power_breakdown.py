@@ -99,6 +99,7 @@ KINDS = [
     ("repair buffers",        "load_slew*",             "8_detail_place repair_design (10_repair at 1229)"),
     ("remapped logic",        "remap*",                 "10_repair repair_timing, rebuilt cones"),
     ("port buffers",          "input*, output*",        "8_detail_place buffer_ports"),
+    ("port buffers",          "scan_en_port*",          "8_detail_place, loads left on the scan_en port"),
     ("tie cells",             "TIE*",                   "synthesis; 8_detail_place repair_design"),
     ("spare cells",           "spare_*",                "6_spares, tied and unused"),
     ("logic",                 "_N_",                    "synthesis"),
@@ -110,6 +111,7 @@ KIND_PREFIXES = [
     (re.compile(r"^load_slew\d+$"),       "load_slew*"),
     (re.compile(r"^remap\d+$"),           "remap*"),
     (re.compile(r"^(input|output)\d+$"),  "input*, output*"),
+    (re.compile(r"^scan_en_port\d+$"),    "scan_en_port*"),
     (re.compile(r"^_\d+_$"),              "_N_"),
 ]
 
