@@ -153,9 +153,10 @@ export FILL_MASTERS         = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
 # The routed database is repaired only where a scene misses these
 # slacks on extracted wires. Hold inside a block reads 4 to 6 ps worse
 # in the flat timing of a top than alone, and sign-off must keep 9 ps.
-# It read hold up to 1.2 ps under the flow, so hold is repaired to 11.
+# It read hold up to 2.2 ps under the flow, at an SRAM address pin at
+# 813.8 ps, so hold is repaired to 12.5.
 export ECO_SETUP_TARGET_PS = 0
-export ECO_HOLD_TARGET_PS  = 11
+export ECO_HOLD_TARGET_PS  = 12.5
 
 # ------------------------------------------------------------------
 # Vt recovery settings
@@ -166,9 +167,9 @@ export ECO_HOLD_TARGET_PS  = 11
 # swap is judged on its own paths with a further local margin, and a
 # cell is tried only if its slack exceeds the local floor by the guard.
 # Hold keeps the ECO's target and a picosecond more, because sign-off
-# read hold up to 1.2 ps under the flow on the recovered layout.
+# read hold up to 2.2 ps under the flow on the recovered layout.
 export VT_SETUP_KEEP_PS   = 15
-export VT_HOLD_KEEP_PS    = 12
+export VT_HOLD_KEEP_PS    = 13.5
 export VT_LOCAL_MARGIN_PS = 5
 export VT_GUARD_PS        = 5
 export VT_SLVT_MAX_PCT    = 32

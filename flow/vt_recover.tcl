@@ -27,11 +27,13 @@ close_figures
 set setup_floor [expr {min($::env(VT_SETUP_KEEP_PS), [worst_slack -max])}]
 set hold_floor  [expr {min($::env(VT_HOLD_KEEP_PS),  [worst_slack -min])}]
 set faults_before [limit_faults]
-puts [format "vt_recover: setup kept above %.1f ps, hold above %.1f ps, %d limit faults now" \
+puts [format "vt_recover: setup kept above %.4f ps, hold above %.4f ps, %d limit faults now" \
           $setup_floor $hold_floor $faults_before]
 
+# Floors taken from the layout itself are met within 0.01 ps, the
+# timer's rounding when it times the same path again.
 proc timing_holds {} {
-    expr {[worst_slack -max] >= $::setup_floor && [worst_slack -min] >= $::hold_floor
+    expr {[worst_slack -max] >= $::setup_floor - 0.01 && [worst_slack -min] >= $::hold_floor - 0.01
           && [limit_faults] <= $::faults_before}
 }
 
@@ -249,10 +251,37 @@ proc restore_limits {} {
     return $restored
 }
 
+# A swapped cell beside a late path loads one of its nets differently.
+# When no swap on the late paths is left, the swapped loads of their nets
+# go back as well.
+proc restore_side_loads {} {
+    set restored 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::setup_floor \
+                          -group_path_count 100 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+                set name [get_full_name [$load instance]]
+                if {[dict exists $::swapped $name]} {
+                    replace_cell [get_cells $name] [get_lib_cells */[dict get $::swapped $name]]
+                    dict unset ::swapped $name
+                    incr restored
+                }
+            }
+        }
+    }
+    return $restored
+}
+
 while {![timing_holds]} {
     set restored [expr {[restore_paths] + [restore_limits] + [restore_hold]}]
-    puts "vt_recover: $restored cells restored on paths under the floor"
     if {!$restored} {
+        set restored [restore_side_loads]
+    }
+    puts [format "vt_recover: %d cells restored on paths under the floor, setup %.4f ps, hold %.4f ps" \
+              $restored [worst_slack -max] [worst_slack -min]]
+    if {!$restored} {
+        report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+            -fields {fanout capacitance slew} -digits 1 > $reports/15_vt_recover_failed_setup.rpt
         report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
             -fields {fanout capacitance slew} -digits 1 > $reports/15_vt_recover_failed.rpt
         error [format "vt_recover: setup %.1f ps, hold %.1f ps and %d limit faults against %.1f, %.1f and %d, with no swap to take back" \
