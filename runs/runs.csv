@@ -50,3 +50,11 @@ spare-03,signoff,24650,216.3x144.2,0.62,C,21.8,0.0,8.9,0,0,4250.2,54.38,spare_01
 spare-03-1229,signoff-timing,26316,216.3x144.2,0.62,C,19.6,0.0,8.8,0,0,,,spare_01.rst
 signoff-15,signoff,24650,216.3x144.2,0.62,C,21.1,0.0,9.4,0,0,4252.7,54.38,signoff_15.rst
 signoff-15-1229,signoff,26316,216.3x144.2,0.62,C,19.6,0.0,9.7,0,0,4427.1,55.08,signoff_15.rst
+tree-01-J60,signoff-power,24650,216.3x144.2,0.62,C,21.6,0.0,9.9,0,0,,,tree_01.rst
+tree-01-J60-1229,signoff-power,26316,216.3x144.2,0.62,C,20.2,0.0,10.1,0,0,,,tree_01.rst
+seeds-01-fhtx-s2,signoff-power,24822,216.3x144.2,0.62,C,22.7,0.0,10.1,0,0,,,seeds_01.rst
+seeds-01-fhtx-s3,signoff-power,24822,216.3x144.2,0.62,C,21.9,0.0,10.0,0,0,,,seeds_01.rst
+seeds-01-1229-s2,signoff-power,25715,216.3x144.2,0.62,C,18.7,0.0,9.9,0,0,,,seeds_01.rst
+seeds-01-1229-s3,signoff-power,25715,216.3x144.2,0.62,C,20.3,0.0,8.6,0,0,,,seeds_01.rst
+signoff-16,signoff,24822,216.3x144.2,0.62,C,19.8,0.0,11.2,0,0,4305.3,54.59,signoff_16.rst
+signoff-16-1229,signoff,25715,216.3x144.2,0.62,C,20.1,0.0,10.5,0,0,4392.9,54.95,signoff_16.rst

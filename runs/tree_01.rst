@@ -166,13 +166,41 @@ the clock group. That figure ran 0.10 mW above sign-off's on release
      - 0, 1
      - 14.7, 15.2
      - 1.79
+   * - T1
+     - as J60, x12 root
+     - 315
+     - 289
+     - 14.2, 36
+     - 1, 0
+     - 17.7, 18.8
+     - 1.80
+   * - T2
+     - as J60, trunk x4 to x8, x12 root
+     - 285
+     - 286
+     - 14.3, 36
+     - 0, 0
+     - 25.3, 15.3
+     - 1.64
+   * - T3
+     - as J60, trunk x4 to x8, x16 root
+     - 306
+     - 289
+     - 14.2, 35
+     - 0, 1
+     - 28.2, 28.4
+     - 1.66
 
-Small clusters at the libraries' slew (B, D) raised the leaf drivers by
+T1 to T3 came after the whole builds of section 3. Small clusters at
+the libraries' slew (B, D) raised the leaf drivers by
 half or more, and a fixed leaf size (B) over-drove most of them. The slew aim moved the
 estimate most (A to F50). With leaves bounded to x4 to x8, a bound of
 40 sinks within 30 um (J60) held no x12 at a leaf and matched the best
 estimate, and a slew of 70 ps (K70, S70) gained nothing over 60 ps while
-its skew grew. Leaving out the x4 (S60x) cost 0.08 mW. The one x16 at a leaf
+its skew grew. Leaving out the x4 (S60x) cost 0.08 mW. In the trunk, an x12 root alone
+(T1) changed nothing that the spread does not cover, while a trunk of x4
+to x8 under an x12 root (T2) came to 1.64 mW, with its skew at SS within
+the bound. The one x16 at a leaf
 in J60 is the root buffer that the builder puts behind a clock gate
 (``clkbuf_0__04879_``), which there drives the gate's 26 flops itself.
 
@@ -226,6 +254,15 @@ RTL and spares. The table below gives the figures against run signoff-15.
      - +18.3, +10.1
      - +21.1, +9.4; +19.6, +9.7
 
-The clock network fell by 0.23 and 0.37 mW, and every leaf driver was an
+The clock network fell by 0.23 and 0.37 mW, and every leaf buffer was an
 x4 or x6 at 813.8 ps. Setup and hold held the flow's margins, so J60 was
-kept.
+kept (commit dbb2e4d).
+
+The whole sign-off of the 904 ps grade at commit 1997cda, with the
+channel spares and the lane sum's RTL change, then failed on two items. The standard cells came to 13.030 mW against the goal of
+12.98, with the clock network at 1.751 mW (tree buffers 1.535, RTL clock gates
+0.201), and ``scan_en`` met a spare group's gate with no buffer between
+(fixed in commit 6731b55). A second seed of the same commit gave
+13.033 mW, with the clock network at 1.620 mW and the combinational cells
+at 7.721 mW against the first build's 7.612. The trunk was then bounded as in T2
+(commit da135b4), and the spread of both trees is in run seeds-01.
