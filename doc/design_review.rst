@@ -809,3 +809,92 @@ the plan, each with the run that covers it.
        them, as sign-off does.
      - both grades' sign-off with the hold goal (run signoff-15)
      - closed: sign-off reads hold at +9.4 and +9.7 ps at FF (run signoff-15)
+
+10. Clock tree review
+=====================
+
+The plan for release 1.5, a clock tree planned from its sinks and spare
+reach over the SRAM channels (architecture plan, section 12), was read
+against the requirements, the flow's tree, spare and repair scripts, the
+router's description of its tree builder and repair, and the run records
+of release 1.4. The table below gives the faults found and fixed in the
+plan, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 24 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - T1
+     - Release 1.4's spare check already read 15.2 and 15.3 um at the
+       clock gates, and the 20 um grid's geometry gives about 15.6 um,
+       so a 15 um reach over every logic cell cannot be met. Channel
+       groups placed only where held logic lies would also miss the
+       weight-fetch registers and tree buffers at the north ends of the
+       weight channels, about 90 um from a group.
+     - high
+     - The bound stays 16 um. Channel groups are placed along each
+       channel so that every row of it lies within reach, three or four
+       along each weight channel and two in the grid pair's channel, and
+       the check holds every logic cell, channels included.
+     - the spare check on both grades' placed and final layouts with
+       channel cells held, and ``make check-spares-channel-fault``,
+       which removes group ``spare_ch1_0``
+     - closed: every logic cell within 14.8 and 14.8 um of a spare of
+       each kind, 14.0 and 14.0 um in the channels, and the check fails
+       without ``spare_ch1_0`` in both grades (run signoff-16, CI)
+   * - T2
+     - The 1.647 mW clock target is itself one build, and builds of one
+       design moved the tree alone by up to 0.19 mW. Even a tree at that
+       figure would leave the 904 ps grade's standard cells at 12.904 mW,
+       so one build cannot show that a goal is met with margin.
+     - high
+     - Release 1.4's tree and the new one are each built over three
+       placement seeds per grade through the ECO stage, and every build's
+       standard-cell and clock-network power is recorded. The goals are
+       release 1.3's bounds less 0.19 mW, 12.98 and 15.07 mW.
+     - run seeds-01, and both grades' sign-off with the goals (run
+       signoff-16)
+     - closed: standard cells 12.898 and 14.695 mW in sign-off, within the
+       goals, and the seeds' spread is recorded (runs seeds-01 and
+       signoff-16)
+   * - T3
+     - The router's setup repair also changes the clock tree on a miss
+       under 4% of the period, and it runs after the tree in the repair,
+       global-route and ECO stages. Leaf sizes bounded at the builder
+       need not reach sign-off.
+     - medium
+     - The tree is reported after the builder and on the final netlist,
+       and the source of the large buffers is found first.
+     - the tree reports of both grades at both points (runs tree-01 and
+       signoff-16)
+     - closed: in release 1.4 and 1.5 repair after the tree added,
+       removed and resized no tree cell, and the x12 buffers came from the
+       builder's leaves (run tree-01, tree reports of run signoff-16)
+   * - T4
+     - A spare gate made a leaf would put its two flops about 28 ps late
+       at SS and 14 ps at FF, which costs hold on the scan link into each
+       spare flop, the binding hold path at +9.4 ps, and setup to a spare
+       flop that a later ECO takes.
+     - medium
+     - The builder balances through every gate, the spare gates
+       included, and no gate is made a leaf.
+     - the tree report's arrival at the spare flops against the mean,
+       and both grades' hold goal (run signoff-16)
+     - closed: the spare flops arrive within -12.1 to +9.0 ps of the
+       register mean at 904 ps and -12.1 to +6.4 ps at 813.8 ps, and hold at FF is
+       +11.2 and +10.5 ps in sign-off (run signoff-16)
+   * - T5
+     - The hold cells that a tighter skew bound might save are worth about
+       0.05 mW, while a larger miss after the tree cost spare-01 0.40 mW
+       at 813.8 ps, more than the cut that the 15.07 mW goal needs.
+     - medium
+     - The bound stays 30 ps, and a tighter bound would be judged only by
+       the standard cells' total after the ECO stage.
+     - none, because no tighter bound was tried
+     - closed without a run: the bound is 30 ps in both grades

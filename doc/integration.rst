@@ -32,17 +32,20 @@ sign-off, build folder and views.
      - ``build/fhtx_1229/views``, files ``fhtx_1229*``
      - first in 1.2, new layout in 1.3
 
-These notes describe release 1.4, whose figures come from run
-signoff-15, a clean checkout of commit 6cadf8e with an empty build
-folder, unless a section names run signoff-13 of release 1.3. Release 1.4
-adds spare cells and decap to both grades' base layers (section 11) and
-keeps release 1.3's clock gates, which lowered the power (sections 4 and
-5.2), and release 1.2's outline, pins, macro places, periods, latency and
-pipeline schedule. ``make
-check-release-layout`` holds each grade's LEF and final DEF to release
-1.2's, and ``make check-measurement`` holds the settings behind the power
-figure (workload, mode, corner, SRAM views, parasitics and bench runs) to
-release 1.2's, so that the power of the two releases compares.
+These notes describe release 1.5, whose figures come from run signoff-16,
+a clean checkout of commit c231e7e with an empty build folder, unless a
+section names another run. Release 1.5 plans the clock tree from its sinks
+(section 5.1), adds spare groups in the SRAM channels (sections 11 and
+12), simplifies the enable of the lane sum's carry register without
+changing its function, and moves the loads left on the ``scan_en`` port
+behind a buffer. It keeps release 1.4's spare cells and decap in both
+grades' base layers, release 1.3's clock gates, which lowered the power
+(sections 4 and 5.2), and release 1.2's outline, pins, macro places,
+periods, latency and pipeline schedule. ``make check-release-layout``
+holds each grade's LEF and final DEF to release 1.2's, and ``make
+check-measurement`` holds the settings behind the power figure (workload,
+mode, corner, SRAM views, parasitics and bench runs) to release 1.2's, so
+that the power of the releases compares.
 
 Timing inside the block is flat: every register, clock gate and SRAM pin
 is timed in one netlist with the block's own parasitics, so the block has
@@ -179,22 +182,25 @@ abstract leaves a strip open.
 4. Supply and power
 ===================
 
-VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to M7
-straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-15 measured, at
-the workload and fed at the M9 straps as ideal sources, 0.50% on VDD and
+VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to
+M7 straps, an M8 and M9 mesh), and the top joins them from above. The
+requirements allow 3% of static drop per rail. Run signoff-16 measured, at
+the workload and fed at the M9 straps as ideal sources, 0.53% on VDD and
 0.60% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
-for each 256x32, and 0.78% and 0.67% in the 1228.8 MHz grade,
-with the SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is
-the block's own drop: in a hierarchy the drops of the levels add, so the
-top must hold its own share of the supply budget outside this figure.
+for each 256x32, and 0.54% and 0.66% in the 1228.8 MHz grade, with the
+SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is the block's own drop. In a hierarchy the drops of
+the levels add, so the top must hold its own share of the supply budget
+outside this figure.
 
 The table below gives the block's power on the testbench's workload at TT
 in mode ``func`` (sign-off's ``power_mw``), split into the SRAMs and the
 standard cells, for release 1.2 (run signoff-12), release 1.3 (run
-signoff-13) and release 1.4 (run signoff-15). The SRAMs' column holds the power per SRAM given above for
-the IR drop (40.0 and 44.48 mW in all), which sign-off adds to their views
-and no clock gate changes.
+signoff-13), release 1.4 (run signoff-15) and release 1.5 (run
+signoff-16). The SRAMs' column holds the power per SRAM
+given above for the IR drop (40.0 and 44.48 mW in all), which sign-off
+adds to their views and no clock gate changes. Release 1.5's sign-off
+holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
+813.8 ps, besides release 1.3's goals.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +226,11 @@ and no clock gate changes.
      - 67.742
      - 54.580
      - 13.162
+   * - ``fhtx``
+     - 1.5
+     - 67.478
+     - 54.580
+     - 12.898
    * - ``fhtx_1229``
      - 1.2
      - 88.073
@@ -235,6 +246,11 @@ and no clock gate changes.
      - 75.721
      - 60.563
      - 15.159
+   * - ``fhtx_1229``
+     - 1.5
+     - 75.258
+     - 60.563
+     - 14.695
 
 Most of the saving is the SRAMs' clock energy (section 5.2). It rests on
 the SRAMs' timing views, which charge 1.345 pJ on every clock edge,
@@ -252,9 +268,61 @@ block's tree is built from the south-edge pin.
 5.1 Tree
 --------
 
-The table below gives the tree's arrival at the 4,034 register and 8 SRAM
-clock pins of each grade's routed layout in run signoff-13, which the
-timing views carry as the clock pin's latency.
+From release 1.5 the tree is planned from its sinks. The sinks are
+clustered into leaves of at most 40 clock pins within 30 um, each driven
+by an x4, x6 or x8 LVT buffer and aimed at 60 ps of slew at SS. The trunk
+above them is made of x4 to x8 LVT buffers under an x12 root, and an x12
+heads each gated branch. The tree is built with a skew bound of 30 ps, and
+every gate's branch, the spare groups' gates included, is balanced against
+the rest of the tree. The table below gives the tree's buffers by size on
+the recovered layout of each grade in run signoff-16, at the leaves,
+which drive clock pins, and in the trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Grade
+     - Place
+     - x4
+     - x6
+     - x8
+     - x12
+   * - ``fhtx``
+     - leaves
+     - 147
+     - 102
+     - 0
+     - 2
+   * - ``fhtx``
+     - trunk
+     - 13
+     - 24
+     - 4
+     - 21
+   * - ``fhtx_1229``
+     - leaves
+     - 11
+     - 228
+     - 0
+     - 1
+   * - ``fhtx_1229``
+     - trunk
+     - 4
+     - 22
+     - 9
+     - 18
+
+The x12 buffers at the leaves head gated branches and drive their clock
+pins themselves. The tree passes through 84 clock gates, the spare
+groups' gates included. Sign-off at TT gives the clock network, gates
+and tree, 1.601 mW of the standard cells' 12.898 mW at 904 ps and
+1.830 mW of 14.695 mW at 813.8 ps.
+
+The table below gives the tree's arrival at the register and SRAM clock
+pins of each grade's routed layout, which the timing views carry as the
+clock pin's latency, from run signoff-16 over 4,114 register and 8 SRAM
+clock pins in each grade.
 
 .. list-table::
    :header-rows: 1
@@ -268,39 +336,38 @@ timing views carry as the clock pin's latency.
      - Skew (ps)
    * - ``fhtx``
      - SS
-     - 177.3
-     - 196.2
-     - 185.0
-     - 18.9
+     - 189.6
+     - 216.2
+     - 203.1
+     - 26.5
    * - ``fhtx``
      - FF
-     - 103.6
-     - 119.5
-     - 111.5
-     - 15.8
+     - 105.1
+     - 128.6
+     - 117.3
+     - 23.4
    * - ``fhtx_1229``
      - SS
-     - 174.6
-     - 190.0
-     - 181.8
-     - 15.4
+     - 203.7
+     - 222.5
+     - 215.9
+     - 18.7
    * - ``fhtx_1229``
      - FF
-     - 103.4
-     - 118.0
-     - 109.6
-     - 14.6
+     - 115.1
+     - 129.8
+     - 124.8
+     - 14.7
 
 The port registers are clocked from the same tree as the rest, within
-8.7 ps (``fhtx``) and 5.2 ps (``fhtx_1229``) of the mean at SS. The
-table below gives the worst setup path of each port group at SS in each
-grade, from the flow's own timing of the recovered layout, with the clock
-arrival at its register: the ``lm_ready`` flop, a flop of the output's
-head or first skid entry, the input register's bank flop, and a flop that
-samples ``rst_n`` (a reset tree branch in ``fhtx``, ``fh_valid`` in
-``fhtx_1229``). Because the budgets count from the mean arrival (section 6),
-an output's slack does not lose the tree's insertion delay, and no port
-register needed an earlier tap.
+13.1 ps of the mean at SS in the 904 ps grade and 6.5 ps in the 1228.8 MHz
+grade (run signoff-16). The table below gives the worst setup path of each
+port group at SS in each grade, from the flow's own timing of the
+recovered layout in run signoff-16, with the clock arrival at its
+register. Because
+the budgets count from the mean arrival (section 6), an output's slack
+does not lose the tree's insertion delay, and no port register needed an
+earlier tap.
 
 .. list-table::
    :header-rows: 1
@@ -312,30 +379,30 @@ register needed an earlier tap.
      - ``fhtx_1229`` slack (ps)
      - ``fhtx_1229`` clock (ps)
    * - ``lm_ready``
-     - +82.7
-     - 188.1
-     - +20.7
-     - 184.3
+     - +35.2
+     - 207.6
+     - +29.4
+     - 214.4
    * - ``fh_*`` outputs
-     - +332.3
-     - 188.0
-     - +221.7
-     - 180.1
+     - +324.6
+     - 202.6
+     - +222.6
+     - 213.1
    * - ``lm_*`` inputs
-     - +41.1
-     - 192.6
-     - +21.9
-     - 184.1
+     - +48.9
+     - 206.9
+     - +23.3
+     - 214.7
    * - ``fh_ready``
-     - +13.0
-     - 187.6
-     - +21.4
-     - 179.6
+     - +22.4
+     - 203.1
+     - +20.7
+     - 212.8
    * - ``rst_n``
-     - +60.7
-     - 177.6
-     - +22.8
-     - 178.5
+     - +95.7
+     - 191.3
+     - +36.5
+     - 210.0
 
 5.2 SRAM clock gates
 --------------------
@@ -372,10 +439,10 @@ clocked in every cycle. The table below gives the gates.
 The tree balances the SRAM clock pins through their gates together with
 the registers, and the own clock check (``make check-clock``) holds every
 SRAM clock pin within 5% of the period of the register mean at SS and FF
-(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-13 the SRAM pins
-arrived from 183.4 to 196.2 ps at SS and from 111.3 to 119.5 ps at FF in
-the 904 ps grade, and from 186.0 to 190.0 ps at SS and from 112.2 to
-118.0 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
+(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-16 the SRAM pins
+arrived from 198.2 to 214.6 ps at SS and from 113.6 to 124.4 ps at FF in
+the 904 ps grade, and from 205.9 to 222.5 ps at SS and from 118.6 to
+128.4 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
 and ``clk`` stays its only clock pin.
 
 5.3 Reset
@@ -436,7 +503,7 @@ Every input is driven by a BUFx2 in RVT and every output drives 4 fF. In
 7. Scan
 =======
 
-Every flop is a scan flop, in 16 chains of 255 or 256 flops from
+Every flop is a scan flop, in 16 chains of 256 or 257 flops from
 ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` on every scan enable and
 clock gate. The chains hold the spare flops too, whose clock gate opens in
 ``shift`` only. The scan flop has only an inverted output, so data is inverted
@@ -518,12 +585,13 @@ arc, about 340 to 350 ps, moves the arrival by 15.6 to 17.5 ps.
      - 187.4
      - 152.0
 
-The view's clock-to-output arcs hold no on-chip variation of their own, and
-its setup and hold arcs already hold the block's (cell checks take no
-derate). With these derates the view matches the routed block (section 10);
-left underated, the fast view's clock-to-output read 11.9 ps early on the
-latest arrival and 11.6 ps late on the earliest (run views-01,
-runs/views_11.rst), which a top would read as hold margin it does not have.
+The view's clock-to-output arcs hold no on-chip variation of their own,
+and its setup and hold arcs already hold the block's (cell checks take no
+derate). With these derates the view matches the routed block (section
+10); left underated, the fast view's clock-to-output read 11.9 ps early on
+the latest arrival and 11.6 ps late on the earliest (run views-01, in Runs
+views-01 and views-02: timing views against the block, section 1), which a
+top would read as hold margin it does not have.
 
 The SRAM macros have a typical timing view only, read at every corner and
 derated by 10% each way, so every figure that rests on them is an estimate.
@@ -535,8 +603,9 @@ The views carry the block's leakage at each corner, SRAMs included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, for each grade, from run signoff-15. The SRAMs
-add 1,031.2 uW by their typical view in both grades.
+before and after recovery, for each grade, from run signoff-16. The SRAMs
+add 1,031.2 uW by their typical view
+in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -550,28 +619,28 @@ add 1,031.2 uW by their typical view in both grades.
      - Cell leakage
    * - ``fhtx``
      - before recovery
-     - 3,417 (12.33%)
-     - 9,493 (34.25%)
-     - 14,805 (53.42%)
-     - 45.4 uW
+     - 3,668 (12.87%)
+     - 9,616 (33.75%)
+     - 15,206 (53.37%)
+     - 47.9 uW
    * - ``fhtx``
      - after recovery
-     - 1,142 (4.12%)
-     - 7,134 (25.74%)
-     - 19,439 (70.14%)
-     - 23.1 uW
+     - 1,032 (3.62%)
+     - 6,974 (24.48%)
+     - 20,484 (71.90%)
+     - 22.1 uW
    * - ``fhtx_1229``
      - before recovery
-     - 5,358 (18.06%)
-     - 10,460 (35.25%)
-     - 13,856 (46.69%)
-     - 63.0 uW
+     - 9,171 (31.33%)
+     - 7,011 (23.95%)
+     - 13,086 (44.71%)
+     - 89.5 uW
    * - ``fhtx_1229``
      - after recovery
-     - 2,051 (6.91%)
-     - 9,059 (30.53%)
-     - 18,564 (62.56%)
-     - 35.1 uW
+     - 2,248 (7.68%)
+     - 8,812 (30.11%)
+     - 18,208 (62.21%)
+     - 34.1 uW
 
 10. Timing views against the routed block
 =========================================
@@ -611,16 +680,17 @@ larger. Setup and the latest arrival are read at the latest slews, hold and
 the earliest at the earliest.
 
 Only the slew axes span their cells. There the top and the block see
-different points, since the top's driver sees the view's pin capacitance and
-not the port's wires, and the view's own entries differ from the block by a
-few tenths of a ps even with the same slews on both sides (run views-03,
-runs/views_11.rst), which no bound built from the interpolation error alone
+different points, since the top's driver sees the view's pin capacitance
+and not the port's wires, and the view's own entries differ from the block
+by a few tenths of a ps even with the same slews on both sides (run
+views-03, in Runs views-01 and views-02: timing views against the block,
+section 3), which no bound built from the interpolation error alone
 covers. The load is the same on both sides by construction, and the
-comparison holds it so. At SS the clock's slew at ``clk`` is about 23.4 ps,
-in the cell from 20 to 40 ps, and at FF about 11.6 ps, in the cell from 10
-to 20 ps, which gives the tolerances of 2 to 14 ps in the tables below. An
-arc wrong by less than its tolerance passes: the tolerance is a bound, not
-the view's accuracy, which the differences below show.
+comparison holds it so. At SS the clock's slew at ``clk`` is about 23.4
+ps, in the cell from 20 to 40 ps, and at FF about 11.6 ps, in the cell
+from 10 to 20 ps, which gives the tolerances of 2 to 14 ps in the tables
+below. An arc wrong by less than its tolerance passes: the tolerance is a
+bound, not the view's accuracy, which the differences below show.
 
 The table below gives, for each port group of the 904 ps grade, the
 largest difference between view and block (view less block) over the
@@ -722,25 +792,97 @@ view (``make compare-test``, a CI step) hold
 its reading of the tables' axes, of the early and late groups and of
 straddled cells.
 
-In run signoff-15 of release 1.4 no figure of either grade was over its
-tolerance. The largest difference at 904 ps was +2.30 ps against 6.35 ps,
-at the setup of ``rst_n`` at FF, and -0.64 ps against 11.01 ps, at the earliest clock-to-output of ``scan_out[11]``, at 813.8 ps. The
-reset input's figures moved most against release 1.3 (0.49 ps at most),
-and why was not looked into.
+In run signoff-16 of release 1.5 no figure of either grade was over its
+tolerance, over 1,888 figures each. The largest difference at 904 ps was
++2.01 ps against 13.11 ps, at the setup of ``scan_en`` in ``shift`` at FF,
+and +0.64 ps against 4.25 ps, at the latest clock-to-output of
+``fh_data[51]``, at 813.8 ps. In release 1.4 the largest, +2.30 ps at the
+setup of ``rst_n`` at 904 ps, came from a pin that drove 63.5 um of wire
+with no buffer, which a Liberty pin carries as one capacitance (release
+notes, section 7). Both grades' ``rst_n`` pins drive a port buffer in
+release 1.5, and ``rst_n`` differs by 0.22 ps at most. The ``scan_en``
+figure was not traced.
 
 11. Spare cells and decap
 =========================
 
 From release 1.4 both grades carry spare cell groups and decoupling cells
 in their base layers, so that a functional fix found after the base layers
-are made can be wired in metal alone (section 12). The datasheet (section
-15) gives the grid, the mix of a group, how its cells are tied and
-clocked, and the decap's placement and estimated capacitance. For the
-level above, the spares are ordinary cells of the block: the spare flops
-shift on the scan chains, and their clock gate stays closed in ``func``
-after the first clock edge. The decap adds capacitance between VDD and VSS
-that no timing or power view shows, and sign-off's IR check, which is
-static, does not use it.
+are made can be wired in metal alone (section 12). The Vihuela-FHTX engine
+datasheet (section 15) gives the grid, the mix of a group, how its cells
+are tied and clocked, and the decap's placement and estimated capacitance.
+
+The grid groups stand on tiles of 20 um, one in each tile where at least
+20 logic cells lie within 16 um of its centre. From release 1.5 the SRAM
+channels carry groups of their own, named ``spare_ch<N>_<k>``. Channel
+``N`` counts from 0 at the west weight channel to 3 at the grid pair's
+channel, and ``k`` counts from 0 at the channel's south end. A channel
+group holds the same 18 cells as a grid group and is wired in the same
+way, but stands in six rows and is about 1.6 um wide. It leaves a lane of
+2 um along each SRAM's pin edge free for the address, write and read
+registers. The spare check holds every logic cell of the block, channels
+included, within 16 um of a spare of each kind. The table below gives the
+spares of each grade on the final layout of run signoff-16, with the
+logic cells that the check holds and the farthest of them from the nearest
+spare of each kind. Clock tree cells are not held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 20 20 20
+
+   * - Grade
+     - Groups, grid and channel
+     - Cells
+     - Logic cells held, in SRAM channels
+     - Farthest held cell from the nearest spare of a kind
+     - The same, cells in a channel
+   * - ``fhtx``
+     - 28 and 12
+     - 720
+     - 27,218, 1,870
+     - 14.8 um, to a spare clock gate
+     - 14.0 um, to a spare buffer
+   * - ``fhtx_1229``
+     - 28 and 12
+     - 720
+     - 28,016, 1,862
+     - 14.8 um, to a spare buffer
+     - 14.0 um, to a spare buffer
+
+The next table gives the utilization over the L as the floorplan check
+reports it, with and without the spares, and the decap of each grade in
+run signoff-16. Decap and fillers are not counted in the utilization.
+The decap capacitance is an estimate from the kit's cell netlists and
+typical model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 16 16 18
+
+   * - Grade
+     - Utilization with spares
+     - Utilization without spares
+     - Decap cells
+     - Decap area (um2)
+     - Decap capacitance, estimate (pF)
+   * - ``fhtx``
+     - 54.59%
+     - 54.21%
+     - 7,476
+     - 1,411.7
+     - 17.50
+   * - ``fhtx_1229``
+     - 54.95%
+     - 54.56%
+     - 7,415
+     - 1,398.0
+     - 17.33
+
+For the level above, the spares are ordinary cells of the block: the spare
+flops shift on the scan chains, and their clock gate stays closed in
+``func`` after the first clock edge. The decap adds capacitance between
+VDD and VSS that no timing or power view shows, and sign-off's IR check,
+which is static, does not use it.
 
 12. Metal-only ECO on this base
 ===============================
@@ -754,13 +896,18 @@ steps below, in each grade that takes it.
    stands as a patch in ``eco/`` that make applies to a copy, together
    with the model and test changes that it needs.
 2. The routed netlist is edited by hand onto spare cells near the logic
-   that changes. A fresh synthesis of the patched unit restructures its
-   logic and renames its gates, so it cannot be mapped onto the spares.
-   The edited netlist is proved equal, with the equivalence checker, to
-   the synthesized netlist of the patched RTL.
+   that changes. A change to logic in an SRAM channel takes the cells of
+   the channel's own groups (``spare_ch<N>_<k>``, section 11), which hold
+   the same mix as a grid group, and the spare check holds every logic
+   cell of the block within 16 um of a spare of each kind. A fresh
+   synthesis of the patched unit restructures its logic and renames its
+   gates, so it cannot be mapped onto the spares. The edited netlist is
+   proved equal, with the equivalence checker, to the synthesized netlist
+   of the patched RTL.
 3. A spare flop is taken into use by tying its group's gate enable to the
    enable that the new register needs, or high, and by moving its data
-   input from the tie cell to the new logic.
+   input from the tie cell to the new logic. A channel group's flops and
+   gate are taken into use in the same way as a grid group's.
 4. Only the changed nets are routed, with every other net held. The router
    also moves wires of nets that the change does not touch, so those nets
    are held as special nets, or the routed layout is compared with the

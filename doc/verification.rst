@@ -86,17 +86,18 @@ elaboration, which are the same.
 4. Coverage and mutants
 =======================
 
-The figures below come from the whole sign-off of release 1.4, run
-signoff-15, and are the same for both grades, whose elaborations are the
-same. Coverage reached 99.57% of lines and 99.06% of branches, against
+The figures below come from the whole sign-off of release 1.5, run
+signoff-16, and are the same for both grades, whose elaborations are the
+same. Coverage reached 100% of lines (687) and branches (210), against
 90%. Of 30 mutants drawn over all modules, 29 were caught (bar 26), after
-two were set aside by the command's rule for idle logic and redrawn, and
+one was set aside by the command's rule for idle logic and redrawn, and
 one was proved equivalent and not counted. Of 20 in control logic, 19 were
-caught (bar 14). Release 1.3 had 99.3% and 98.6% of coverage and the same
-mutant counts (run signoff-13). The survivors of run signoff-15, the lane
-sum's RE index condition inverted and ``u_input.list_pending`` stuck at 0,
-are two of those of release 1.2 (run signoff-12). The table below gives them, after the first mutant set aside,
-and why no test can catch each.
+caught (bar 14), after one was set aside. Release 1.4 had 99.57% and
+99.06% of coverage and the same mutant counts (run signoff-15). The
+survivors, the lane sum's RE index condition inverted and
+``u_input.list_pending`` stuck at 0, are those of releases 1.2 to 1.4.
+The table below gives them, after the control mutant set aside, and why
+no test can catch each.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +105,11 @@ and why no test can catch each.
 
    * - Survivor
      - Reason
-   * - ``u_lanes.prod_valid`` stuck at 1 in the carry enable of the lane
-     - Between REs the products hold their last values and the cycle
-       count rests on the RE's last cycle, which never loads the carry, so
-       the forced enable reloads nothing that is later read.
+   * - ``!ends`` stuck at 1 in the lane sum's carry enable
+       (``prod_valid && !ends``), set aside
+     - The gate then also opens in the cycle that finishes antenna 7, and
+       the carry loads a sum that is never read, so the mutant only moves
+       power. The command set it aside by its rule, without a proof.
    * - the condition of the lane sum's RE index register inverted
      - The register then loads in every cycle of an RE but the last. An RE
        takes 7 or more cycles at every lane count and its index is the same
@@ -132,19 +134,25 @@ enable with ``skid_valid[0]`` stuck at 1) was proved equivalent by the
 command and not counted. The power goals, not the testbench, hold the
 gates open no more often than needed.
 
-The coverage of release 1.4 lists two branches as never taken, both in
-the lane sum's carry: its second arm, never taken at five lanes as in
-release 1.2, and its implied else, which the carry's gate leaves without an
-edge. Release 1.3 listed a third, at the output unit's line 117, whose
-cause is now known. The simulator's line coverage names the outer if of an
-if/else-if chain "elsif" and counts its then-arm, so the point was the
-second skid entry's keep arm (a self-assignment), not its load, which the
-bench takes 295 times. That arm could never run, because the entry's gated
-clock runs only when a beat arrives and a beat never arrives while the
-entry must keep its own beat. Release 1.4 removes the arm from the RTL.
-Coverage then reads 688 of 691 lines (99.57%) and 211 of 213 branches
-(99.06%). The lane sum's two points have the same shape, a chain under a
-gated clock, and were not investigated further.
+Release 1.4's coverage listed two branches of the lane sum's carry as
+never taken, and release 1.5 traces both to the RTL. The carry's register
+sat under its own gated clock, in a chain of ``if (keep_first)`` and
+``else if (keep_second)``, with the gate enabled by either. The first
+point is the then-arm of the outer if, which the simulator's line coverage
+labels "elsif" as it did for the output unit's skid entry in release 1.4.
+``keep_first`` needs a cycle that touches a lone antenna without finishing
+it, and at five lanes no cycle code gives one: cycles 0 to 5 each touch
+two antennas, cycle 6 finishes antenna 7, and codes 7 to 15 read the
+tables as cycle 0. The second point is the inner if's implied else, which
+holds the carry when neither keep is true, while the gate passes an edge
+only when one of them is. Release 1.5 enables the gate on
+``prod_valid && !ends`` and loads the carry at every edge of its clock.
+At five lanes it always takes the second antenna's sum, and lane counts
+that leave a lone antenna waiting keep the choice on ``two``. The lane sum
+before and after the change was proved equal register by register at
+three, five, six and seven lanes, with each clock gate read as its
+enable and ``scan_en`` low. Coverage then reads 687 of 687 lines and 210
+of 210 branches in both grades.
 
 5. Own checks
 =============

@@ -1091,8 +1091,8 @@ its flops taken out of their chain, and ``make
 check-spares-channel-fault`` removes channel group ``spare_ch1_0``, at
 the south end of the middle weight channel among its densest cells;
 each passes only if the check then fails. The table below gives the
-spares of each grade on the routed layout, with utilization over the L
-as the floorplan check reports it, with and without the spares. Decap
+spares of each grade on the routed layout of run signoff-16, with
+utilization over the L as the floorplan check reports it, with and without the spares. Decap
 and fillers are not counted in either.
 
 .. list-table::
@@ -1108,15 +1108,15 @@ and fillers are not counted in either.
    * - ``fhtx``
      - 28 and 12
      - 720
-     - 54.55%
-     - 54.17%
-     - 15.2 um (clock gates), 13.9 um in a channel
+     - 54.59%
+     - 54.21%
+     - 14.8 um (clock gates), 14.0 um in a channel
    * - ``fhtx_1229``
-     - 27 and 12
-     - 702
-     - 55.21%
-     - 54.84%
-     - 14.8 um (clock gates), 14.1 um in a channel
+     - 28 and 12
+     - 720
+     - 54.95%
+     - 54.56%
+     - 14.8 um (buffers), 14.0 um in a channel
 
 15.2 Decap
 ----------
@@ -1149,7 +1149,7 @@ it gives the capacitance switched in one cycle as P / (V\ :sup:`2` f),
 from sign-off's power on the workload at TT and 0.70 V. Both figures are
 estimates. Sign-off's IR check is static, and no dynamic drop is claimed
 for the block, with or without the decap. The table below gives the
-figures of each grade.
+figures of each grade in run signoff-16.
 
 .. list-table::
    :header-rows: 1
@@ -1162,14 +1162,169 @@ figures of each grade.
      - Switched in one cycle, block (pF)
      - Switched in one cycle, standard cells (pF)
    * - ``fhtx``
-     - 7,149
-     - 1,353.6
-     - 16.8
-     - 125.0
-     - 24.3
+     - 7,476
+     - 1,411.7
+     - 17.5
+     - 124.5
+     - 23.8
    * - ``fhtx_1229``
-     - 7,188
-     - 1,336.4
-     - 16.5
-     - 125.8
-     - 25.2
+     - 7,415
+     - 1,398.0
+     - 17.3
+     - 125.0
+     - 24.4
+
+16. Clock tree
+==============
+
+From release 1.5 the clock tree of both grades is planned from its sinks.
+The tree is built after detailed placement over every register clock pin
+and the eight SRAM clock pins, through the block's clock gates, the spare
+groups' gates included. It is made of LVT buffers: x12 at the root and
+at the head of each gated branch, x4 to x8 in the rest of the trunk, and
+x4 to x8 at the leaves. Every gate's branch is balanced against the rest of
+the tree, so that no gate stands as a leaf and the flops behind it are
+clocked with the others.
+
+16.1 Settings
+-------------
+
+The table below gives the tree's settings and the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Setting
+     - Value
+     - Reason
+   * - slew aimed at at the clock pins, SS
+     - 60 ps
+     - Sign-off allows 60 ps at TT, where the tree reads about a third
+       faster than at SS. A flop's clock-pin energy varies by under 2%
+       between 20 and 80 ps, and the builder's own aim of 33 ps put x12
+       buffers at most leaves.
+   * - leaf buffers
+     - x4, x6, x8
+     - At 60 ps an x8 drives about 35 fF. The large cells then stand only
+       at the root and in the trunk, where few of them switch.
+   * - trunk buffers, root
+     - x4 to x8, x12
+     - x12 and x16 buffers in the trunk cost 0.07 mW in the tree-stage
+       estimate of run tree-01, for nothing that sign-off asks of the
+       tree. The root and each gated branch's head take the x12.
+   * - sinks in a leaf cluster, most
+     - 40
+     - 40 clock pins of 0.45 fF and the wire of a 30 um cluster load an
+       x8 to about 35 fF. Larger bounds gave the same power and more skew.
+   * - span of a leaf cluster, most
+     - 30 um
+     - The span keeps a leaf's wire short where flops are sparse. Where
+       they are dense, the count binds.
+   * - skew bound
+     - 30 ps
+     - Skew that the builder spends on data paths saves more in repair
+       than a tighter bound would save in hold cells (design review
+       table, T5).
+   * - wires
+     - M4 to M7, estimated on M5
+     - The tree's nets route above the cells' pins. The builder gives a
+       non-default rule of double spacing to part of the trunk.
+
+Repair after the tree leaves the tree's cells alone in this flow. In
+release 1.4 no tree cell or gate was added, removed or resized after the
+tree stage (run tree-01), and the tree report on the final netlist counts
+whatever repair would change.
+
+16.2 Figures
+------------
+
+The tree report (``make tree-report``) gives the tree after the builder
+and on the final netlist, and ``make signoff`` runs it. Repair after the
+tree changed none of the tree's cells in either grade, so both reports
+give the same cells. The table below gives the final tree of each grade
+in run signoff-16, with the clock network's power from sign-off's power
+check on the workload at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``fhtx``
+     - ``fhtx_1229``
+   * - tree buffers, x4, x6, x8 and x12
+     - 313: 160, 126, 4 and 23
+     - 293: 15, 250, 9 and 19
+   * - leaf drivers, of them clock gates
+     - 306, 55 of the 84 gates
+     - 296, 56 of the 84 gates
+   * - x12 buffers at leaves
+     - 2, each the head of a gated branch
+     - 1, the head of a gated branch
+   * - sinks under a leaf driver, most and mean
+     - 40 and 13.4
+     - 37 and 13.9
+   * - levels of buffers above a sink
+     - 4 to 5
+     - 4 to 5
+   * - clock wire, M2 to M7
+     - 9,859 um, 3,055 um of it on M6 and M7
+     - 9,800 um, 3,165 um of it on M6 and M7
+   * - nets with a non-default rule
+     - 10 of 398
+     - 12 of 378
+   * - insertion at SS, earliest, mean and latest
+     - 189.6, 203.1 and 216.2 ps
+     - 203.7, 215.9 and 222.5 ps
+   * - insertion at FF, earliest, mean and latest
+     - 105.1, 117.3 and 128.6 ps
+     - 115.1, 124.8 and 129.8 ps
+   * - spare flops against the mean, SS and FF
+     - -11.2 to +9.0 ps, -12.1 to +4.0 ps
+     - -12.1 to +6.4 ps, -9.6 to +0.7 ps
+   * - clock slew at TT, most (sign-off)
+     - 38.6 ps
+     - 39.6 ps
+   * - clock network's power (sign-off)
+     - 1.601 mW (release 1.4: 1.905)
+     - 1.830 mW (release 1.4: 2.198)
+
+Sign-off's clocks check holds the port registers within 5% of the period
+of the mean arrival, and it passes in both grades.
+
+16.3 Spread over seeds
+----------------------
+
+Builds of one design differ in their tree because the placement moves
+the sinks. Run seeds-01 built release 1.4's tree and release 1.5's over
+three placement seeds in each grade. The table below gives the range of
+the standard cells' and the clock network's power over the seeds. The
+released builds keep the placer's own seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Range over three seeds (mW)
+     - Release 1.4, ``fhtx``
+     - Release 1.5, ``fhtx``
+     - Release 1.4, ``fhtx_1229``
+     - Release 1.5, ``fhtx_1229``
+   * - standard cells
+     - 13.040 to 13.162
+     - 12.794 to 12.896
+     - 15.005 to 15.159
+     - 14.558 to 15.016
+   * - clock network
+     - 1.762 to 1.905
+     - 1.506 to 1.601
+     - 2.119 to 2.198
+     - 1.715 to 1.994
+
+The seeds were built before the ECO stage's hold target was raised to
+12.5 ps, which changes each build from the ECO stage on. At 904 ps every
+seed of the new tree meets the standard cells' goal of 12.98 mW and the
+clock network's target of 1.647 mW. At 813.8 ps every seed meets the goal
+of 15.07 mW, and one seed's tree, with 407 buffers, misses the target of
+1.969 mW.

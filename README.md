@@ -22,54 +22,54 @@ runs in [runs/](runs/).
 
 ## Status
 
-Release 1.4 is commit 6cadf8e on main, with release notes in
-[doc/release.rst](doc/release.rst). It prepares the base layers of both
-grades for a metal-only ECO, with spare cell groups on a 20 um grid and
-decoupling cells in part of each row gap, keeps at least 9 ps of hold
-at FF in sign-off, and removes an arm of the output's second skid entry
-that could never run and that coverage counted as never taken. The
-outline, pins, macro places, periods, schedule and function are those of
-release 1.3. Both grades are **signed off**: run signoff-15, `make
-signoff-all` and `make views-all` in a clean checkout with an empty build
-folder, gave **SIGNOFF PASS** for each level in both modes at SS, TT and
-FF, with the power goals of release 1.3 and the hold goal of release 1.4
-met, every own check passed on each final netlist and DEF, and both
-grades' abstracts and layouts equal to release 1.2's in outline, pins and
-macro places. The checkout started at commit 6cd33e8 and was brought to
-6cadf8e after the 904 ps grade's sign-off, when two own checks and the
-power breakdown met the spare cells for the first time; no layout file
-differs between the two commits. The commits after 6cadf8e add documents,
-run records and layout pictures.
+Release 1.5 is commit c231e7e on main, with release notes in
+[doc/release.rst](doc/release.rst). It plans the clock tree from its
+sinks, with leaves of x4 to x8 buffers and a trunk of x4 to x8 under an
+x12 root, places spare groups in the SRAM channels so that every logic
+cell of the block lies within 16 um of a spare of each kind, and removes
+two arms of the lane sum's carry that could never run. The outline, pins,
+macro places, periods, schedule and function are those of release 1.4.
+Run signoff-16, `make signoff` for each level and `make views-all` in a
+clean checkout with an empty build folder, gave **SIGNOFF PASS** for
+`fhtx`, with every goal of releases 1.3 to 1.5 met and every own check
+passed. `fhtx_1229` met every goal and passed every other check, but
+gave **SIGNOFF FAIL** on one item: the equivalence check left the next
+state of one spare flop, `spare_ch2_0_flop_0`, undecided. The item is
+listed in [signoff/pending](signoff/pending) with a reason that starts
+with 'tool:', and the project's own equivalence check stands in for it.
+The run took three clean checkouts, and its record says why.
 Figures are in [runs/signoff.csv](runs/signoff.csv) and the record in
-[runs/signoff_15.rst](runs/signoff_15.rst). No ECO has been made on this
-base, because no change has been asked for, and the
+[runs/signoff_16.rst](runs/signoff_16.rst). The layout's spread over
+placement seeds is in [runs/seeds_01.rst](runs/seeds_01.rst) and the
+tree's settings in [runs/tree_01.rst](runs/tree_01.rst). No ECO has been
+made on this base, because no change has been asked for, and the
 [integration notes](doc/integration.rst) (section 12) give the procedure.
 [signoff/pending](signoff/pending) is the project's one list of open items
-for both levels, and it is empty.
+for both levels.
 
 The block's power on the bench's workload at TT fell in release 1.3 from
 78.75 to 67.45 mW at 904 ps and from 88.07 to 75.59 mW at 813.8 ps. Most
-of it
-comes from clock gates on the SRAMs, whose timing views charge energy on
-every clock edge, and the rest from gates on idle registers and held lane
-operands ([runs/power_00.rst](runs/power_00.rst) to
+of it comes from clock gates on the SRAMs, whose timing views charge
+energy on every clock edge, and the rest from gates on idle registers and
+held lane operands ([runs/power_00.rst](runs/power_00.rst) to
 [runs/power_07.rst](runs/power_07.rst)). The SRAM saving rests on the
 views' energy per edge, and a compiled SRAM's deselected clock energy can
-be lower. With the spares and decap of release 1.4 the block takes
-67.742 and 75.721 mW (run signoff-15). Release 1.3 stays
-buildable from commit 91d8051 and release 1.2 from commit b27b9bc.
+be lower. With release 1.5's tree the block takes 67.478 and 75.258 mW (run
+signoff-16), against 67.742 and 75.721 mW in release 1.4. Release 1.4 stays buildable from commit 6cadf8e,
+release 1.3 from commit 91d8051 and release 1.2 from commit b27b9bc.
 
 Some points stay open and are listed in the release notes (section 4):
-cells of the lanes, sorter and scaler that stand in SRAM channels are not
-held to the spares' reach, the reach is bound at 16 um where the
-architecture plan asked for about 15 um, the decap's capacitance is an
-estimate and no dynamic IR drop was analysed, every spare is RVT, two
-coverage points of the lane sum were not investigated, the SRAM figures
-rest on typical-only views, the views' comparison tolerance is wider than
-any difference it found, the LEF abstract obstructs the notch rather than
-cutting it out, the hold margin kept for a flat top is taken from notes
-and not measured, and the standard cells' power goal is met by 0.011 and 0.105 mW. Mutants
-that only move power survive, as the verification plan explains.
+the 1228.8 MHz grade's equivalence item, the spread of the standard
+cells' power over placement seeds at 813.8 ps (up to 15.016 mW against the
+goal of 15.07 mW) and one seed's clock network over its target, a tree
+builder that built a different tree once from the same placement, the
+reach bound of 16 um where the plan asked for about 15 um, the decap's
+capacitance as an estimate with no dynamic IR drop, spares that are all
+RVT, the SRAM figures on typical-only views, a view tolerance wider than
+any difference it found, a LEF abstract that obstructs the notch rather
+than cutting it out, and a hold margin for a flat top that is taken from
+notes. Mutants that only move power survive, as the verification plan
+explains.
 
 ### Grades
 
@@ -113,96 +113,101 @@ the pipeline table and the PRB latency did not change.
 ## Targets and results
 
 The tables below give each target of the requirements and each goal of
-releases 1.3 and 1.4 against the figure measured, with the run that gave
-it. Run signoff-15 is the clean-checkout sign-off of release 1.4, run
-signoff-13 that of release 1.3, and run signoff-12 that of release 1.2,
-whose report gives the bounds of the power goals.
+releases 1.3 to 1.5 against the figure measured, with the run that gave
+it. Run signoff-16 is the clean-checkout sign-off of release 1.5, run
+signoff-15 that of release 1.4, run signoff-13 that of release 1.3, and
+run signoff-12 that of release 1.2, whose report gives the bounds of the
+power goals. Run seeds-01 builds each grade over three placement seeds.
 
 ### fhtx, 904 ps
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Period | 904 ps | 904 ps | signoff-15 |
-| Setup at SS | met in both modes | +21.1 ps in func | signoff-15 |
-| Hold at FF | met in both modes | +9.4 ps (ECO target 11 ps) | signoff-15 |
-| Throughput | at least 92 REs per us | 132.86 | signoff-15, bench workload |
-| PRB latency | at most 36 cycles | 31 | signoff-15, bench workload |
-| Size | about 50,000 placed cells | 27,715 placed, 504 of them spares (plan corrected to about 30,000, datasheet section 11) | signoff-15 |
-| Utilization over the L | 54% | 54.38% (54.11% without the spares) | signoff-15, floorplan check |
-| Die area | at most 31,600 um2 | 31,182 um2, release 1.2's outline | signoff-15 |
-| Outline, pins and macro places | those of release 1.2 | equal (LEF and routed DEF) | signoff-15, `make views-all` |
-| Static IR drop | 3% per rail | 0.50% VDD, 0.60% VSS | signoff-15 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 4.12%, LVT 25.74%, RVT 70.14% (before: 12.33%, 34.25%, 53.42%) | signoff-15 |
-| Leakage at TT | reported | cells 23.1 uW after recovery (45.4 uW before); SRAMs 1,031 uW by their typical view | signoff-15 |
-| Block power at TT | at most 70.878 mW (90% of release 1.2's 78.754 mW) | 67.742 mW on the workload | signoff-15 |
-| Standard cells' power | at most 13.173 mW (95% of release 1.2's 13.867 mW) | 13.162 mW | signoff-15 |
-| Throughput goal | at least 132.196 (99.5% of release 1.2's 132.86) | 132.86 | signoff-15 |
-| Coverage | 90% of lines and branches | 99.57% and 99.06% | signoff-15 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-15 |
-| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-15 |
-| Equivalence | routed netlist equal to the RTL | proved | signoff-15 |
-| Router markers | none | 0 | signoff-15 |
-| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 2.30 ps against 6.35 ps | signoff-15, `make views-all` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-15 |
-| Spare groups | a group in every 20 um tile with 20 logic cells within 16 um of its centre | 28 groups, 504 cells | signoff-15, spare check |
-| Spare reach | at most 16 um from every held cell to a spare of each kind | 15.2 um | signoff-15, spare check |
-| Utilization with and without spares | reported | 54.38% and 54.11% | signoff-15, floorplan check |
-| Decap | reported, count kept to the final layout | 7,149 cells, about 16.8 pF (estimate) | signoff-15, `make decap-estimate` |
-| Hold goal at FF | at least 9 ps | +9.4 ps | signoff-15 |
+| Period | 904 ps | 904 ps | signoff-16 |
+| Setup at SS | met in both modes | +19.8 ps in func | signoff-16 |
+| Hold at FF | met in both modes | +11.2 ps (ECO target 12.5 ps) | signoff-16 |
+| Throughput | at least 92 REs per us | 132.86 | signoff-16, bench workload |
+| PRB latency | at most 36 cycles | 31 | signoff-16, bench workload |
+| Size | about 50,000 placed cells | 28,490 placed, 720 of them spares, 24,822 synthesized (plan corrected to about 30,000, datasheet section 11) | signoff-16 |
+| Utilization over the L | 54% | 54.59% (54.21% without the spares) | signoff-16, floorplan check |
+| Die area | at most 31,600 um2 | 31,182 um2, release 1.2's outline | signoff-16 |
+| Outline, pins and macro places | those of release 1.2 | equal (LEF and routed DEF) | signoff-16, `make views-all` |
+| Static IR drop | 3% per rail | 0.53% VDD, 0.60% VSS | signoff-16 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 3.62%, LVT 24.48%, RVT 71.90% (before: 12.87%, 33.75%, 53.37%) | signoff-16 |
+| Leakage at TT | reported | cells 22.1 uW after recovery (47.9 uW before); SRAMs 1,031 uW by their typical view | signoff-16 |
+| Block power at TT | at most 70.878 mW (90% of release 1.2's 78.754 mW) | 67.478 mW on the workload | signoff-16 |
+| Standard cells' power, release 1.3 goal | at most 13.173 mW (95% of release 1.2's 13.867 mW) | 12.898 mW | signoff-16 |
+| Standard cells' power, release 1.5 goal | at most 12.98 mW (release 1.3's bound less 0.19 mW) | 12.898 mW; 12.794 to 12.896 mW over three seeds at commit 918a045 | signoff-16, seeds-01 |
+| Clock network, target of release 1.5 | at most 1.647 mW (release 1.3's) | 1.601 mW; 1.506 to 1.601 mW over three seeds at commit 918a045 | signoff-16, seeds-01 |
+| Throughput goal | at least 132.196 (99.5% of release 1.2's 132.86) | 132.86 | signoff-16 |
+| Coverage | 90% of lines and branches | 100% and 100% (687 and 210 points) | signoff-16 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-16 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-16 |
+| Equivalence | routed netlist equal to the RTL | proved | signoff-16 |
+| Router markers | none | 0 | signoff-16 |
+| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 2.01 ps (`scan_en`, shift at FF) against 13.11 ps | signoff-16, `make views-all` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-16 |
+| Spare groups | a group in every 20 um tile with 20 logic cells within 16 um of its centre, and along every SRAM channel | 28 grid and 12 channel groups, 720 cells | signoff-16, spare check |
+| Spare reach | at most 16 um from every logic cell to a spare of each kind | 14.8 um (14.0 um in the channels) | signoff-16, spare check |
+| Decap | reported, count kept to the final layout | 7,476 cells, about 17.5 pF (estimate) | signoff-16, `make decap-estimate` |
+| Hold goal at FF | at least 9 ps | +11.2 ps | signoff-16 |
+| Clock tree | leaves of x4 to x8, largest cells at the root and trunk | 313 buffers, 306 leaf drivers, 2 x12 at leaves (heads of gated branches), slew 38.6 ps at TT | signoff-16, tree report |
 
-The block's power by sign-off's groups, before and after, is given below
-(mW, workload at TT).
+The block's power by sign-off's groups is given below (mW, workload at
+TT).
 
-| Group | Release 1.2 (signoff-12) | Release 1.3 (signoff-13) | Release 1.4 (signoff-15) |
-|---|---|---|---|
-| SRAMs (`macro_power_mw`) | 64.887 | 54.582 | 54.580 |
-| Clock network | 1.755 | 1.647 | 1.905 |
-| Sequential | 4.061 | 3.683 | 3.690 |
-| Combinational | 8.051 | 7.536 | 7.567 |
-| Block (`power_mw`) | 78.754 | 67.447 | 67.742 |
+| Group | Release 1.2 (signoff-12) | Release 1.3 (signoff-13) | Release 1.4 (signoff-15) | Release 1.5 (signoff-16) |
+|---|---|---|---|---|
+| SRAMs (`macro_power_mw`) | 64.887 | 54.582 | 54.580 | 54.580 |
+| Clock network | 1.755 | 1.647 | 1.905 | 1.601 |
+| Sequential | 4.061 | 3.683 | 3.690 | 3.682 |
+| Combinational | 8.051 | 7.536 | 7.567 | 7.616 |
+| Block (`power_mw`) | 78.754 | 67.447 | 67.742 | 67.478 |
 
 ### fhtx_1229, 813.8 ps
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Period | 813.8 ps | 813.8 ps | signoff-15 |
-| Setup at SS | met in both modes | +19.6 ps in func | signoff-15 |
-| Hold at FF | met in both modes | +9.7 ps (ECO target 11 ps) | signoff-15 |
-| Throughput | at least 92 REs per us | 147.59 (peak 153.6) | signoff-15, bench workload |
-| PRB latency | at most 36 cycles | 31 (25.2 ns) | signoff-15, bench workload |
-| Size | at most 60,000 cells | 29,674 placed, 486 of them spares, 26,316 synthesized | signoff-15 |
-| Utilization over the L | 54% | 55.08% (54.82% without the spares) | signoff-15, floorplan check |
-| Die area | at most 31,600 um2 | 31,182 um2, release 1.2's outline | signoff-15 |
-| Outline, pins and macro places | those of release 1.2 and of `fhtx` | equal (LEF and routed DEF) | signoff-15, `make views-all` |
-| Static IR drop | 3% per rail | 0.78% VDD, 0.67% VSS | signoff-15 |
-| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 6.91%, LVT 30.53%, RVT 62.56% (before: 18.06%, 35.25%, 46.69%) | signoff-15 |
-| Leakage at TT | reported | cells 35.1 uW after recovery (63.0 uW before); SRAMs 1,031 uW by their typical view | signoff-15 |
-| Block power at TT | at most 79.265 mW (90% of release 1.2's 88.073 mW) | 75.721 mW on the workload at 813.8 ps | signoff-15 |
-| Standard cells' power | at most 15.264 mW (95% of release 1.2's 16.068 mW) | 15.159 mW | signoff-15 |
-| Throughput goal | at least 146.853 (99.5% of release 1.2's 147.59) | 147.59 | signoff-15 |
-| Coverage | 90% of lines and branches | 99.57% and 99.06% | signoff-15 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-15 |
-| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-15 |
-| Equivalence | routed netlist equal to the RTL | proved | signoff-15 |
-| Router markers | none | 0 | signoff-15 |
-| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 0.64 ps against 11.0 ps | signoff-15, `make views-all` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-15 |
-| Spare groups | a group in every 20 um tile with 20 logic cells within 16 um of its centre | 27 groups, 486 cells | signoff-15, spare check |
-| Spare reach | at most 16 um from every held cell to a spare of each kind | 15.3 um | signoff-15, spare check |
-| Utilization with and without spares | reported | 55.08% and 54.82% | signoff-15, floorplan check |
-| Decap | reported, count kept to the final layout | 7,188 cells, about 16.5 pF (estimate) | signoff-15, `make decap-estimate` |
-| Hold goal at FF | at least 9 ps | +9.7 ps | signoff-15 |
+| Period | 813.8 ps | 813.8 ps | signoff-16 |
+| Setup at SS | met in both modes | +20.1 ps in func | signoff-16 |
+| Hold at FF | met in both modes | +10.5 ps (ECO target 12.5 ps) | signoff-16 |
+| Throughput | at least 92 REs per us | 147.59 (peak 153.6) | signoff-16, bench workload |
+| PRB latency | at most 36 cycles | 31 (25.2 ns) | signoff-16, bench workload |
+| Size | at most 60,000 cells | 29,268 placed, 720 of them spares, 25,715 synthesized | signoff-16 |
+| Utilization over the L | 54% | 54.95% (54.56% without the spares) | signoff-16, floorplan check |
+| Die area | at most 31,600 um2 | 31,182 um2, release 1.2's outline | signoff-16 |
+| Outline, pins and macro places | those of release 1.2 and of `fhtx` | equal (LEF and routed DEF) | signoff-16, `make views-all` |
+| Static IR drop | 3% per rail | 0.54% VDD, 0.66% VSS | signoff-16 |
+| Vt mix after recovery | SLVT at most 32%, RVT at least 30% | SLVT 7.68%, LVT 30.11%, RVT 62.21% (before: 31.33%, 23.95%, 44.71%) | signoff-16 |
+| Leakage at TT | reported | cells 34.1 uW after recovery (89.5 uW before); SRAMs 1,031 uW by their typical view | signoff-16 |
+| Block power at TT | at most 79.265 mW (90% of release 1.2's 88.073 mW) | 75.258 mW on the workload at 813.8 ps | signoff-16 |
+| Standard cells' power, release 1.3 goal | at most 15.264 mW (95% of release 1.2's 16.068 mW) | 14.695 mW | signoff-16 |
+| Standard cells' power, release 1.5 goal | at most 15.07 mW (release 1.3's bound less 0.19 mW) | 14.695 mW; 14.558 to 15.016 mW over three seeds at commit 918a045 | signoff-16, seeds-01 |
+| Clock network, target of release 1.5 | at most 1.969 mW (release 1.3's) | 1.830 mW; 1.715 to 1.994 mW over three seeds at commit 918a045 | signoff-16, seeds-01 |
+| Throughput goal | at least 146.853 (99.5% of release 1.2's 147.59) | 147.59 | signoff-16 |
+| Coverage | 90% of lines and branches | 100% and 100% (687 and 210 points) | signoff-16 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-16 |
+| DRC and LVS | clean | clean (stock-block rules not judged) | signoff-16 |
+| Equivalence | routed netlist equal to the RTL | sign-off: next state of `spare_ch2_0_flop_0` undecided (pending); own check (`make equiv`): proved | signoff-16 |
+| Router markers | none | 0 | signoff-16 |
+| Timing views against the block | within tolerance, SS and FF, both modes | 1,888 figures, largest difference 2.01 ps (`scan_en`, shift at FF) against 13.11 ps | signoff-16, `make views-all` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the equivalence check alone: one spare flop's next state undecided (signoff/pending) | signoff-16 |
+| Spare groups | a group in every 20 um tile with 20 logic cells within 16 um of its centre, and along every SRAM channel | 28 grid and 12 channel groups, 720 cells | signoff-16, spare check |
+| Spare reach | at most 16 um from every logic cell to a spare of each kind | 14.8 um (14.0 um in the channels) | signoff-16, spare check |
+| Decap | reported, count kept to the final layout | 7,415 cells, about 17.3 pF (estimate) | signoff-16, `make decap-estimate` |
+| Hold goal at FF | at least 9 ps | +10.5 ps | signoff-16 |
+| Clock tree | leaves of x4 to x8, largest cells at the root and trunk | 293 buffers, 296 leaf drivers, 1 x12 at a leaf (head of a gated branch), slew 39.6 ps at TT | signoff-16, tree report |
 
-The block's power by sign-off's groups, before and after, is given below
-(mW, workload at TT).
+The block's power by sign-off's groups is given below (mW, workload at
+TT).
 
-| Group | Release 1.2 (signoff-12) | Release 1.3 (signoff-13) | Release 1.4 (signoff-15) |
-|---|---|---|---|
-| SRAMs (`macro_power_mw`) | 72.005 | 60.562 | 60.563 |
-| Clock network | 2.072 | 1.969 | 2.198 |
-| Sequential | 4.685 | 4.235 | 4.147 |
-| Combinational | 9.312 | 8.827 | 8.814 |
-| Block (`power_mw`) | 88.073 | 75.593 | 75.721 |
+| Group | Release 1.2 (signoff-12) | Release 1.3 (signoff-13) | Release 1.4 (signoff-15) | Release 1.5 (signoff-16) |
+|---|---|---|---|---|
+| SRAMs (`macro_power_mw`) | 72.005 | 60.562 | 60.563 | 60.563 |
+| Clock network | 2.072 | 1.969 | 2.198 | 1.830 |
+| Sequential | 4.685 | 4.235 | 4.147 | 4.146 |
+| Combinational | 9.312 | 8.827 | 8.814 | 8.720 |
+| Block (`power_mw`) | 88.073 | 75.593 | 75.721 | 75.258 |
 
 ## Build and test
 
