@@ -79,7 +79,8 @@ table, section 10). The table below gives them.
        floor on the input ports, with no swap to take back.
      - It also takes back swaps on the clock path of the register that
        the SDC names as the ports' reference pin.
-     - Vt recovery completes in both grades and on every seed
+     - Vt recovery completes in both grades of the release, and it
+       finished the seed build that had stopped (run seeds-01)
 
 
 3. Signed off
