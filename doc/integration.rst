@@ -539,7 +539,7 @@ The other corners and modes take their own library names in the same way
 commands on both grades' slow views, each in a one-instance top of its own
 (``build/fhtx_1229/views/derate.txt``),
 and read both grades' libraries into one session to see what each pattern
-matches, as the tables below give (run signoff-13).
+matches, as the tables below give (run signoff-16).
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +557,9 @@ matches, as the tables below give (run signoff-13).
 The second table gives the clock-to-output of ``fh_data[0]`` in each
 grade's top at SS before and after its commands. The view's arc holds the
 block's clock insertion, which the view's clock pin takes back as a
-negative latency (186.7 ps at 904 ps, 180.3 ps at 813.8 ps), so 5% of the
-arc, about 340 to 350 ps, moves the arrival by 15.6 to 17.5 ps.
+negative latency (186.7 ps at 904 ps and 180.3 ps at 813.8 ps in run
+signoff-13), so 5% of the arc moves the arrival by 17.0 to 18.3 ps in run
+signoff-16.
 
 .. list-table::
    :header-rows: 1
@@ -570,20 +571,20 @@ arc, about 340 to 350 ps, moves the arrival by 15.6 to 17.5 ps.
      - Earliest (ps)
    * - ``fhtx``
      - none
-     - 153.1
-     - 154.9
+     - 159.4
+     - 173.0
    * - ``fhtx``
      - 0.95 and 1.05
-     - 170.1
-     - 139.3
+     - 177.6
+     - 156.0
    * - ``fhtx_1229``
      - none
-     - 169.9
-     - 168.1
+     - 161.5
+     - 166.5
    * - ``fhtx_1229``
      - 0.95 and 1.05
-     - 187.4
-     - 152.0
+     - 179.8
+     - 149.4
 
 The view's clock-to-output arcs hold no on-chip variation of their own,
 and its setup and hold arcs already hold the block's (cell checks take no
@@ -695,7 +696,7 @@ bound, not the view's accuracy, which the differences below show.
 The table below gives, for each port group of the 904 ps grade, the
 largest difference between view and block (view less block) over the
 checks and ports of the group, with the tolerance at that figure, from run
-signoff-13.
+signoff-16.
 
 .. list-table::
    :header-rows: 1
@@ -707,30 +708,30 @@ signoff-13.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +0.49 of 12.86 (``lm_data[0]`` setup)
-     - +0.44 of 5.55 (``lm_data[0]`` setup)
-     - +0.49 of 12.86 (``lm_data[0]`` setup)
-     - +0.44 of 5.55 (``lm_data[0]`` setup)
+     - +0.66 of 4.35 (``lm_ready`` latest)
+     - +0.36 of 1.66 (``lm_ready`` latest)
+     - +0.66 of 4.35 (``lm_ready`` latest)
+     - +0.36 of 1.66 (``lm_ready`` latest)
    * - ``fh_*``
-     - +0.45 of 5.12 (``fh_valid`` latest)
-     - +0.36 of 2.02 (``fh_data[1]`` latest)
-     - +0.45 of 5.12 (``fh_valid`` latest)
-     - +0.36 of 2.02 (``fh_data[1]`` latest)
+     - +0.57 of 4.34 (``fh_data[10]`` latest)
+     - +0.35 of 1.66 (``fh_data[19]`` latest)
+     - +0.57 of 4.34 (``fh_data[10]`` latest)
+     - +0.35 of 1.66 (``fh_data[19]`` latest)
    * - ``rst_n``
-     - +0.02 of 6.63 (hold)
-     - +0.11 of 4.83 (hold)
-     - +0.02 of 6.63 (hold)
-     - +0.11 of 4.83 (hold)
+     - +0.07 of 7.93 (setup)
+     - +0.07 of 4.86 (hold)
+     - +0.07 of 7.93 (setup)
+     - +0.07 of 4.86 (hold)
    * - ``scan_*``
-     - +0.49 of 11.01 (``scan_out[3]`` latest)
-     - +0.33 of 4.46 (``scan_out[4]`` latest)
-     - +0.49 of 11.01 (``scan_out[3]`` latest)
-     - +0.33 of 4.46 (``scan_out[4]`` latest)
+     - +0.65 of 4.35 (``scan_out[3]`` latest)
+     - +0.40 of 1.65 (``scan_out[3]`` latest)
+     - +0.65 of 4.35 (``scan_out[3]`` latest)
+     - +0.40 of 1.65 (``scan_out[3]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - -0.15 of 10.53 (hold)
-     - +0.33 of 5.96 (setup)
+     - +1.61 of 19.55 (setup)
+     - +2.01 of 13.11 (setup)
 
 All figures are in ps: the difference, view less block, of the given
 figure, and its tolerance. Each corner and mode compares 472 figures (151
@@ -748,46 +749,47 @@ whose 1,888 figures are none over their tolerance either.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +0.41 of 12.85 (``lm_data[1]`` setup)
-     - +0.39 of 5.55 (``lm_data[1]`` setup)
-     - +0.41 of 12.85 (``lm_data[1]`` setup)
-     - +0.39 of 5.55 (``lm_data[1]`` setup)
+     - +0.41 of 4.24 (``lm_ready`` latest)
+     - +0.56 of 1.53 (``lm_ready`` latest)
+     - +0.41 of 4.24 (``lm_ready`` latest)
+     - +0.56 of 1.53 (``lm_ready`` latest)
    * - ``fh_*``
-     - +0.43 of 5.08 (``fh_data[63]`` latest)
-     - +0.36 of 2.03 (``fh_data[20]`` latest)
-     - +0.43 of 5.08 (``fh_data[63]`` latest)
-     - +0.36 of 2.03 (``fh_data[20]`` latest)
+     - +0.64 of 4.25 (``fh_data[51]`` latest)
+     - +0.55 of 1.53 (``fh_last`` latest)
+     - +0.64 of 4.25 (``fh_data[51]`` latest)
+     - +0.55 of 1.53 (``fh_last`` latest)
    * - ``rst_n``
-     - +0.02 of 6.63 (hold)
-     - +0.11 of 4.87 (hold)
-     - +0.02 of 6.63 (hold)
-     - +0.11 of 4.87 (hold)
+     - +0.05 of 7.90 (hold)
+     - +0.21 of 3.05 (hold)
+     - +0.05 of 7.90 (hold)
+     - +0.21 of 3.05 (hold)
    * - ``scan_*``
-     - -0.50 of 11.00 (``scan_out[3]`` earliest)
-     - +0.38 of 2.02 (``scan_out[4]`` latest)
-     - -0.50 of 11.00 (``scan_out[3]`` earliest)
-     - +0.38 of 2.02 (``scan_out[4]`` latest)
+     - +0.64 of 4.25 (``scan_out[15]`` latest)
+     - +0.57 of 1.53 (``scan_out[10]`` latest)
+     - +0.64 of 4.25 (``scan_out[15]`` latest)
+     - +0.57 of 1.53 (``scan_out[10]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +0.20 of 13.67 (setup)
-     - +0.26 of 6.01 (setup)
+     - +0.06 of 10.79 (hold)
+     - +0.13 of 3.15 (hold)
 
 The port figures do not depend on the period or the budgets, so ``func``
 and ``shift`` agree within 0.02 ps where both time a port. The largest
-difference in either grade is 0.50 ps. ``scan_en``, which reaches every
-scan flop and clock gate, differed most in release 1.2 (2.02 ps at FF in
-the 904 ps grade) and by at most 0.33 ps here. Its cause was not traced
-path by path.
+difference in either grade is 2.01 ps, at the setup of ``scan_en`` in
+``shift`` at FF in the 904 ps grade, which reaches every scan flop and
+clock gate and differed most in release 1.2 too (2.02 ps). Every other
+figure differs by 0.66 ps at most. The cause of the ``scan_en`` figure was
+not traced path by path.
 
 ``make views`` then moves two arcs of a copy of the fast ``func`` view at
 every table entry, the hold arc at ``lm_data[0]`` by +20 ps and the
 earliest clock-to-output arc at ``fh_data[0]`` by -20 ps, and passes only
 if the comparison fails over tolerance on those two figures and no other
 (``make views-compare-fault`` runs it alone). In the 904 ps grade it
-failed there by +19.6 ps against 6.7 ps and by -18.9 ps against 4.5 ps,
-and in the 1228.8 MHz grade by +20.0 ps against 4.9 ps and by -18.9 ps
-against 4.5 ps (run signoff-13). Unit tests of the comparison on a small
+failed there by +20.0 ps against 3.3 ps and by -18.9 ps against 1.7 ps,
+and in the 1228.8 MHz grade by +20.1 ps against 3.2 ps and by -18.8 ps
+against 1.6 ps (run signoff-16). Unit tests of the comparison on a small
 view (``make compare-test``, a CI step) hold
 its reading of the tables' axes, of the early and late groups and of
 straddled cells.
