@@ -233,7 +233,9 @@ on another without one SRAM channel group.
 `make signoff` rebuilds the 904 ps grade's layout to GDS from the committed
 files, checks that the power measurement is release 1.2's, runs the whole
 sign-off, breaks its power down (`make power-breakdown`), estimates the
-decap's capacitance (`make decap-estimate`) and then runs the own checks on
+decap's capacitance (`make decap-estimate`), reports the clock tree after
+the builder and on the final netlist (`make tree-report`) and then runs the
+own checks on
 the final netlist and DEF, the spare check and the floorplan check's decap
 item included, and sees the decap item fail on a final DEF without decap; `make signoff LEVEL=fhtx_1229` does the same for the 1228.8 MHz
 grade, and `make signoff-all` runs both. `make views` writes a grade's
@@ -253,7 +255,10 @@ Tools needed on the machine: `signoff` (the project's sign-off command;
 only its SIGNOFF PASS signs the design off), OpenROAD, Yosys, KLayout,
 Verilator, Python 3, and the synthesis, layout, simulation and equivalence
 tools listed in [tools/README.rst](tools/README.rst), which also says which
-tool runs each step. `build/` may be a link to a cache folder.
+tool runs each step. `build/` may be a link to a cache folder. A stage's
+stamp names its folder by path, so a make call that points `PNR_DIR` at
+another build folder rebuilds that folder's layout; draw an older layout
+with the picture script directly.
 
 ## Layout of the repository
 
