@@ -126,14 +126,71 @@ proc remove_unloaded {net} {
 # SDFH has only QN, so each flop shifts in the inverse of the one
 # before it. scan_out takes over the QN net of the last flop, under the
 # port's name.
-set report [open $reports/scan_chains.txt w]
+set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [snake_order [lindex $groups $chain] $band]
     set last [expr {[llength $order] - 1}]
     while {[touches_port [lindex $order $last]]} {
         incr last -1
     }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    lappend orders [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+}
+
+# A spare group's first flop holds whatever it took at power-up: its
+# own clock gate closes at the first edge and nothing resets it. Its
+# output must reach no functional flop, not even through a scan input,
+# or the equivalence check has a free state to match. So each group's
+# two flops stand together in one chain, flop_0 first, and flop_0 feeds
+# only flop_1. flop_1 moves to just after flop_0, or flop_0 to just
+# before flop_1 where flop_1 ends the chain, so that chain lengths and
+# the flop that ends each chain stay as they were.
+proc chain_of {orders inst} {
+    for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+        set index [lsearch -exact [lindex $orders $chain] $inst]
+        if {$index >= 0} {
+            return [list $chain $index]
+        }
+    }
+    return {}
+}
+
+set regrouped 0
+foreach order $orders {
+    foreach inst $order {
+        if {![regexp {^(spare_.+)_flop_0$} [$inst getName] -> group]} {
+            continue
+        }
+        set second [$block findInst ${group}_flop_1]
+        if {$second eq "NULL"} {
+            error "scan_stitch: spare group $group has no flop_1"
+        }
+        lassign [chain_of $orders $inst] chain first_index
+        lassign [chain_of $orders $second] second_chain second_index
+        if {$second_chain != $chain} {
+            error "scan_stitch: spare group $group has its flops in chains $chain and $second_chain"
+        }
+        if {$second_index == $first_index + 1} {
+            continue
+        }
+        set order [lindex $orders $chain]
+        set last [expr {[llength $order] - 1}]
+        if {$second_index == $last} {
+            # flop_1 ends the chain: flop_0 moves to just before it
+            set order [lreplace $order $first_index $first_index]
+            set order [linsert $order [lsearch -exact $order $second] $inst]
+        } else {
+            # flop_1 moves to just after flop_0
+            set order [lreplace $order $second_index $second_index]
+            set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
+        }
+        lset orders $chain $order
+        incr regrouped
+    }
+}
+
+set report [open $reports/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [lindex $orders $chain]
 
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set shift_net [$in_port getNet]
@@ -168,5 +225,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 
 puts "scan_stitch: $total flops in $chains chains of [lindex $lengths end] to [lindex $lengths 0]"
+puts "scan_stitch: $regrouped spare groups brought together"
 
 save_stage 7_scan_stitch
