@@ -227,6 +227,24 @@ check-spares-fault: $(PNR_DIR)/placed.def flow/spare_fault.tcl scripts/check_spa
 check-spares-channel-fault: $(PNR_DIR)/placed.def flow/spare_fault.tcl scripts/check_spares.py
 	$(call spare_fault,$(SPARE_CHANNEL_FAULT_GROUP),$(PNR_DIR)/spare-channel-fault)
 
+# It must also fail where a functional flop stands between a group's two
+# flops in their chain, so that the first flop's free state reaches a
+# functional flop's scan input.
+check-spares-chain-fault: $(PNR_DIR)/placed.def flow/spare_chain_fault.tcl scripts/check_spares.py
+	@mkdir -p $(PNR_DIR)/spare-chain-fault
+	CHECK_DEF=$(PNR_DIR)/placed.def SPARE_FAULT_GROUP=$(SPARE_FAULT_GROUP) \
+	FAULT_DEF=$(PNR_DIR)/spare-chain-fault/placed.def FAULT_NETLIST=$(PNR_DIR)/spare-chain-fault/placed.v \
+	    $(OPENROAD) -no_splash -exit flow/spare_chain_fault.tcl > $(PNR_DIR)/spare-chain-fault/fault.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/spare-chain-fault/fault.log; exit 1; }
+	@grep -h '^spare_chain_fault:' $(PNR_DIR)/spare-chain-fault/fault.log
+	@status=0; \
+	$(SPARE_CHECK) --def $(PNR_DIR)/spare-chain-fault/placed.def --netlist $(PNR_DIR)/spare-chain-fault/placed.v \
+	    > $(PNR_DIR)/spare-chain-fault/check.log || status=$$?; \
+	grep -E '^FAIL' $(PNR_DIR)/spare-chain-fault/check.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL unused .*$(SPARE_FAULT_GROUP)_flop_0/QN to ' $(PNR_DIR)/spare-chain-fault/check.log; then \
+	    echo "check-spares did not fail with a flop stitched inside $(SPARE_FAULT_GROUP)"; exit 1; fi; \
+	echo "check-spares fails with a flop stitched inside $(SPARE_FAULT_GROUP) as it must"
+
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
@@ -238,7 +256,7 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 
 .PHONY: floorplan place check-floorplan check-floorplan-final check-floorplan-fault picture \
         check-floorplan-decap-fault check-spares check-spares-final check-spares-fault \
-        check-spares-channel-fault
+        check-spares-channel-fault check-spares-chain-fault
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 

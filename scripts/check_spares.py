@@ -10,7 +10,9 @@ a channel group, in the rows of an SRAM channel clear of the lanes
 along its pin edges, every input tied low by the group's own tie cell
 (the flops' scan inputs and enables, the gate's clock and test enable,
 the second flop's data input, tied high, and the gate's enable, on
-that flop, aside), and no output driving logic. For every kind of spare it reports the largest
+that flop, aside), and no output driving logic: the first flop, whose
+state nothing sets in function, feeds only the second flop's scan
+input, next in its chain. For every kind of spare it reports the largest
 distance from a logic cell, in the channels or not, to the nearest
 spare of that kind, and fails beyond the reach. Tree buffers, tie
 cells, decap, fillers and taps are not held. Prints a PASS or FAIL
@@ -356,7 +358,11 @@ def main():
                 if net is None:
                     continue
                 loads = through_buffers(net, members, instances)
-                if kind_of(kind) == "flop":
+                if kind == "flop_0":
+                    # Its state is free from power-up, so it feeds only the
+                    # scan input of its group's second flop, next in the chain.
+                    wrong = [f"{i}/{p}" for i, p in loads if (i, p) != (f"{group}_flop_1", "SI")]
+                elif kind_of(kind) == "flop":
                     wrong = [f"{i}/{p}" for i, p in loads
                              if p != "SI" and not (kind == "flop_1" and i == f"{group}_gate" and p == "ENA")]
                 elif kind_of(kind) == "gate":
@@ -373,8 +379,8 @@ def main():
                 f"the gate's enable on that flop or its buffers, test enables on scan_en"
                 + (f", but not {some(untied)}" if untied else ""))
     report.item("unused", not used,
-                "no spare drives logic, the flops only scan inputs and their gate's enable, "
-                "the gates only their flops"
+                "no spare drives logic, the first flop only its group's second flop's scan input, "
+                "the second flop only scan inputs and its gate's enable, the gates only their flops"
                 + (f", but {some(used)}" if used else ""))
 
     # --------------------------------------------------------------
