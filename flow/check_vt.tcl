@@ -81,6 +81,18 @@ puts [format "%s: %d cells, SLVT %.2f%%, LVT %.2f%%, RVT %.2f%%, cell leakage %.
 # Limits of the mix
 # ------------------------------------------------------------------
 
+# The limits bind the recovered database, the one signed off. Before
+# recovery the mix and leakage are reported only, as the requirements
+# ask.
+if {![info exists ::env(CHECK_VT_LIMITS)] || $::env(CHECK_VT_LIMITS) ni {0 1}} {
+    error "check_vt: CHECK_VT_LIMITS must be 0 (report only) or 1 (hold the limits)"
+}
+if {!$::env(CHECK_VT_LIMITS)} {
+    puts [format "check_vt: %s reported only, the limits (SLVT at most %s%%, RVT at least %s%%) bind the recovered database" \
+              $stage $::env(VT_SLVT_MAX_PCT) $::env(VT_RVT_MIN_PCT)]
+    exit 0
+}
+
 verdict slvt [expr {$slvt_pct <= $::env(VT_SLVT_MAX_PCT)}] \
     [format "%.2f%% of %d cells are SLVT, at most %s%%" $slvt_pct $total $::env(VT_SLVT_MAX_PCT)]
 verdict rvt [expr {$rvt_pct >= $::env(VT_RVT_MIN_PCT)}] \

@@ -118,10 +118,13 @@ define route_check
 	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 endef
 
-# Vt mix and leakage at TT, before and after recovery.
+# Vt mix and leakage at TT, before and after recovery. The limits bind
+# the recovered database only.
+$(FLOW_REPORTS)/vt_14_eco.txt: export CHECK_VT_LIMITS = 0
 $(FLOW_REPORTS)/vt_14_eco.txt: flow/check_vt.tcl $(ROUTE_COMMON) $(PNR_DIR)/14_eco.odb
 	$(call route_check,check_vt,14_eco)
 
+$(FLOW_REPORTS)/vt_15_vt_recover.txt: export CHECK_VT_LIMITS = 1
 $(FLOW_REPORTS)/vt_15_vt_recover.txt: flow/check_vt.tcl $(ROUTE_COMMON) $(PNR_DIR)/15_vt_recover.odb
 	$(call route_check,check_vt,15_vt_recover)
 
@@ -159,6 +162,7 @@ tree-report: $(FLOW_REPORTS)/tree_9_cts.txt $(FLOW_REPORTS)/tree_15_vt_recover.t
 	          % (figures["clock_power_mw"], figures["power_mw"] - figures["macro_power_mw"]))' \
 	    $(TREE_POWER_REPORT) | tee $(FLOW_REPORTS)/tree_power.txt
 
+check-vt-fault: export CHECK_VT_LIMITS = 1
 check-vt-fault: $(PNR_DIR)/15_vt_recover.odb flow/vt_fault.tcl flow/check_vt.tcl
 	$(call route_check_fault,check_vt,vt_fault,slvt)
 
