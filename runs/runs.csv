@@ -58,3 +58,5 @@ seeds-01-1229-s2,signoff-power,25715,216.3x144.2,0.62,C,18.7,0.0,9.9,0,0,,,seeds
 seeds-01-1229-s3,signoff-power,25715,216.3x144.2,0.62,C,20.3,0.0,8.6,0,0,,,seeds_01.rst
 signoff-16,signoff,24822,216.3x144.2,0.62,C,19.8,0.0,11.2,0,0,4305.3,54.59,signoff_16.rst
 signoff-16-1229,signoff,25715,216.3x144.2,0.62,C,20.1,0.0,10.5,0,0,4392.9,54.95,signoff_16.rst
+signoff-17,signoff,24822,216.3x144.2,0.62,C,19.8,0.0,11.2,0,0,4305.3,54.59,signoff_17.rst
+signoff-17-1229,signoff,25715,216.3x144.2,0.62,C,20.0,0.0,11.2,0,0,4437.1,55.13,signoff_17.rst

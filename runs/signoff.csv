@@ -17,17 +17,17 @@ fhtx,timed_endpoints,22138
 fhtx,wire_length_um,171839
 fhtx_1229,bench_msps,147.59
 fhtx_1229,bench_prb_latency_cycles,31
-fhtx_1229,cell_area_um2,4392.94
-fhtx_1229,cell_power_1_5_mw,14.6953
-fhtx_1229,cell_power_mw,14.6953
+fhtx_1229,cell_area_um2,4437.06
+fhtx_1229,cell_power_1_5_mw,14.7579
+fhtx_1229,cell_power_mw,14.7579
 fhtx_1229,core_area_um2,30407.9
 fhtx_1229,die_area_um2,31181.8
 fhtx_1229,excepted_endpoints,0
 fhtx_1229,exceptions,1
-fhtx_1229,hold_slack_ns,0.010472
+fhtx_1229,hold_slack_ns,0.01122
 fhtx_1229,period_ns,0.8138
-fhtx_1229,power_mw,75.2579
-fhtx_1229,setup_slack_ns,0.020118
+fhtx_1229,power_mw,75.3201
+fhtx_1229,setup_slack_ns,0.020035
 fhtx_1229,synth_cells,25715
 fhtx_1229,timed_endpoints,22138
-fhtx_1229,wire_length_um,176766
+fhtx_1229,wire_length_um,175780
