@@ -809,6 +809,25 @@ the plan, each with the run that covers it.
        them, as sign-off does.
      - both grades' sign-off with the hold goal (run signoff-15)
      - closed: sign-off reads hold at +9.4 and +9.7 ps at FF (run signoff-15)
+   * - E9
+     - Found in run signoff-16. The scan stitch orders flops by place,
+       and at 813.8 ps it put ``u_input.re_meta[3]`` between the two
+       flops of group ``spare_ch2_0``. The first spare flop, which nothing
+       resets, then fed a functional flop's scan input, and sign-off's
+       equivalence check left its next state undecided (run equiv-01).
+     - medium
+     - The stitch keeps each group's two flops together in one chain,
+       the first flop first, without changing chain lengths or ends, and
+       stops on a group split over two chains. The spare check holds
+       each group's first flop to its second flop's scan input.
+     - sign-off's equivalence check on the placed layouts (run
+       equiv-01), the spare check on the final layouts, and ``make
+       check-spares-chain-fault``, which stitches a functional flop
+       between ``spare_3_1``'s flops, with both grades' sign-off (run
+       signoff-17)
+     - closed: sign-off proves every register of both grades, the spare
+       check fails on signoff-16's 813.8 ps layout and on the planted
+       fault, and passes on both final layouts (run signoff-17)
 
 10. Clock tree review
 =====================
@@ -845,9 +864,9 @@ plan, each with the run that covers it.
      - the spare check on both grades' placed and final layouts with
        channel cells held, and ``make check-spares-channel-fault``,
        which removes group ``spare_ch1_0``
-     - closed: every logic cell within 14.8 and 14.8 um of a spare of
+     - closed: every logic cell within 14.8 and 14.7 um of a spare of
        each kind, 14.0 and 14.0 um in the channels, and the check fails
-       without ``spare_ch1_0`` in both grades (run signoff-16, CI)
+       without ``spare_ch1_0`` in both grades (run signoff-17, CI)
    * - T2
      - The 1.647 mW clock target is itself one build, and builds of one
        design moved the tree alone by up to 0.19 mW. Even a tree at that
@@ -859,10 +878,10 @@ plan, each with the run that covers it.
        standard-cell and clock-network power is recorded. The goals are
        release 1.3's bounds less 0.19 mW, 12.98 and 15.07 mW.
      - run seeds-01, and both grades' sign-off with the goals (run
-       signoff-16)
-     - closed: standard cells 12.898 and 14.695 mW in sign-off, within the
+       signoff-17)
+     - closed: standard cells 12.898 and 14.758 mW in sign-off, within the
        goals, and the seeds' spread is recorded (runs seeds-01 and
-       signoff-16)
+       signoff-17)
    * - T3
      - The router's setup repair also changes the clock tree on a miss
        under 4% of the period, and it runs after the tree in the repair,
@@ -872,10 +891,10 @@ plan, each with the run that covers it.
      - The tree is reported after the builder and on the final netlist,
        and the source of the large buffers is found first.
      - the tree reports of both grades at both points (runs tree-01 and
-       signoff-16)
+       signoff-17)
      - closed: in release 1.4 and 1.5 repair after the tree added,
        removed and resized no tree cell, and the x12 buffers came from the
-       builder's leaves (run tree-01, tree reports of run signoff-16)
+       builder's leaves (run tree-01, tree reports of run signoff-17)
    * - T4
      - A spare gate made a leaf would put its two flops about 28 ps late
        at SS and 14 ps at FF, which costs hold on the scan link into each
@@ -885,10 +904,10 @@ plan, each with the run that covers it.
      - The builder balances through every gate, the spare gates
        included, and no gate is made a leaf.
      - the tree report's arrival at the spare flops against the mean,
-       and both grades' hold goal (run signoff-16)
+       and both grades' hold goal (run signoff-17)
      - closed: the spare flops arrive within -12.1 to +9.0 ps of the
-       register mean at 904 ps and -12.1 to +6.4 ps at 813.8 ps, and hold at FF is
-       +11.2 and +10.5 ps in sign-off (run signoff-16)
+       register mean at 904 ps and -9.2 to +3.1 ps at 813.8 ps, and hold at FF is
+       +11.2 and +11.2 ps in sign-off (run signoff-17)
    * - T5
      - The hold cells that a tighter skew bound might save are worth about
        0.05 mW, while a larger miss after the tree cost spare-01 0.40 mW

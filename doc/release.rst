@@ -20,9 +20,9 @@ logic cell lies within reach of a spare, and removes two arms of the lane
 sum's carry that could never run. The outline, pins, macro places,
 periods, schedule and function are those of release 1.4.
 
-Release 1.5 is commit 42558c0 on main. Both grades' layouts, sign-offs
+Release 1.5 is commit 81dbfe7 on main. Both grades' layouts, sign-offs
 and views come from one clean checkout of it with an empty build folder,
-run signoff-16. Release 1.4 is commit 6cadf8e (run signoff-15) and stays
+run signoff-17. Release 1.4 is commit 6cadf8e (run signoff-15) and stays
 buildable from it. Release 1.3 is commit 91d8051, release 1.2 commit
 b27b9bc, release 1.1 commit 3579330 and release 1.0 commit 48a931b.
 
@@ -39,7 +39,7 @@ table, section 10). The table below gives them.
 
    * - Point of 1.4
      - Change in 1.5
-     - Result (run signoff-16)
+     - Result (run signoff-17)
    * - The tree builder aimed its leaves at 33 ps of slew with up to 64
        sinks, so that 94 and 104 of the x12 buffers drove clock pins.
        Repair after the tree changed none of its cells (run tree-01).
@@ -47,23 +47,24 @@ table, section 10). The table below gives them.
        30 um, and a trunk of x4 to x8 under an x12 root (datasheet,
        section 16). ``make tree-report`` reports the tree after the
        builder and on the final netlist.
-     - No x12 buffer at a leaf but the heads of 2 and 1 gated branches;
-       clock network 1.601 and 1.830 mW (1.905 and 2.198)
+     - No x12 buffer at a leaf but the heads of 2 gated branches at
+       904 ps and none at 813.8 ps; clock network 1.601 and 1.763 mW
+       (1.905 and 2.198)
    * - One build was judged against goals whose margin was the builds'
        spread.
      - Both trees built over three placement seeds per grade (run
        seeds-01), and a second goal on the standard cells at 12.98 and
        15.07 mW, release 1.3's bounds less 0.19 mW.
-     - 12.898 and 14.695 mW; over three seeds 12.794 to 12.896 and
-       14.558 to 15.016 mW
+     - 12.898 and 14.758 mW; over three seeds 12.794 to 12.896 and
+       14.558 to 15.016 mW (run seeds-01)
    * - 611 and 578 cells in the SRAM channels stood up to 75.5 and
        91.7 um from a spare.
      - 12 spare groups in the channels of each grade, six rows tall
        between the SRAMs' pin lanes, and the reach check over every logic
        cell of the block. ``make check-spares-channel-fault`` sees it fail
        without group ``spare_ch1_0``.
-     - every logic cell within 14.8 um of a spare of each kind in both
-       grades, 14.0 um in the channels, and the check fails without
+     - every logic cell within 14.8 and 14.7 um of a spare of each kind,
+       14.0 um in the channels, and the check fails without
        ``spare_ch1_0``
    * - Two branch points of the lane sum's carry were never taken.
      - The carry's gate opens on ``prod_valid && !ends`` and the carry
@@ -81,6 +82,22 @@ table, section 10). The table below gives them.
        the SDC names as the ports' reference pin.
      - Vt recovery completes in both grades of the release, and it
        finished the seed build that had stopped (run seeds-01)
+   * - The scan stitch ordered flops by place alone, and at 813.8 ps it
+       put a functional flop between the two flops of group
+       ``spare_ch2_0``. Sign-off's equivalence check then left the first
+       spare flop's next state undecided (run equiv-01).
+     - The stitch keeps each group's two flops together in one chain,
+       first flop first, with chain lengths and ends unchanged. The spare
+       check holds each first flop to its second flop's scan input, and
+       ``make check-spares-chain-fault`` sees it fail on a functional flop
+       stitched between ``spare_3_1``'s flops.
+     - every register's next state proved in both grades, 4,064 and
+       4,066; the 904 ps layout unchanged
+   * - The Vt check held its limits before recovery too, where the
+       813.8 ps grade read 44.94% SLVT once its layout changed.
+     - The limits bind the recovered database, which is signed off, and
+       the database before recovery is reported without them.
+     - SLVT 3.62% and 5.87% after recovery; the planted fault fails
 
 
 3. Signed off
@@ -89,7 +106,7 @@ table, section 10). The table below gives them.
 The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
 modes ``func`` and ``shift`` at SS, TT and FF, with the goals of releases
 1.3 to 1.5, and every own check passed on each final netlist and DEF. The
-table below gives the main figures of run signoff-16, with release 1.4's
+table below gives the main figures of run signoff-17, with release 1.4's
 (run signoff-15) in brackets.
 
 .. list-table::
@@ -103,28 +120,27 @@ table below gives the main figures of run signoff-16, with release 1.4's
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF FAIL on one item, the equivalence check's next state of
-       one spare flop, undecided (listed in signoff/pending)
+     - SIGNOFF PASS, 28 checks
    * - setup slack, func at SS
      - at least 0
      - +19.8 ps (+21.1)
-     - +20.1 ps (+19.6)
+     - +20.0 ps (+19.6)
    * - hold slack at FF, both modes
      - at least 9 ps
      - +11.2 ps (+9.4)
-     - +10.5 ps (+9.7)
+     - +11.2 ps (+9.7)
    * - block power at TT on the workload
      - at most 70.878 and 79.265 mW
      - 67.478 mW (67.742)
-     - 75.258 mW (75.721)
+     - 75.320 mW (75.721)
    * - standard cells' power
      - at most 12.98 and 15.07 mW
      - 12.898 mW (13.162)
-     - 14.695 mW (15.159)
+     - 14.758 mW (15.159)
    * - clock network's power
      - target: at most 1.647 and 1.969 mW
      - 1.601 mW (1.905)
-     - 1.830 mW (2.198)
+     - 1.763 mW (2.198)
    * - throughput
      - at least 132.196 and 146.853 REs per us
      - 132.86 (132.86)
@@ -136,23 +152,23 @@ table below gives the main figures of run signoff-16, with release 1.4's
    * - farthest logic cell from a spare
      - at most 16 um
      - 14.8 um, every cell held (15.2 um, channels not held)
-     - 14.8 um, every cell held (15.3 um, channels not held)
+     - 14.7 um, every cell held (15.3 um, channels not held)
    * - utilization over the L, routed, with and without the spares
      - 54%, outline fixed
      - 54.59% and 54.21% (54.38% and 54.11%)
-     - 54.95% and 54.56% (55.08% and 54.82%)
+     - 55.13% and 54.74% (55.08% and 54.82%)
    * - decap cells and capacitance (estimate)
      - reported
      - 7,476 and 17.5 pF (7,149 and 16.8 pF)
-     - 7,415 and 17.3 pF (7,188 and 16.5 pF)
+     - 7,404 and 17.5 pF (7,188 and 16.5 pF)
    * - SLVT, LVT and RVT after recovery
      - SLVT at most 32%, RVT at least 30%
      - 3.62%, 24.48% and 71.90%
-     - 7.68%, 30.11% and 62.21%
+     - 5.87%, 29.24% and 64.89%
    * - cells, synthesized and routed
      - reported
      - 24,822 and 28,490 (24,650 and 27,715)
-     - 25,715 and 29,268 (26,316 and 29,674)
+     - 25,715 and 29,433 (26,316 and 29,674)
    * - coverage of lines and branches
      - at least 90%
      - 100% and 100% (99.57% and 99.06%)
@@ -164,7 +180,7 @@ table below gives the main figures of run signoff-16, with release 1.4's
 
 The points below are weaker than the figures above suggest.
 
-- At 813.8 ps the standard cells' goal of 15.07 mW is met by 0.375 mW in
+- At 813.8 ps the standard cells' goal of 15.07 mW is met by 0.312 mW in
   the released build, but the seeds of the new tree reach 15.016 mW, a
   margin of 0.054 mW. At 904 ps the released build meets 12.98 mW by
   0.082 mW and the seeds by 0.084 mW or more. The seeds were built before
@@ -175,15 +191,16 @@ The points below are weaker than the figures above suggest.
 - The tree builder built a different tree once from the same placement
   and settings (run tree-01), and the cause was not found. The released
   layouts repeat exactly: the 904 ps grade's final DEF and netlist of run
-  signoff-16 equal those of the checkout before it, which stopped in the
-  power breakdown (run record signoff-16).
-- Vt recovery stops when the worst slack ends under a floor that it took
-  from the layout itself, even by a rounding. Seed 3 at 813.8 ps in run
-  seeds-01 stopped with hold at 10.9561 ps against its floor of 10.9568
-  ps. A tolerance of 0.01 ps, and taking back the swapped side loads of
-  late paths, let that build finish. The change is not in release 1.5,
-  because it could change when the stage stops restoring on other
-  layouts, and so the released layouts.
+  signoff-17 equal those of run signoff-16, and both grades' sign-off
+  figures at 81dbfe7 equal those of the checkout of de41898, which ran on
+  another machine (run record signoff-17).
+- A small change moves the layout far. One chain link changed at
+  813.8 ps took the Vt mix before recovery from 31.33% to 44.94% SLVT and
+  the standard cells' power from 14.695 to 14.758 mW (runs signoff-16 and
+  signoff-17). Which stage took the extra SLVT cells was not looked into.
+- Both grades fill 54.59% and 55.13% of the L with their cells after
+  routing, above the 54% at which the outline was set. The outline is
+  held to release 1.2's, and no cell was removed to make room.
 - The reach bound is 16 um, the half diagonal of the 20 um grid and half a
   group's width, where the architecture plan (section 11) asked for about
   15 um. The spare check tells tree cells from logic by their names.
@@ -266,7 +283,7 @@ pessimistic for setup by 2.30 ps and optimistic for hold by 2.26 ps at
 FF, both within tolerance. The 1228.8 MHz grade kept its port buffer,
 and its ``rst_n`` differences stay under 0.08 ps. In release 1.5 both
 grades' ``rst_n`` pins drive a port buffer again, and ``rst_n`` differs
-by at most 0.07 and 0.22 ps (run signoff-16). The largest difference at
+by at most 0.07 and 0.10 ps (run signoff-17). The largest difference at
 904 ps is now 2.01 ps on ``scan_en`` setup in ``shift`` at FF, against a
 tolerance of 13.11 ps, and it was not traced.
 

@@ -87,7 +87,7 @@ elaboration, which are the same.
 =======================
 
 The figures below come from the whole sign-off of release 1.5, run
-signoff-16, and are the same for both grades, whose elaborations are the
+signoff-17, and are the same for both grades, whose elaborations are the
 same. Coverage reached 100% of lines (687) and branches (210), against
 90%. Of 30 mutants drawn over all modules, 29 were caught (bar 26), after
 one was set aside by the command's rule for idle logic and redrawn, and
@@ -194,15 +194,19 @@ check fails on it. The table below lists them.
    * - ``check-spares``
      - every spare group of the spare stage's plan present, fixed in its
        tile or in its SRAM channel clear of the pin lanes, tied and
-       unused, and for each kind of spare the largest distance from any
-       logic cell, SRAM channels included, at most 16 um (placed layout
-       in CI, final layout at sign-off)
+       unused, each group's first flop feeding only its second flop's
+       scan input, and for each kind of spare the largest distance from
+       any logic cell, SRAM channels included, at most 16 um (placed
+       layout in CI, final layout at sign-off)
      - grid group ``spare_3_1`` removed and its chain closed around it
        (``check-spares-fault``); channel group ``spare_ch1_0`` removed
-       the same way (``check-spares-channel-fault``)
+       the same way (``check-spares-channel-fault``); a functional flop
+       stitched between ``spare_3_1``'s two flops
+       (``check-spares-chain-fault``)
    * - ``check-vt``
-     - SLVT at most 32% and RVT at least 30% of cells, and leakage at TT,
-       before and after recovery
+     - SLVT at most 32% and RVT at least 30% of cells after recovery,
+       and the mix and leakage at TT before recovery, reported without a
+       limit, since recovery exists to bring the mix within it
      - every RVT cell but the dont_touch spares made SLVT
    * - ``check-clock``
      - every register and SRAM clock pin reached, SRAM pins and port
