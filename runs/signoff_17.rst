@@ -165,8 +165,8 @@ signoff-16 had 0.64 ps on ``fh_data[51]``. ``rst_n`` differed by at most
 routed layouts equal (5 items), and each grade's LEF and routed DEF equal
 to release 1.2's (5 items each). The comparison, the readback, the drop-in
 check and the release layout check each failed on their planted faults.
-The excerpts are in ``runs/views``, and sign-off's summaries in
-``runs/signoff``.
+The excerpts are in ``runs/views``, sign-off's summaries in
+``runs/signoff`` and both grades' tree reports in ``runs/tree``.
 
 4. Not covered
 ==============
