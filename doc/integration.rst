@@ -32,8 +32,8 @@ sign-off, build folder and views.
      - ``build/fhtx_1229/views``, files ``fhtx_1229*``
      - first in 1.2, new layout in 1.3
 
-These notes describe release 1.5, whose figures come from run signoff-16,
-a clean checkout of commit c231e7e with an empty build folder, unless a
+These notes describe release 1.5, whose figures come from run signoff-17,
+a clean checkout of commit 81dbfe7 with an empty build folder, unless a
 section names another run. Release 1.5 plans the clock tree from its sinks
 (section 5.1), adds spare groups in the SRAM channels (sections 11 and
 12), simplifies the enable of the lane sum's carry register without
@@ -184,10 +184,10 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to
 M7 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-16 measured, at
+requirements allow 3% of static drop per rail. Run signoff-17 measured, at
 the workload and fed at the M9 straps as ideal sources, 0.53% on VDD and
 0.60% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
-for each 256x32, and 0.54% and 0.66% in the 1228.8 MHz grade, with the
+for each 256x32, and 0.54% and 0.68% in the 1228.8 MHz grade, with the
 SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is the block's own drop. In a hierarchy the drops of
 the levels add, so the top must hold its own share of the supply budget
 outside this figure.
@@ -196,7 +196,7 @@ The table below gives the block's power on the testbench's workload at TT
 in mode ``func`` (sign-off's ``power_mw``), split into the SRAMs and the
 standard cells, for release 1.2 (run signoff-12), release 1.3 (run
 signoff-13), release 1.4 (run signoff-15) and release 1.5 (run
-signoff-16). The SRAMs' column holds the power per SRAM
+signoff-17). The SRAMs' column holds the power per SRAM
 given above for the IR drop (40.0 and 44.48 mW in all), which sign-off
 adds to their views and no clock gate changes. Release 1.5's sign-off
 holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
@@ -248,9 +248,9 @@ holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
      - 15.159
    * - ``fhtx_1229``
      - 1.5
-     - 75.258
-     - 60.563
-     - 14.695
+     - 75.320
+     - 60.562
+     - 14.758
 
 Most of the saving is the SRAMs' clock energy (section 5.2). It rests on
 the SRAMs' timing views, which charge 1.345 pJ on every clock edge,
@@ -275,7 +275,7 @@ above them is made of x4 to x8 LVT buffers under an x12 root, and an x12
 heads each gated branch. The tree is built with a skew bound of 30 ps, and
 every gate's branch, the spare groups' gates included, is balanced against
 the rest of the tree. The table below gives the tree's buffers by size on
-the recovered layout of each grade in run signoff-16, at the leaves,
+the recovered layout of each grade in run signoff-17, at the leaves,
 which drive clock pins, and in the trunk.
 
 .. list-table::
@@ -302,26 +302,26 @@ which drive clock pins, and in the trunk.
      - 21
    * - ``fhtx_1229``
      - leaves
-     - 11
-     - 228
+     - 62
+     - 173
+     - 5
      - 0
-     - 1
    * - ``fhtx_1229``
      - trunk
-     - 4
-     - 22
-     - 9
+     - 12
+     - 15
+     - 2
      - 18
 
-The x12 buffers at the leaves head gated branches and drive their clock
-pins themselves. The tree passes through 84 clock gates, the spare
-groups' gates included. Sign-off at TT gives the clock network, gates
-and tree, 1.601 mW of the standard cells' 12.898 mW at 904 ps and
-1.830 mW of 14.695 mW at 813.8 ps.
+The x12 buffers at the leaves of the 904 ps grade head gated branches
+and drive their clock pins themselves. The tree passes through 84 clock
+gates, the spare groups' gates included. Sign-off at TT gives the clock
+network, gates and tree, 1.601 mW of the standard cells' 12.898 mW at
+904 ps and 1.763 mW of 14.758 mW at 813.8 ps.
 
 The table below gives the tree's arrival at the register and SRAM clock
 pins of each grade's routed layout, which the timing views carry as the
-clock pin's latency, from run signoff-16 over 4,114 register and 8 SRAM
+clock pin's latency, from run signoff-17 over 4,114 register and 8 SRAM
 clock pins in each grade.
 
 .. list-table::
@@ -348,22 +348,22 @@ clock pins in each grade.
      - 23.4
    * - ``fhtx_1229``
      - SS
-     - 203.7
-     - 222.5
-     - 215.9
-     - 18.7
+     - 182.8
+     - 202.9
+     - 196.1
+     - 20.1
    * - ``fhtx_1229``
      - FF
-     - 115.1
-     - 129.8
-     - 124.8
-     - 14.7
+     - 105.0
+     - 120.0
+     - 113.5
+     - 15.0
 
 The port registers are clocked from the same tree as the rest, within
-13.1 ps of the mean at SS in the 904 ps grade and 6.5 ps in the 1228.8 MHz
-grade (run signoff-16). The table below gives the worst setup path of each
+13.1 ps of the mean at SS in the 904 ps grade and 12.2 ps in the 1228.8 MHz
+grade (run signoff-17). The table below gives the worst setup path of each
 port group at SS in each grade, from the flow's own timing of the
-recovered layout in run signoff-16, with the clock arrival at its
+recovered layout in run signoff-17, with the clock arrival at its
 register. Because
 the budgets count from the mean arrival (section 6), an output's slack
 does not lose the tree's insertion delay, and no port register needed an
@@ -381,28 +381,28 @@ earlier tap.
    * - ``lm_ready``
      - +35.2
      - 207.6
-     - +29.4
-     - 214.4
+     - +23.4
+     - 191.6
    * - ``fh_*`` outputs
      - +324.6
      - 202.6
-     - +222.6
-     - 213.1
+     - +218.0
+     - 194.5
    * - ``lm_*`` inputs
      - +48.9
      - 206.9
-     - +23.3
-     - 214.7
+     - +21.4
+     - 191.6
    * - ``fh_ready``
      - +22.4
      - 203.1
-     - +20.7
-     - 212.8
+     - +22.3
+     - 195.5
    * - ``rst_n``
      - +95.7
      - 191.3
-     - +36.5
-     - 210.0
+     - +24.3
+     - 191.7
 
 5.2 SRAM clock gates
 --------------------
@@ -439,10 +439,10 @@ clocked in every cycle. The table below gives the gates.
 The tree balances the SRAM clock pins through their gates together with
 the registers, and the own clock check (``make check-clock``) holds every
 SRAM clock pin within 5% of the period of the register mean at SS and FF
-(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-16 the SRAM pins
+(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-17 the SRAM pins
 arrived from 198.2 to 214.6 ps at SS and from 113.6 to 124.4 ps at FF in
-the 904 ps grade, and from 205.9 to 222.5 ps at SS and from 118.6 to
-128.4 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
+the 904 ps grade, and from 195.2 to 202.9 ps at SS and from 114.0 to
+120.0 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
 and ``clk`` stays its only clock pin.
 
 5.3 Reset
@@ -539,7 +539,7 @@ The other corners and modes take their own library names in the same way
 commands on both grades' slow views, each in a one-instance top of its own
 (``build/fhtx_1229/views/derate.txt``),
 and read both grades' libraries into one session to see what each pattern
-matches, as the tables below give (run signoff-16).
+matches, as the tables below give (run signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +558,8 @@ The second table gives the clock-to-output of ``fh_data[0]`` in each
 grade's top at SS before and after its commands. The view's arc holds the
 block's clock insertion, which the view's clock pin takes back as a
 negative latency (186.7 ps at 904 ps and 180.3 ps at 813.8 ps in run
-signoff-13), so 5% of the arc moves the arrival by 17.0 to 18.3 ps in run
-signoff-16.
+signoff-13), so 5% of the arc moves the arrival by 16.5 to 18.2 ps in run
+signoff-17.
 
 .. list-table::
    :header-rows: 1
@@ -579,12 +579,12 @@ signoff-16.
      - 156.0
    * - ``fhtx_1229``
      - none
-     - 161.5
-     - 166.5
+     - 163.7
+     - 166.8
    * - ``fhtx_1229``
      - 0.95 and 1.05
-     - 179.8
-     - 149.4
+     - 181.7
+     - 150.3
 
 The view's clock-to-output arcs hold no on-chip variation of their own,
 and its setup and hold arcs already hold the block's (cell checks take no
@@ -604,7 +604,7 @@ The views carry the block's leakage at each corner, SRAMs included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, for each grade, from run signoff-16. The SRAMs
+before and after recovery, for each grade, from run signoff-17. The SRAMs
 add 1,031.2 uW by their typical view
 in both grades.
 
@@ -632,16 +632,16 @@ in both grades.
      - 22.1 uW
    * - ``fhtx_1229``
      - before recovery
-     - 9,171 (31.33%)
-     - 7,011 (23.95%)
-     - 13,086 (44.71%)
-     - 89.5 uW
+     - 13,228 (44.94%)
+     - 3,901 (13.25%)
+     - 12,304 (41.80%)
+     - 126.1 uW
    * - ``fhtx_1229``
      - after recovery
-     - 2,248 (7.68%)
-     - 8,812 (30.11%)
-     - 18,208 (62.21%)
-     - 34.1 uW
+     - 1,728 (5.87%)
+     - 8,606 (29.24%)
+     - 19,099 (64.89%)
+     - 32.1 uW
 
 10. Timing views against the routed block
 =========================================
@@ -687,16 +687,16 @@ by a few tenths of a ps even with the same slews on both sides (run
 views-03, in Runs views-01 and views-02: timing views against the block,
 section 3), which no bound built from the interpolation error alone
 covers. The load is the same on both sides by construction, and the
-comparison holds it so. At SS the clock's slew at ``clk`` is about 23.4
-ps, in the cell from 20 to 40 ps, and at FF about 11.6 ps, in the cell
-from 10 to 20 ps, which gives the tolerances of 2 to 14 ps in the tables
-below. An arc wrong by less than its tolerance passes: the tolerance is a
+comparison holds it so. In run signoff-17 the clock's slew at ``clk`` was
+19.8 to 27.7 ps at SS and 10.5 to 13.7 ps at FF over both grades, and the
+table cells around these slews give the tolerances of 1.65 to 19.55 ps in
+the tables below. An arc wrong by less than its tolerance passes: the tolerance is a
 bound, not the view's accuracy, which the differences below show.
 
 The table below gives, for each port group of the 904 ps grade, the
 largest difference between view and block (view less block) over the
 checks and ports of the group, with the tolerance at that figure, from run
-signoff-16.
+signoff-17.
 
 .. list-table::
    :header-rows: 1
@@ -749,37 +749,38 @@ whose 1,888 figures are none over their tolerance either.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +0.41 of 4.24 (``lm_ready`` latest)
-     - +0.56 of 1.53 (``lm_ready`` latest)
-     - +0.41 of 4.24 (``lm_ready`` latest)
-     - +0.56 of 1.53 (``lm_ready`` latest)
+     - +0.52 of 11.42 (``lm_cfg`` setup)
+     - +0.47 of 4.82 (``lm_cfg`` setup)
+     - +0.52 of 11.42 (``lm_cfg`` setup)
+     - +0.47 of 4.82 (``lm_cfg`` setup)
    * - ``fh_*``
-     - +0.64 of 4.25 (``fh_data[51]`` latest)
-     - +0.55 of 1.53 (``fh_last`` latest)
-     - +0.64 of 4.25 (``fh_data[51]`` latest)
-     - +0.55 of 1.53 (``fh_last`` latest)
+     - +0.56 of 4.34 (``fh_data[6]`` latest)
+     - +0.34 of 1.69 (``fh_data[46]`` latest)
+     - +0.56 of 4.34 (``fh_data[6]`` latest)
+     - +0.34 of 1.69 (``fh_data[46]`` latest)
    * - ``rst_n``
-     - +0.05 of 7.90 (hold)
-     - +0.21 of 3.05 (hold)
-     - +0.05 of 7.90 (hold)
-     - +0.21 of 3.05 (hold)
+     - +0.02 of 8.11 (hold)
+     - +0.10 of 3.27 (hold)
+     - +0.02 of 8.11 (hold)
+     - +0.10 of 3.27 (hold)
    * - ``scan_*``
-     - +0.64 of 4.25 (``scan_out[15]`` latest)
-     - +0.57 of 1.53 (``scan_out[10]`` latest)
-     - +0.64 of 4.25 (``scan_out[15]`` latest)
-     - +0.57 of 1.53 (``scan_out[10]`` latest)
+     - +0.53 of 4.34 (``scan_out[4]`` latest)
+     - +0.32 of 1.69 (``scan_out[11]`` latest)
+     - +0.53 of 4.34 (``scan_out[4]`` latest)
+     - +0.32 of 1.69 (``scan_out[11]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +0.06 of 10.79 (hold)
-     - +0.13 of 3.15 (hold)
+     - +0.55 of 18.52 (setup)
+     - +1.04 of 6.24 (setup)
 
 The port figures do not depend on the period or the budgets, so ``func``
 and ``shift`` agree within 0.02 ps where both time a port. The largest
 difference in either grade is 2.01 ps, at the setup of ``scan_en`` in
 ``shift`` at FF in the 904 ps grade, which reaches every scan flop and
-clock gate and differed most in release 1.2 too (2.02 ps). Every other
-figure differs by 0.66 ps at most. The cause of the ``scan_en`` figure was
+clock gate and differed most in release 1.2 too (2.02 ps). The same
+figure is the largest at 813.8 ps (1.04 ps), and every figure but those of
+``scan_en`` differs by 0.66 ps at most. The cause of the ``scan_en`` figure was
 not traced path by path.
 
 ``make views`` then moves two arcs of a copy of the fast ``func`` view at
@@ -788,22 +789,21 @@ earliest clock-to-output arc at ``fh_data[0]`` by -20 ps, and passes only
 if the comparison fails over tolerance on those two figures and no other
 (``make views-compare-fault`` runs it alone). In the 904 ps grade it
 failed there by +20.0 ps against 3.3 ps and by -18.9 ps against 1.7 ps,
-and in the 1228.8 MHz grade by +20.1 ps against 3.2 ps and by -18.8 ps
-against 1.6 ps (run signoff-16). Unit tests of the comparison on a small
+and in the 1228.8 MHz grade by +20.0 ps against 3.3 ps and by -18.9 ps
+against 1.7 ps (run signoff-17). Unit tests of the comparison on a small
 view (``make compare-test``, a CI step) hold
 its reading of the tables' axes, of the early and late groups and of
 straddled cells.
 
-In run signoff-16 of release 1.5 no figure of either grade was over its
+In run signoff-17 of release 1.5 no figure of either grade was over its
 tolerance, over 1,888 figures each. The largest difference at 904 ps was
 +2.01 ps against 13.11 ps, at the setup of ``scan_en`` in ``shift`` at FF,
-and +0.64 ps against 4.25 ps, at the latest clock-to-output of
-``fh_data[51]``, at 813.8 ps. In release 1.4 the largest, +2.30 ps at the
-setup of ``rst_n`` at 904 ps, came from a pin that drove 63.5 um of wire
-with no buffer, which a Liberty pin carries as one capacitance (release
-notes, section 7). Both grades' ``rst_n`` pins drive a port buffer in
-release 1.5, and ``rst_n`` differs by 0.22 ps at most. The ``scan_en``
-figure was not traced.
+and +1.04 ps against 6.24 ps, at the same figure of the 813.8 ps grade. In release
+1.4 the largest, +2.30 ps at the setup of ``rst_n`` at 904 ps, came from a
+pin that drove 63.5 um of wire with no buffer, which a Liberty pin
+carries as one capacitance (release notes, section 7). Both grades'
+``rst_n`` pins drive a port buffer in release 1.5, and ``rst_n`` differs
+by 0.10 ps at most. The ``scan_en`` figure was not traced.
 
 11. Spare cells and decap
 =========================
@@ -824,7 +824,7 @@ way, but stands in six rows and is about 1.6 um wide. It leaves a lane of
 2 um along each SRAM's pin edge free for the address, write and read
 registers. The spare check holds every logic cell of the block, channels
 included, within 16 um of a spare of each kind. The table below gives the
-spares of each grade on the final layout of run signoff-16, with the
+spares of each grade on the final layout of run signoff-17, with the
 logic cells that the check holds and the farthest of them from the nearest
 spare of each kind. Clock tree cells are not held.
 
@@ -847,13 +847,13 @@ spare of each kind. Clock tree cells are not held.
    * - ``fhtx_1229``
      - 28 and 12
      - 720
-     - 28,016, 1,862
-     - 14.8 um, to a spare buffer
+     - 28,187, 1,894
+     - 14.7 um, to a spare buffer
      - 14.0 um, to a spare buffer
 
 The next table gives the utilization over the L as the floorplan check
 reports it, with and without the spares, and the decap of each grade in
-run signoff-16. Decap and fillers are not counted in the utilization.
+run signoff-17. Decap and fillers are not counted in the utilization.
 The decap capacitance is an estimate from the kit's cell netlists and
 typical model.
 
@@ -874,11 +874,11 @@ typical model.
      - 1,411.7
      - 17.50
    * - ``fhtx_1229``
-     - 54.95%
-     - 54.56%
-     - 7,415
-     - 1,398.0
-     - 17.33
+     - 55.13%
+     - 54.74%
+     - 7,404
+     - 1,411.5
+     - 17.53
 
 For the level above, the spares are ordinary cells of the block: the spare
 flops shift on the scan chains, and their clock gate stays closed in

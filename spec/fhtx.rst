@@ -1091,7 +1091,7 @@ its flops taken out of their chain, and ``make
 check-spares-channel-fault`` removes channel group ``spare_ch1_0``, at
 the south end of the middle weight channel among its densest cells;
 each passes only if the check then fails. The table below gives the
-spares of each grade on the routed layout of run signoff-16, with
+spares of each grade on the routed layout of run signoff-17, with
 utilization over the L as the floorplan check reports it, with and without the spares. Decap
 and fillers are not counted in either.
 
@@ -1114,9 +1114,9 @@ and fillers are not counted in either.
    * - ``fhtx_1229``
      - 28 and 12
      - 720
-     - 54.95%
-     - 54.56%
-     - 14.8 um (buffers), 14.0 um in a channel
+     - 55.13%
+     - 54.74%
+     - 14.7 um (buffers), 14.0 um in a channel
 
 15.2 Decap
 ----------
@@ -1149,7 +1149,7 @@ it gives the capacitance switched in one cycle as P / (V\ :sup:`2` f),
 from sign-off's power on the workload at TT and 0.70 V. Both figures are
 estimates. Sign-off's IR check is static, and no dynamic drop is claimed
 for the block, with or without the decap. The table below gives the
-figures of each grade in run signoff-16.
+figures of each grade in run signoff-17.
 
 .. list-table::
    :header-rows: 1
@@ -1168,11 +1168,11 @@ figures of each grade in run signoff-16.
      - 124.5
      - 23.8
    * - ``fhtx_1229``
-     - 7,415
-     - 1,398.0
-     - 17.3
-     - 125.0
-     - 24.4
+     - 7,404
+     - 1,411.5
+     - 17.5
+     - 125.1
+     - 24.5
 
 16. Clock tree
 ==============
@@ -1243,7 +1243,7 @@ The tree report (``make tree-report``) gives the tree after the builder
 and on the final netlist, and ``make signoff`` runs it. Repair after the
 tree changed none of the tree's cells in either grade, so both reports
 give the same cells. The table below gives the final tree of each grade
-in run signoff-16, with the clock network's power from sign-off's power
+in run signoff-17, with the clock network's power from sign-off's power
 check on the workload at TT.
 
 .. list-table::
@@ -1255,40 +1255,40 @@ check on the workload at TT.
      - ``fhtx_1229``
    * - tree buffers, x4, x6, x8 and x12
      - 313: 160, 126, 4 and 23
-     - 293: 15, 250, 9 and 19
+     - 287: 74, 188, 7 and 18
    * - leaf drivers, of them clock gates
      - 306, 55 of the 84 gates
-     - 296, 56 of the 84 gates
+     - 297, 57 of the 84 gates
    * - x12 buffers at leaves
      - 2, each the head of a gated branch
-     - 1, the head of a gated branch
+     - none
    * - sinks under a leaf driver, most and mean
      - 40 and 13.4
-     - 37 and 13.9
+     - 40 and 13.9
    * - levels of buffers above a sink
      - 4 to 5
      - 4 to 5
    * - clock wire, M2 to M7
      - 9,859 um, 3,055 um of it on M6 and M7
-     - 9,800 um, 3,165 um of it on M6 and M7
+     - 9,749 um, 3,122 um of it on M6 and M7
    * - nets with a non-default rule
      - 10 of 398
-     - 12 of 378
+     - 12 of 372
    * - insertion at SS, earliest, mean and latest
      - 189.6, 203.1 and 216.2 ps
-     - 203.7, 215.9 and 222.5 ps
+     - 182.8, 196.1 and 202.9 ps
    * - insertion at FF, earliest, mean and latest
      - 105.1, 117.3 and 128.6 ps
-     - 115.1, 124.8 and 129.8 ps
+     - 105.0, 113.5 and 120.0 ps
    * - spare flops against the mean, SS and FF
      - -11.2 to +9.0 ps, -12.1 to +4.0 ps
-     - -12.1 to +6.4 ps, -9.6 to +0.7 ps
+     - -9.2 to +3.1 ps, -8.5 to -0.4 ps
    * - clock slew at TT, most (sign-off)
      - 38.6 ps
-     - 39.6 ps
+     - 38.4 ps
    * - clock network's power (sign-off)
      - 1.601 mW (release 1.4: 1.905)
-     - 1.830 mW (release 1.4: 2.198)
+     - 1.763 mW (release 1.4: 2.198)
 
 Sign-off's clocks check holds the port registers within 5% of the period
 of the mean arrival, and it passes in both grades.
