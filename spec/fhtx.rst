@@ -1071,7 +1071,10 @@ high by the group's tie-high cell. At its first clock edge that flop's
 output falls and closes the gate, which then stays closed in ``func``, so
 the flops draw no clock power beyond the gate's clock pin. In ``shift``
 the gate is open, and the flops shift on the scan chains, which take them
-by location like every other flop. An enable tied low would do the same
+by location like every other flop, with the group's two flops kept next
+to each other and the first ahead of the second. The first flop is never
+reset, so its output must reach only the second flop's scan input, where
+``scan_en`` low blocks it (run equiv-01). An enable tied low would do the same
 in silicon, but the timer reads such a gate as closed in every mode, which
 leaves the flops without a clock and the scan inputs after them
 unconstrained (design review table, E6). A fix that needs a register moves the
@@ -1081,7 +1084,7 @@ input to the new logic.
 The spare check (``make check-spares`` on the placed layout in CI, ``make
 check-spares-final`` on the final layout at sign-off) holds every group
 present, fixed in its tile or in its channel's rows clear of the lanes,
-tied and unused. For each kind of spare it also gives the largest
+tied and unused, with each first flop feeding only its second flop. For each kind of spare it also gives the largest
 distance from any logic cell, in a channel or not, to the nearest spare
 of that kind, and fails beyond 16 um, which is the half diagonal of the
 20 um grid (14.1 um) and half a group's width. Clock tree buffers, tie
@@ -1089,8 +1092,9 @@ cells, decap, fillers and taps are not held. ``make check-spares-fault``
 removes grid group ``spare_3_1`` from a copy of the placed layout, with
 its flops taken out of their chain, and ``make
 check-spares-channel-fault`` removes channel group ``spare_ch1_0``, at
-the south end of the middle weight channel among its densest cells;
-each passes only if the check then fails. The table below gives the
+the south end of the middle weight channel among its densest cells, and
+``make check-spares-chain-fault`` stitches a functional flop between
+``spare_3_1``'s two flops. Each passes only if the check then fails. The table below gives the
 spares of each grade on the routed layout of run signoff-17, with
 utilization over the L as the floorplan check reports it, with and without the spares. Decap
 and fillers are not counted in either.
