@@ -877,10 +877,11 @@ plan, each with the run that covers it.
        placement seeds per grade through the ECO stage, and every build's
        standard-cell and clock-network power is recorded. The goals are
        release 1.3's bounds less 0.19 mW, 12.98 and 15.07 mW.
-     - run seeds-01, and both grades' sign-off with the goals (run
-       signoff-17)
+     - run seeds-01, the goals on release 1.4's layouts (run goals-01),
+       and both grades' sign-off with the goals (run signoff-17)
      - closed: standard cells 12.898 and 14.758 mW in sign-off, within the
-       goals, and the seeds' spread is recorded (runs seeds-01 and
+       goals, the goals fail on release 1.4's 13.162 and 15.159 mW, and
+       the seeds' spread is recorded (runs seeds-01, goals-01 and
        signoff-17)
    * - T3
      - The router's setup repair also changes the clock tree on a miss

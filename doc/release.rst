@@ -56,7 +56,8 @@ table, section 10). The table below gives them.
        seeds-01), and a second goal on the standard cells at 12.98 and
        15.07 mW, release 1.3's bounds less 0.19 mW.
      - 12.898 and 14.758 mW; over three seeds 12.794 to 12.896 and
-       14.558 to 15.016 mW (run seeds-01)
+       14.558 to 15.016 mW (run seeds-01); the goals fail on release
+       1.4's layouts at 13.162 and 15.159 mW (run goals-01)
    * - 611 and 578 cells in the SRAM channels stood up to 75.5 and
        91.7 um from a spare.
      - 12 spare groups in the channels of each grade, six rows tall

@@ -60,3 +60,5 @@ signoff-16,signoff,24822,216.3x144.2,0.62,C,19.8,0.0,11.2,0,0,4305.3,54.59,signo
 signoff-16-1229,signoff,25715,216.3x144.2,0.62,C,20.1,0.0,10.5,0,0,4392.9,54.95,signoff_16.rst
 signoff-17,signoff,24822,216.3x144.2,0.62,C,19.8,0.0,11.2,0,0,4305.3,54.59,signoff_17.rst
 signoff-17-1229,signoff,25715,216.3x144.2,0.62,C,20.0,0.0,11.2,0,0,4437.1,55.13,signoff_17.rst
+goals-01-fhtx,signoff-power,24650,216.3x144.2,0.62,C,,,,,,,,goals_01.rst
+goals-01-1229,signoff-power,26316,216.3x144.2,0.62,C,,,,,,,,goals_01.rst
