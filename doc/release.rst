@@ -22,7 +22,8 @@ periods, schedule and function are those of release 1.4.
 
 Release 1.5 is commit 81dbfe7 on main. Both grades' layouts, sign-offs
 and views come from one clean checkout of it with an empty build folder,
-run signoff-17. Release 1.4 is commit 6cadf8e (run signoff-15) and stays
+run signoff-17. The commits after it change only documents and run
+records. Release 1.4 is commit 6cadf8e (run signoff-15) and stays
 buildable from it. Release 1.3 is commit 91d8051, release 1.2 commit
 b27b9bc, release 1.1 commit 3579330 and release 1.0 commit 48a931b.
 

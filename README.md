@@ -23,7 +23,8 @@ runs in [runs/](runs/).
 ## Status
 
 Release 1.5 is commit 81dbfe7 on main, with release notes in
-[doc/release.rst](doc/release.rst). It plans the clock tree from its
+[doc/release.rst](doc/release.rst). The commits after it change only
+documents and run records. It plans the clock tree from its
 sinks, with leaves of x4 to x8 buffers and a trunk of x4 to x8 under an
 x12 root, places spare groups in the SRAM channels so that every logic
 cell of the block lies within 16 um of a spare of each kind, and removes
