@@ -51,6 +51,56 @@ for {set column 0} {$column < $columns} {incr column} {
     incr first $count
 }
 
+# A spare group's two flops stay in one block. Where a cut between
+# blocks falls between them, flop_1 joins flop_0's block and gives its
+# place to the flop of that block nearest to it that is no spare.
+set block_of [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach flop [lindex $groups $chain] {
+        dict set block_of [lindex $flop 0] $chain
+    }
+}
+set moved 0
+foreach flop $flops {
+    lassign $flop inst
+    if {![regexp {^(spare_.+)_flop_0$} [$inst getName] -> group]} {
+        continue
+    }
+    set second [$block findInst ${group}_flop_1]
+    if {$second eq "NULL"} {
+        error "scan_stitch: spare group $group has no flop_1"
+    }
+    set home [dict get $block_of $inst]
+    set away [dict get $block_of $second]
+    if {$home == $away} {
+        continue
+    }
+    set home_group [lindex $groups $home]
+    set away_group [lindex $groups $away]
+    set second_index [lsearch -exact -index 0 $away_group $second]
+    lassign [lindex $away_group $second_index] - second_x second_y
+    set best -1
+    set best_distance 0
+    for {set i 0} {$i < [llength $home_group]} {incr i} {
+        lassign [lindex $home_group $i] other x y
+        if {[string match spare_* [$other getName]]} {
+            continue
+        }
+        set distance [expr {abs($x - $second_x) + abs($y - $second_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+        }
+    }
+    set given [lindex $home_group $best]
+    lset groups $home $best [lindex $away_group $second_index]
+    lset groups $away $second_index $given
+    dict set block_of $second $home
+    dict set block_of [lindex $given 0] $away
+    incr moved
+}
+puts "scan_stitch: $moved spare groups taken whole into one block"
+
 # Within a block the chain snakes through bands of 20 rows, west to east
 # and back, from the south up.
 set band [expr {round(20 * 0.27 * [$block getDbUnitsPerMicron])}]
