@@ -149,7 +149,7 @@ FINAL_NETLIST := $(PNR_DIR)/final.v
 signoff: route
 	$(MAKE) --no-print-directory check-measurement
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory power-breakdown decap-estimate tree-report
+	$(MAKE) --no-print-directory power-breakdown decap-estimate tree-report area-table area-table-fault
 	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final check-floorplan-decap-fault
 	$(MAKE) --no-print-directory check-spares-final
 	$(MAKE) --no-print-directory check-vt-fault check-clock-fault

@@ -170,10 +170,46 @@ check-clock-fault: $(PNR_DIR)/9_cts.odb flow/clock_fault.tcl flow/check_clock.tc
 	$(call route_check_fault,check_clock,clock_fault,srams)
 
 # ------------------------------------------------------------------
+# Area table
+# ------------------------------------------------------------------
+
+# Standard-cell area and count after every stage, by kind, with the Vt
+# mix: one instance list a stage database, then the table of them all.
+AREA_STAGES = 1_floorplan 4_pdn 5_scan_swap 6_global_place 6_spares 7_scan_stitch 8_detail_place \
+              9_cts 10_repair 11_groute 12_droute 14_eco 15_vt_recover
+
+$(PNR_DIR)/area/%.txt: $(PNR_DIR)/%.odb flow/area_dump.tcl flow/outline.tcl
+	@mkdir -p $(PNR_DIR)/area $(PNR_DIR)/logs
+	AREA_STAGE=$* AREA_OUT=$@ $(PNR) -no_splash -threads 1 -exit flow/area_dump.tcl \
+	    > $(PNR_DIR)/logs/area_$*.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/area_$*.log; rm -f $@; exit 1; }
+
+$(FLOW_REPORTS)/area_table.txt: $(addprefix $(PNR_DIR)/area/,$(addsuffix .txt,$(AREA_STAGES))) scripts/area_table.py
+	$(PYTHON) scripts/area_table.py --dumps $(PNR_DIR)/area --reports $(FLOW_REPORTS) \
+	    --stages "$(AREA_STAGES)" --title "level $(LEVEL), $(CLOCK_PERIOD_PS) ps" --out $@
+
+area-table: $(FLOW_REPORTS)/area_table.txt
+
+# The table must fail where the cells of the last stage no longer match
+# the count that the stage reported: one cell line left out of a copy.
+area-table-fault: $(FLOW_REPORTS)/area_table.txt
+	@rm -rf $(PNR_DIR)/area-fault && cp -r $(PNR_DIR)/area $(PNR_DIR)/area-fault
+	@last=$(lastword $(AREA_STAGES)); \
+	awk '!/^#/ && !dropped && $$2 !~ /^(TAPCELL|FILLER|DECAP|fakeram)/ { dropped = 1; next } { print }' \
+	    $(PNR_DIR)/area/$$last.txt > $(PNR_DIR)/area-fault/$$last.txt
+	@status=0; \
+	$(PYTHON) scripts/area_table.py --dumps $(PNR_DIR)/area-fault --reports $(FLOW_REPORTS) \
+	    --stages "$(AREA_STAGES)" --title fault --out $(PNR_DIR)/area-fault/table.txt \
+	    > $(PNR_DIR)/area-fault/check.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'cells in the dump, the stage reported' $(PNR_DIR)/area-fault/check.log; then \
+	    echo "area-table did not fail on a dump without one cell"; exit 1; fi; \
+	grep 'cells in the dump' $(PNR_DIR)/area-fault/check.log; \
+	echo "area-table fails on a dump without one cell as it must"
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: cts eco final gds route check-vt check-clock check-vt-fault check-clock-fault tree-report
+.PHONY: cts eco final gds route check-vt check-clock check-vt-fault check-clock-fault tree-report area-table area-table-fault
 
 cts: $(PNR_DIR)/10_repair.odb
 
