@@ -125,7 +125,7 @@ CI_STEPS := model-test compare-test cases-check verify synth place check-floorpl
 
 # The 1228.8 MHz grade shares the RTL, so its bench runs at its own period
 # without a second coverage and mutant run.
-CI_LEVEL_STEPS := bench synth place check-floorplan check-spares equiv early
+CI_LEVEL_STEPS := bench synth place check-floorplan check-floorplan-fault check-spares equiv early
 
 CI_JOBS := $(addprefix fhtx:,$(CI_STEPS)) $(addprefix fhtx_1229:,$(CI_LEVEL_STEPS)) \
            fhtx:check-dropin-placed fhtx:check-dropin-fault \
@@ -150,7 +150,7 @@ signoff: route
 	$(MAKE) --no-print-directory check-measurement
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory power-breakdown decap-estimate tree-report area-table area-table-fault
-	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final check-floorplan-decap-fault
+	$(MAKE) --no-print-directory check-vt check-clock check-floorplan-final check-floorplan-decap-fault check-floorplan-util-fault
 	$(MAKE) --no-print-directory check-spares-final
 	$(MAKE) --no-print-directory check-vt-fault check-clock-fault
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST)

@@ -29,6 +29,7 @@ set target_aspect       1.5
 set target_notch_width  0.40
 set target_notch_height 0.45
 set target_utilization  54.0
+set max_utilization     54.0
 set target_output_room  $::env(FLOOR_OUTPUT_ROOM_UM)
 set target_chains       16
 set target_top_layer    M7
@@ -102,8 +103,7 @@ verdict outline [expr {
 
 # Cells, taps and macros over the L-shaped core, fill and decap cells
 # left out. The outline is fixed, so the figure is only held to the
-# target: routed as it stands, placed with the allowance for the tree
-# and repair buffers still to come. No cell is added to reach it.
+# bound: routed as it stands, placed with the growth still to come.
 set used 0.0
 set spares 0.0
 set decap_cells 0
@@ -128,17 +128,32 @@ set core [core_area $margin]
 set utilization [expr {100.0 * $used / $core}]
 set without [expr {100.0 * ($used - $spares) / $core}]
 set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+set level $::env(CHECK_LEVEL)
+
+# The outline is fixed, so the bound is an upper one: at most 54.00% of
+# the L, routed as it stands, and placed with this grade's growth after
+# placement (tree, repair, hold and ECO cells) taken from its area
+# table. Each item names its stage and grade, so that one grade's miss
+# can be listed alone.
 if {$routed} {
-    verdict utilization [expr {$utilization >= $target_utilization}] \
-        [format "%.2f%% of the L-shaped core routed, %.2f%% without the spares, target %g%%" \
-             $utilization $without $target_utilization]
+    verdict utilization_routed_$level [expr {$utilization <= $max_utilization}] \
+        [format "%.2f%% of the L-shaped core routed (%.1f um2 of %.1f), %.2f%% without the spares, at most %.2f%%" \
+             $utilization $used $core $without $max_utilization]
 } else {
-    set expected [expr {$used + $::env(FLOOR_TREE_ALLOWANCE_UM2)}]
-    set at_outline [expr {100.0 * $expected / $core}]
-    verdict utilization [expr {$at_outline >= $target_utilization}] \
-        [format "%.2f%% of the L-shaped core placed, %.2f%% without the spares, %.2f%% with the tree allowance, target %g%%" \
-             $utilization $without $at_outline $target_utilization]
+    set growth $::env(FLOOR_GROWTH_UM2)
+    set expected [expr {100.0 * ($used + $growth) / $core}]
+    verdict utilization_placed_$level [expr {$expected <= $max_utilization}] \
+        [format "%.2f%% of the L-shaped core placed (%.1f um2 of %.1f), %.2f%% without the spares, %.2f%% with %.1f um2 of growth after placement, at most %.2f%%" \
+             $utilization $used $core $without $expected $growth $max_utilization]
 }
+
+# Release 1.0 chose the outline as the tallest at which the cells after
+# the tree and repair fill at least 54% of the L. That rule no longer
+# binds, and its figure is only reported.
+set outline_rule [expr {100.0 * ($used + ($routed ? 0.0 : $::env(FLOOR_TREE_ALLOWANCE_UM2))) / $core}]
+puts [format "NOTE outline_rule %.2f%% with %s, at least %g%% chose release 1.0's outline; not binding" \
+          $outline_rule [expr {$routed ? "the routed cells" : "the tree allowance of $::env(FLOOR_TREE_ALLOWANCE_UM2) um2"}] \
+          $target_utilization]
 
 # ------------------------------------------------------------------
 # Decap

@@ -97,6 +97,14 @@ $(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha | $(PNR_D
 # Checks and picture
 # ------------------------------------------------------------------
 
+# Growth of the standard cells after placement (tree, repair, hold and
+# ECO cells), from each grade's area table, which the floorplan check
+# adds to the placed cells before it holds them to 54.00% of the L.
+FLOOR_GROWTH_UM2_fhtx      = 116.0
+FLOOR_GROWTH_UM2_fhtx_1229 = 159.4
+export FLOOR_GROWTH_UM2 = $(FLOOR_GROWTH_UM2_$(LEVEL))
+export CHECK_LEVEL      = $(LEVEL)
+
 # The floorplan check on a DEF: the placed one in CI, the final one at
 # sign-off, where it also sees the wires, fill and supply shapes.
 define floorplan_check
@@ -104,7 +112,7 @@ define floorplan_check
 	CHECK_DEF=$(1) CHECK_ROUTED=$(3) CHECK_DECAP_CELLS=$(DECAP_PLACED) \
 	    $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl \
 	    > $(PNR_DIR)/logs/$(2).log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|check_floorplan:)' $(PNR_DIR)/logs/$(2).log || true; \
+	grep -E '^(PASS|FAIL|NOTE|check_floorplan:)' $(PNR_DIR)/logs/$(2).log || true; \
 	if ! grep -q '^check_floorplan:' $(PNR_DIR)/logs/$(2).log; then \
 	    tail -n 20 $(PNR_DIR)/logs/$(2).log; exit 1; fi; \
 	python3 scripts/pending.py floorplan $(PNR_DIR)/logs/$(2).log signoff/pending
@@ -146,6 +154,12 @@ $(PNR_DIR)/outline_fault.def: $(PNR_DIR)/placed.def
 	         n = 0; for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/ && n++ % 2 && $$i == top) { $$i = top + 270; grown = 1 } } \
 	     { print } END { if (!grown) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
 
+# Every scan flop becomes an x4 (1.674 um wide against 1.35 um at x1),
+# about 360 um2 or 1.4% of the L more, in place.
+$(PNR_DIR)/util_fault_%.def: $(PNR_DIR)/%.def
+	awk '/^ +- [^ ]+ SDFHx[123]_ASAP7_75t_(R|L|SL) / { sub(/ SDFHx[123]_ASAP7_75t_/, " SDFHx4_ASAP7_75t_"); grown++ } \
+	     { print } END { if (!grown) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
+
 $(PNR_DIR)/decap_fault.def: $(PNR_DIR)/final.def flow/decap_fault.tcl
 	CHECK_DEF=$< FAULT_DEF=$@ $(OPENROAD) -no_splash -exit flow/decap_fault.tcl \
 	    > $(PNR_DIR)/logs/decap_fault.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/decap_fault.log; rm -f $@; exit 1; }
@@ -166,11 +180,22 @@ define floorplan_fault
 endef
 
 check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def $(PNR_DIR)/supply_fault.def \
-                       $(PNR_DIR)/outline_fault.def flow/check_floorplan.tcl flow/outline.tcl
+                       $(PNR_DIR)/outline_fault.def $(PNR_DIR)/util_fault_placed.def flow/check_floorplan.tcl flow/outline.tcl
 	$(call floorplan_fault,$(PNR_DIR)/notch_fault.def,notch,a cell in the notch)
 	$(call floorplan_fault,$(PNR_DIR)/pin_fault.def,pins,a pin off its edge)
 	$(call floorplan_fault,$(PNR_DIR)/supply_fault.def,supplies,mirrored SRAMs without supply vias)
 	$(call floorplan_fault,$(PNR_DIR)/outline_fault.def,outline,a die one row taller than release 1.2's)
+	$(call floorplan_fault,$(PNR_DIR)/util_fault_placed.def,utilization_placed_$(LEVEL),every scan flop at x4)
+
+# On the final layout, utilization must fail with every scan flop at x4.
+check-floorplan-util-fault: $(PNR_DIR)/util_fault_final.def flow/check_floorplan.tcl flow/outline.tcl
+	@status=0; \
+	CHECK_DEF=$< CHECK_ROUTED=1 CHECK_DECAP_CELLS=$(DECAP_PLACED) \
+	    $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(<:.def=.log) 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(<:.def=.log) || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL utilization_routed_$(LEVEL) ' $(<:.def=.log); then \
+	    echo "check-floorplan did not fail on a final layout with every scan flop at x4"; exit 1; fi; \
+	echo "check-floorplan fails on a final layout with every scan flop at x4 as it must"
 
 # On the final layout, the decap count must fail once every decap cell
 # is gone, as remove_fillers would leave it.
@@ -255,7 +280,7 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
 # ------------------------------------------------------------------
 
 .PHONY: floorplan place check-floorplan check-floorplan-final check-floorplan-fault picture \
-        check-floorplan-decap-fault check-spares check-spares-final check-spares-fault \
+        check-floorplan-decap-fault check-floorplan-util-fault check-spares check-spares-final check-spares-fault \
         check-spares-channel-fault check-spares-chain-fault
 
 floorplan: $(PNR_DIR)/4_pdn.odb
