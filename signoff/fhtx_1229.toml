@@ -112,3 +112,15 @@ min    = 0.009
 figure = "cell_power_1_5_mw"
 value  = "power_mw - macro_power_mw"
 max    = 15.07
+
+# ------------------------------------------------------------------------------
+# Setup goal of release 1.6
+# ------------------------------------------------------------------------------
+
+# The flow keeps 15 ps of setup at SS in both modes on the recovered
+# database. Sign-off holds it too, so that a lower margin in repair
+# cannot be spent with nothing failing: the ECO stage repairs only
+# below 0 ps and Vt recovery's floor follows the worst slack down.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.015
