@@ -36,10 +36,10 @@ read_lef $platform/lef/fakeram7_256x32.lef
 #   The layout swaps every flop for its scan twin, and only DFFHQNx1-3
 #   have one (SDFHx1-4, output QN). DFFHQx4 and the low-phase, latch and
 #   set/reset flops have none. Scan flops come in only by the layout. The
-#   thin xp and x1p cells are barred as in the platform's own flow.
+#   x1p cells are barred as in the platform's own flow. The thin xp cells
+#   are not, because they take about a tenth off the synthesized logic.
 set_dont_use {
     *x1p*_ASAP7_75t_*
-    *xp*_ASAP7_75t_*
     DFFHQx4_ASAP7_75t_*
     DFFLQ*_ASAP7_75t_*
     DFFASRHQN*_ASAP7_75t_*
@@ -93,7 +93,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Synthesis
 # ------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# The highest effort also builds at high and medium and keeps the
+# smallest netlist that meets the clock by the estimate.
+synthesize -effort max -stages $out_dir/stages
 
 write_netlist $out_dir/fhtx.v
 
