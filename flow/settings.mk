@@ -24,8 +24,9 @@ export SIGNOFF_MODE  ?= func
 export FLOW_SIGNAL_LAYERS = M2-M7
 export FLOW_CLOCK_LAYERS  = M4-M7
 # Repair sizes no scan flop above x2. A larger flop loads the clock on
-# every edge, where a buffer behind it switches only with the data.
-export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* \
+# every edge, where a buffer behind it switches only with the data. The
+# thin xp cells that synthesis takes stay open to repair too.
+export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* \
                             DFFLQ*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* \
                             SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*
 
