@@ -98,10 +98,12 @@ $(FLOW_REPORTS)/place_timing.rpt: $(PNR_DIR)/stamps/9_report_place.sha | $(PNR_D
 # ------------------------------------------------------------------
 
 # Growth of the standard cells after placement (tree, repair, hold and
-# ECO cells), from each grade's area table, which the floorplan check
-# adds to the placed cells before it holds them to 54.00% of the L.
-FLOOR_GROWTH_UM2_fhtx      = 116.0
-FLOOR_GROWTH_UM2_fhtx_1229 = 159.4
+# ECO cells), which the floorplan check adds to the placed cells before
+# it holds them to 54.00% of the L. Each grade's area table over three
+# placement seeds gave 86.9 to 133.3 um2 at 904 ps and 108.0 to
+# 125.1 um2 at 813.8 ps (run seeds-02), rounded up here.
+FLOOR_GROWTH_UM2_fhtx      = 135
+FLOOR_GROWTH_UM2_fhtx_1229 = 130
 export FLOOR_GROWTH_UM2 = $(FLOOR_GROWTH_UM2_$(LEVEL))
 export CHECK_LEVEL      = $(LEVEL)
 
