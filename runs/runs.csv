@@ -62,3 +62,25 @@ signoff-17,signoff,24822,216.3x144.2,0.62,C,19.8,0.0,11.2,0,0,4305.3,54.59,signo
 signoff-17-1229,signoff,25715,216.3x144.2,0.62,C,20.0,0.0,11.2,0,0,4437.1,55.13,signoff_17.rst
 goals-01-fhtx,signoff-power,24650,216.3x144.2,0.62,C,,,,,,,,goals_01.rst
 goals-01-1229,signoff-power,26316,216.3x144.2,0.62,C,,,,,,,,goals_01.rst
+checks-01-1229,signoff-goals,25715,216.3x144.2,0.62,C,20.0,,,,,4437.1,55.13,checks_01.rst
+area-02a-fhtx,signoff-power,24132,216.3x144.2,0.62,C,21.6,0.0,11.0,0,,4243.2,54.34,area_02.rst
+area-02a-1229,signoff-power,25253,216.3x144.2,0.62,C,18.8,0.0,11.2,0,,4361.2,54.82,area_02.rst
+area-02b-fhtx,signoff-power,24132,216.3x144.2,0.62,C,22.8,0.0,9.8,0,,4238.5,54.32,area_02.rst
+area-02b-1229,signoff-power,25253,216.3x144.2,0.62,C,19.5,0.0,11.5,0,,4356.6,54.80,area_02.rst
+area-02c-1229,signoff-power,25253,216.3x144.2,0.62,C,20.4,0.0,11.4,0,,4387.3,54.92,area_02.rst
+area-02d-fhtx,signoff-power,24132,216.3x144.2,0.62,C,21.2,0.0,11.6,0,,4229.4,54.29,area_02.rst
+area-02d-1229,signoff-power,25253,216.3x144.2,0.62,C,20.3,0.0,11.5,0,,4350.1,54.77,area_02.rst
+area-02e-fhtx,signoff-power,24132,216.3x144.2,0.62,C,21.8,0.0,11.1,0,,4240.5,54.33,area_02.rst
+area-02e-1229,signoff-power,25253,216.3x144.2,0.62,C,19.0,0.0,11.8,0,,4369.1,54.85,area_02.rst
+area-02f-fhtx,signoff-power,24853,216.3x144.2,0.62,C,24.1,0.0,11.3,0,,3968.1,53.23,area_02.rst
+area-02f-1229,signoff-power,26431,216.3x144.2,0.62,C,20.5,0.0,11.3,0,,4043.9,53.54,area_02.rst
+area-02f5-fhtx,signoff-power,24853,216.3x144.2,0.62,C,20.8,0.0,11.6,0,,3965.8,53.22,area_02.rst
+area-02f5-1229,signoff-power,26431,216.3x144.2,0.62,C,22.0,0.0,10.8,0,,4040.9,53.53,area_02.rst
+seeds-02-fhtx-s1,signoff,24853,216.3x144.2,0.62,C,24.3,0.0,11.3,0,0,3939.9,53.12,seeds_02.rst
+seeds-02-fhtx-s2,signoff-power,24853,216.3x144.2,0.62,C,19.2,0.0,10.5,0,,3892.8,52.93,seeds_02.rst
+seeds-02-fhtx-s3,signoff-power,24853,216.3x144.2,0.62,C,24.0,0.0,11.4,0,,3939.4,53.12,seeds_02.rst
+seeds-02-1229-s1,signoff,26431,216.3x144.2,0.62,C,22.0,0.0,10.2,0,0,4038.5,53.52,seeds_02.rst
+seeds-02-1229-s2,signoff-power,26431,216.3x144.2,0.62,C,23.7,0.0,11.2,0,,4049.8,53.56,seeds_02.rst
+seeds-02-1229-s3,signoff-power,26431,216.3x144.2,0.62,C,23.8,0.0,9.9,0,,4068.0,53.64,seeds_02.rst
+signoff-18,signoff,24853,216.3x144.2,0.62,C,24.3,0.0,11.3,0,0,3939.9,53.12,signoff_18.rst
+signoff-18-1229,signoff,26431,216.3x144.2,0.62,C,22.0,0.0,10.2,0,0,4038.5,53.52,signoff_18.rst
