@@ -918,3 +918,85 @@ plan, each with the run that covers it.
        the standard cells' total after the ECO stage.
      - none, because no tighter bound was tried
      - closed without a run: the bound is 30 ps in both grades
+
+11. Area recovery review
+========================
+
+The plan for release 1.6, area recovery of both grades to at most 54.00%
+of the L (architecture plan, section 13), was read against the
+requirements and release 1.5's records. The table below gives the faults
+found and fixed in the plan, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 24 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - A1
+     - A lower setup margin in repair could leave the routed worst slack
+       at a few ps. The ECO stage repairs only below 0 ps, Vt recovery's
+       floor follows the worst slack down, and sign-off held setup only
+       at 0, so such a build would sign off with nothing failing.
+     - high
+     - Each level's configuration has a goal ``setup_slack_ns`` of at
+       least 0.015, and every lever is judged on the recovered database.
+     - the goal with its bound raised to 0.025 ns on release 1.5's
+       813.8 ps layout (run checks-01), and both grades' sign-off with
+       it (run signoff-18)
+     - closed: the raised goal fails at 20.0 ps, and sign-off reads
+       +24.3 and +22.0 ps with the goal (run signoff-18)
+   * - A2
+     - One chain link moved the 813.8 ps grade from 54.95% to 55.13%,
+       and one seed built 407 tree buffers against 287, so a released
+       build just under 54.00% need not repeat.
+     - high
+     - The released commit is built over the three placement seeds of
+       run seeds-01 in each grade through Vt recovery, and every build
+       must be at most 54.00%.
+     - run seeds-02, six builds with the floorplan check's routed figure
+     - closed: every build within 52.93% to 53.64% of the L, with setup
+       at least +19.2 ps and hold at least +9.9 ps (run seeds-02)
+   * - A3
+     - A saving in synthesis or repair margin shows at placement, but the
+       tree, repair and the ECO stage add area back, and the standard
+       cells' power includes the tree, which placement lacks.
+     - medium
+     - Each lever is judged on both grades' recovered databases with
+       sign-off's setup, hold and power and the routed utilization.
+       Placement figures stay in the area table as diagnosis.
+     - run area-02, a build through Vt recovery and sign-off's power and
+       slack for each lever and grade
+     - closed: every lever of run area-02 has its routed figures
+   * - A4
+     - The placed verdict held placed area plus a 110 um2 allowance to
+       at least 54%, while the growth after placement was 116 and
+       159 um2, and both stages and grades shared one pending key.
+     - high
+     - The floorplan check holds ``utilization_placed_LEVEL`` (with the
+       grade's growth after placement from its area table) and
+       ``utilization_routed_LEVEL`` to at most 54.00%. The former lower
+       bound is printed as a note only.
+     - each item on release 1.5's layouts (run checks-01), and on a copy
+       of each layout with every scan flop at x4, placed in CI for both
+       grades and final in ``make signoff``
+     - closed: all four items fail on release 1.5's layouts and on the
+       planted faults, and pass on release 1.6 (run signoff-18)
+   * - A5
+     - In this kit each drive strength has its own width, so a resize on
+       the routed database saves nothing unless it changes the footprint,
+       which then needs routing again, and downsizing beside Vt recovery
+       spends the slack that recovery needs.
+     - medium
+     - Every lever that sizes runs before detailed routing and before Vt
+       recovery. None resizes the routed database, and each is judged on
+       the recovered Vt mix.
+     - the recovered Vt mix of every build of run area-02, and sign-off's
+       DRC and LVS on the released build (run signoff-18)
+     - closed: SLVT after recovery 0.57% and 3.57% in the released
+       build and at most 8.07% over every build of run area-02, DRC and
+       LVS clean (run signoff-18)

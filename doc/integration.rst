@@ -32,15 +32,18 @@ sign-off, build folder and views.
      - ``build/fhtx_1229/views``, files ``fhtx_1229*``
      - first in 1.2, new layout in 1.3
 
-These notes describe release 1.5, whose figures come from run signoff-17,
-a clean checkout of commit 81dbfe7 with an empty build folder, unless a
-section names another run. Release 1.5 plans the clock tree from its sinks
-(section 5.1), adds spare groups in the SRAM channels (sections 11 and
-12), simplifies the enable of the lane sum's carry register without
-changing its function, and moves the loads left on the ``scan_en`` port
-behind a buffer. It keeps release 1.4's spare cells and decap in both
-grades' base layers, release 1.3's clock gates, which lowered the power
-(sections 4 and 5.2), and release 1.2's outline, pins, macro places,
+These notes describe release 1.6, whose figures come from run signoff-18,
+a clean checkout of commit 6733db4 with an empty build folder, unless a
+section names another run. Release 1.6 recovers standard-cell area and
+changes neither the RTL nor the function. Synthesis runs at its highest
+effort and may use the kit's thin xp cells, repair in the layout may size
+cells to and from them, and the floorplan check holds the utilization
+over the L to at most 54.00% (section 11). Each grade's sign-off also holds
+the setup slack at SS to at least 15 ps. The release keeps release 1.5's
+clock tree planned from its sinks (section 5.1) and spare groups in the
+SRAM channels (sections 11 and 12), release 1.4's spare cells and decap
+in both grades' base layers, release 1.3's clock gates, which lowered the
+power (sections 4 and 5.2), and release 1.2's outline, pins, macro places,
 periods, latency and pipeline schedule. ``make check-release-layout``
 holds each grade's LEF and final DEF to release 1.2's, and ``make
 check-measurement`` holds the settings behind the power figure (workload,
@@ -184,10 +187,10 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to
 M7 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-17 measured, at
-the workload and fed at the M9 straps as ideal sources, 0.53% on VDD and
+requirements allow 3% of static drop per rail. Run signoff-18 measured, at
+the workload and fed at the M9 straps as ideal sources, 0.49% on VDD and
 0.60% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
-for each 256x32, and 0.54% and 0.68% in the 1228.8 MHz grade, with the
+for each 256x32, and 0.54% and 0.67% in the 1228.8 MHz grade, with the
 SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is the block's own drop. In a hierarchy the drops of
 the levels add, so the top must hold its own share of the supply budget
 outside this figure.
@@ -195,10 +198,10 @@ outside this figure.
 The table below gives the block's power on the testbench's workload at TT
 in mode ``func`` (sign-off's ``power_mw``), split into the SRAMs and the
 standard cells, for release 1.2 (run signoff-12), release 1.3 (run
-signoff-13), release 1.4 (run signoff-15) and release 1.5 (run
-signoff-17). The SRAMs' column holds the power per SRAM
+signoff-13), release 1.4 (run signoff-15), release 1.5 (run signoff-17)
+and release 1.6 (run signoff-18). The SRAMs' column holds the power per SRAM
 given above for the IR drop (40.0 and 44.48 mW in all), which sign-off
-adds to their views and no clock gate changes. Release 1.5's sign-off
+adds to their views and no clock gate changes. From release 1.5 sign-off
 holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
 813.8 ps, besides release 1.3's goals.
 
@@ -231,6 +234,11 @@ holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
      - 67.478
      - 54.580
      - 12.898
+   * - ``fhtx``
+     - 1.6
+     - 65.695
+     - 54.591
+     - 11.105
    * - ``fhtx_1229``
      - 1.2
      - 88.073
@@ -251,6 +259,11 @@ holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
      - 75.320
      - 60.562
      - 14.758
+   * - ``fhtx_1229``
+     - 1.6
+     - 73.288
+     - 60.570
+     - 12.717
 
 Most of the saving is the SRAMs' clock energy (section 5.2). It rests on
 the SRAMs' timing views, which charge 1.345 pJ on every clock edge,
@@ -275,7 +288,7 @@ above them is made of x4 to x8 LVT buffers under an x12 root, and an x12
 heads each gated branch. The tree is built with a skew bound of 30 ps, and
 every gate's branch, the spare groups' gates included, is balanced against
 the rest of the tree. The table below gives the tree's buffers by size on
-the recovered layout of each grade in run signoff-17, at the leaves,
+the recovered layout of each grade in run signoff-18, at the leaves,
 which drive clock pins, and in the trunk.
 
 .. list-table::
@@ -290,39 +303,40 @@ which drive clock pins, and in the trunk.
      - x12
    * - ``fhtx``
      - leaves
-     - 147
-     - 102
+     - 169
+     - 53
      - 0
-     - 2
+     - 0
    * - ``fhtx``
      - trunk
-     - 13
-     - 24
-     - 4
-     - 21
+     - 8
+     - 22
+     - 2
+     - 11
    * - ``fhtx_1229``
      - leaves
-     - 62
-     - 173
-     - 5
+     - 81
+     - 135
+     - 13
      - 0
    * - ``fhtx_1229``
      - trunk
-     - 12
+     - 22
+     - 25
+     - 7
      - 15
-     - 2
-     - 18
 
-The x12 buffers at the leaves of the 904 ps grade head gated branches
-and drive their clock pins themselves. The tree passes through 84 clock
-gates, the spare groups' gates included. Sign-off at TT gives the clock
-network, gates and tree, 1.601 mW of the standard cells' 12.898 mW at
-904 ps and 1.763 mW of 14.758 mW at 813.8 ps.
+No x12 buffer stands at a leaf in either grade. The tree passes through
+the block's 44 clock gates and one gate of each spare group, 82 gates at
+904 ps and 84 at 813.8 ps. Sign-off at TT gives the clock network, gates
+and tree, 1.501 mW of the standard cells' 11.105 mW at 904 ps and
+1.814 mW of 12.717 mW at 813.8 ps.
 
 The table below gives the tree's arrival at the register and SRAM clock
 pins of each grade's routed layout, which the timing views carry as the
-clock pin's latency, from run signoff-17 over 4,114 register and 8 SRAM
-clock pins in each grade.
+clock pin's latency, from run signoff-18 over 4,110 register clock pins
+at 904 ps and 4,114 at 813.8 ps, and the 8 SRAM clock pins of each
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -336,34 +350,34 @@ clock pins in each grade.
      - Skew (ps)
    * - ``fhtx``
      - SS
-     - 189.6
-     - 216.2
-     - 203.1
-     - 26.5
+     - 182.8
+     - 214.1
+     - 198.7
+     - 31.2
    * - ``fhtx``
      - FF
-     - 105.1
-     - 128.6
-     - 117.3
-     - 23.4
+     - 102.7
+     - 122.1
+     - 114.4
+     - 19.4
    * - ``fhtx_1229``
      - SS
-     - 182.8
-     - 202.9
-     - 196.1
-     - 20.1
+     - 194.8
+     - 212.7
+     - 204.6
+     - 17.9
    * - ``fhtx_1229``
      - FF
-     - 105.0
-     - 120.0
-     - 113.5
-     - 15.0
+     - 108.1
+     - 125.2
+     - 119.3
+     - 17.2
 
 The port registers are clocked from the same tree as the rest, within
-13.1 ps of the mean at SS in the 904 ps grade and 12.2 ps in the 1228.8 MHz
-grade (run signoff-17). The table below gives the worst setup path of each
+15.7 ps of the mean at SS in the 904 ps grade and 7.2 ps in the 1228.8 MHz
+grade (run signoff-18). The table below gives the worst setup path of each
 port group at SS in each grade, from the flow's own timing of the
-recovered layout in run signoff-17, with the clock arrival at its
+recovered layout in run signoff-18, with the clock arrival at its
 register. Because
 the budgets count from the mean arrival (section 6), an output's slack
 does not lose the tree's insertion delay, and no port register needed an
@@ -379,30 +393,30 @@ earlier tap.
      - ``fhtx_1229`` slack (ps)
      - ``fhtx_1229`` clock (ps)
    * - ``lm_ready``
-     - +35.2
-     - 207.6
-     - +23.4
-     - 191.6
+     - +64.1
+     - 190.3
+     - +26.5
+     - 203.8
    * - ``fh_*`` outputs
-     - +324.6
-     - 202.6
-     - +218.0
-     - 194.5
+     - +212.3
+     - 196.3
+     - +160.8
+     - 200.5
    * - ``lm_*`` inputs
-     - +48.9
-     - 206.9
-     - +21.4
-     - 191.6
+     - +30.1
+     - 190.3
+     - +21.5
+     - 206.5
    * - ``fh_ready``
-     - +22.4
-     - 203.1
-     - +22.3
-     - 195.5
+     - +74.5
+     - 195.4
+     - +21.6
+     - 209.5
    * - ``rst_n``
-     - +95.7
-     - 191.3
-     - +24.3
-     - 191.7
+     - +56.5
+     - 190.3
+     - +73.0
+     - 200.5
 
 5.2 SRAM clock gates
 --------------------
@@ -439,10 +453,10 @@ clocked in every cycle. The table below gives the gates.
 The tree balances the SRAM clock pins through their gates together with
 the registers, and the own clock check (``make check-clock``) holds every
 SRAM clock pin within 5% of the period of the register mean at SS and FF
-(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-17 the SRAM pins
-arrived from 198.2 to 214.6 ps at SS and from 113.6 to 124.4 ps at FF in
-the 904 ps grade, and from 195.2 to 202.9 ps at SS and from 114.0 to
-120.0 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
+(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-18 the SRAM pins
+arrived from 205.6 to 212.9 ps at SS and from 117.4 to 120.8 ps at FF in
+the 904 ps grade, and from 200.2 to 212.7 ps at SS and from 115.6 to
+124.8 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
 and ``clk`` stays its only clock pin.
 
 5.3 Reset
@@ -539,7 +553,7 @@ The other corners and modes take their own library names in the same way
 commands on both grades' slow views, each in a one-instance top of its own
 (``build/fhtx_1229/views/derate.txt``),
 and read both grades' libraries into one session to see what each pattern
-matches, as the tables below give (run signoff-17).
+matches, as the tables below give (run signoff-18).
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +572,8 @@ The second table gives the clock-to-output of ``fh_data[0]`` in each
 grade's top at SS before and after its commands. The view's arc holds the
 block's clock insertion, which the view's clock pin takes back as a
 negative latency (186.7 ps at 904 ps and 180.3 ps at 813.8 ps in run
-signoff-13), so 5% of the arc moves the arrival by 16.5 to 18.2 ps in run
-signoff-17.
+signoff-13), so 5% of the arc moves the arrival by 17.0 to 19.5 ps in run
+signoff-18.
 
 .. list-table::
    :header-rows: 1
@@ -571,20 +585,20 @@ signoff-17.
      - Earliest (ps)
    * - ``fhtx``
      - none
-     - 159.4
-     - 173.0
+     - 158.0
+     - 174.9
    * - ``fhtx``
      - 0.95 and 1.05
-     - 177.6
-     - 156.0
+     - 176.3
+     - 157.9
    * - ``fhtx_1229``
      - none
-     - 163.7
-     - 166.8
+     - 184.9
+     - 181.4
    * - ``fhtx_1229``
      - 0.95 and 1.05
-     - 181.7
-     - 150.3
+     - 204.4
+     - 163.5
 
 The view's clock-to-output arcs hold no on-chip variation of their own,
 and its setup and hold arcs already hold the block's (cell checks take no
@@ -604,7 +618,7 @@ The views carry the block's leakage at each corner, SRAMs included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, for each grade, from run signoff-17. The SRAMs
+before and after recovery, for each grade, from run signoff-18. The SRAMs
 add 1,031.2 uW by their typical view
 in both grades.
 
@@ -620,28 +634,28 @@ in both grades.
      - Cell leakage
    * - ``fhtx``
      - before recovery
-     - 3,668 (12.87%)
-     - 9,616 (33.75%)
-     - 15,206 (53.37%)
-     - 47.9 uW
+     - 7,999 (27.97%)
+     - 6,385 (22.32%)
+     - 14,219 (49.71%)
+     - 60.6 uW
    * - ``fhtx``
      - after recovery
-     - 1,032 (3.62%)
-     - 6,974 (24.48%)
-     - 20,484 (71.90%)
-     - 22.1 uW
+     - 162 (0.57%)
+     - 6,251 (21.85%)
+     - 22,190 (77.58%)
+     - 10.6 uW
    * - ``fhtx_1229``
      - before recovery
-     - 13,228 (44.94%)
-     - 3,901 (13.25%)
-     - 12,304 (41.80%)
-     - 126.1 uW
+     - 5,985 (20.03%)
+     - 10,519 (35.20%)
+     - 13,381 (44.77%)
+     - 45.0 uW
    * - ``fhtx_1229``
      - after recovery
-     - 1,728 (5.87%)
-     - 8,606 (29.24%)
-     - 19,099 (64.89%)
-     - 32.1 uW
+     - 1,067 (3.57%)
+     - 9,176 (30.70%)
+     - 19,642 (65.73%)
+     - 19.5 uW
 
 10. Timing views against the routed block
 =========================================
@@ -687,16 +701,16 @@ by a few tenths of a ps even with the same slews on both sides (run
 views-03, in Runs views-01 and views-02: timing views against the block,
 section 3), which no bound built from the interpolation error alone
 covers. The load is the same on both sides by construction, and the
-comparison holds it so. In run signoff-17 the clock's slew at ``clk`` was
-19.8 to 27.7 ps at SS and 10.5 to 13.7 ps at FF over both grades, and the
-table cells around these slews give the tolerances of 1.65 to 19.55 ps in
+comparison holds it so. In run signoff-18 the clock's slew at ``clk`` was
+19.8 to 23.7 ps at SS and 10.5 to 11.9 ps at FF over both grades, and the
+table cells around these slews give the tolerances of 1.67 to 24.66 ps in
 the tables below. An arc wrong by less than its tolerance passes: the tolerance is a
 bound, not the view's accuracy, which the differences below show.
 
 The table below gives, for each port group of the 904 ps grade, the
 largest difference between view and block (view less block) over the
 checks and ports of the group, with the tolerance at that figure, from run
-signoff-17.
+signoff-18.
 
 .. list-table::
    :header-rows: 1
@@ -708,30 +722,30 @@ signoff-17.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +0.66 of 4.35 (``lm_ready`` latest)
-     - +0.36 of 1.66 (``lm_ready`` latest)
-     - +0.66 of 4.35 (``lm_ready`` latest)
-     - +0.36 of 1.66 (``lm_ready`` latest)
+     - +1.86 of 17.40 (``lm_slot`` setup)
+     - +2.38 of 8.17 (``lm_slot`` setup)
+     - +1.86 of 17.40 (``lm_slot`` setup)
+     - +2.38 of 8.17 (``lm_slot`` setup)
    * - ``fh_*``
-     - +0.57 of 4.34 (``fh_data[10]`` latest)
-     - +0.35 of 1.66 (``fh_data[19]`` latest)
-     - +0.57 of 4.34 (``fh_data[10]`` latest)
-     - +0.35 of 1.66 (``fh_data[19]`` latest)
+     - +0.52 of 4.33 (``fh_data[2]`` latest)
+     - +0.32 of 1.69 (``fh_data[4]`` latest)
+     - +0.52 of 4.33 (``fh_data[2]`` latest)
+     - +0.32 of 1.69 (``fh_data[4]`` latest)
    * - ``rst_n``
-     - +0.07 of 7.93 (setup)
-     - +0.07 of 4.86 (hold)
-     - +0.07 of 7.93 (setup)
-     - +0.07 of 4.86 (hold)
+     - +0.10 of 7.89 (setup)
+     - +0.04 of 3.30 (hold)
+     - +0.10 of 7.89 (setup)
+     - +0.04 of 3.30 (hold)
    * - ``scan_*``
-     - +0.65 of 4.35 (``scan_out[3]`` latest)
-     - +0.40 of 1.65 (``scan_out[3]`` latest)
-     - +0.65 of 4.35 (``scan_out[3]`` latest)
-     - +0.40 of 1.65 (``scan_out[3]`` latest)
+     - +0.36 of 4.34 (``scan_out[12]`` latest)
+     - +0.30 of 1.68 (``scan_out[5]`` latest)
+     - +0.36 of 4.34 (``scan_out[12]`` latest)
+     - +0.30 of 1.68 (``scan_out[5]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +1.61 of 19.55 (setup)
-     - +2.01 of 13.11 (setup)
+     - +0.02 of 13.83 (hold)
+     - +0.45 of 8.01 (setup)
 
 All figures are in ps: the difference, view less block, of the given
 figure, and its tolerance. Each corner and mode compares 472 figures (151
@@ -749,61 +763,61 @@ whose 1,888 figures are none over their tolerance either.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +0.52 of 11.42 (``lm_cfg`` setup)
-     - +0.47 of 4.82 (``lm_cfg`` setup)
-     - +0.52 of 11.42 (``lm_cfg`` setup)
-     - +0.47 of 4.82 (``lm_cfg`` setup)
+     - -1.47 of 12.36 (``lm_sym`` hold)
+     - +1.92 of 5.53 (``lm_sym`` setup)
+     - -1.47 of 12.36 (``lm_sym`` hold)
+     - +1.92 of 5.53 (``lm_sym`` setup)
    * - ``fh_*``
-     - +0.56 of 4.34 (``fh_data[6]`` latest)
-     - +0.34 of 1.69 (``fh_data[46]`` latest)
-     - +0.56 of 4.34 (``fh_data[6]`` latest)
-     - +0.34 of 1.69 (``fh_data[46]`` latest)
+     - +0.59 of 4.35 (``fh_data[4]`` latest)
+     - +0.35 of 1.67 (``fh_data[4]`` latest)
+     - +0.59 of 4.35 (``fh_data[4]`` latest)
+     - +0.35 of 1.68 (``fh_data[4]`` latest)
    * - ``rst_n``
-     - +0.02 of 8.11 (hold)
-     - +0.10 of 3.27 (hold)
-     - +0.02 of 8.11 (hold)
-     - +0.10 of 3.27 (hold)
+     - +0.10 of 7.95 (setup)
+     - +0.05 of 3.29 (hold)
+     - +0.10 of 7.95 (setup)
+     - +0.05 of 3.29 (hold)
    * - ``scan_*``
-     - +0.53 of 4.34 (``scan_out[4]`` latest)
-     - +0.32 of 1.69 (``scan_out[11]`` latest)
-     - +0.53 of 4.34 (``scan_out[4]`` latest)
-     - +0.32 of 1.69 (``scan_out[11]`` latest)
+     - +0.67 of 4.35 (``scan_out[15]`` latest)
+     - +0.33 of 1.67 (``scan_out[4]`` latest)
+     - +0.68 of 4.34 (``scan_out[15]`` latest)
+     - +0.33 of 1.67 (``scan_out[4]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +0.55 of 18.52 (setup)
-     - +1.04 of 6.24 (setup)
+     - +1.34 of 24.66 (setup)
+     - +1.83 of 14.29 (setup)
 
 The port figures do not depend on the period or the budgets, so ``func``
-and ``shift`` agree within 0.02 ps where both time a port. The largest
-difference in either grade is 2.01 ps, at the setup of ``scan_en`` in
-``shift`` at FF in the 904 ps grade, which reaches every scan flop and
-clock gate and differed most in release 1.2 too (2.02 ps). The same
-figure is the largest at 813.8 ps (1.04 ps), and every figure but those of
-``scan_en`` differs by 0.66 ps at most. The cause of the ``scan_en`` figure was
-not traced path by path.
+and ``shift`` agree within 0.1 ps where both time a port. The largest
+difference in either grade is 2.38 ps, at the setup of ``lm_slot`` at FF
+in the 904 ps grade, and the largest at 813.8 ps is 1.92 ps, at the setup
+of ``lm_sym`` at FF. ``scan_en``, which reaches every scan flop and clock
+gate, differs by 1.83 ps at most, at its setup in ``shift`` at FF at
+813.8 ps. Apart from ``lm_slot``, ``lm_sym`` and ``scan_en``, every figure
+differs by 0.68 ps at most. The cause of the ``lm_slot``, ``lm_sym`` and
+``scan_en`` figures was not traced path by path.
 
 ``make views`` then moves two arcs of a copy of the fast ``func`` view at
 every table entry, the hold arc at ``lm_data[0]`` by +20 ps and the
 earliest clock-to-output arc at ``fh_data[0]`` by -20 ps, and passes only
 if the comparison fails over tolerance on those two figures and no other
 (``make views-compare-fault`` runs it alone). In the 904 ps grade it
-failed there by +20.0 ps against 3.3 ps and by -18.9 ps against 1.7 ps,
-and in the 1228.8 MHz grade by +20.0 ps against 3.3 ps and by -18.9 ps
-against 1.7 ps (run signoff-17). Unit tests of the comparison on a small
+failed there by +20.0 ps against 3.3 ps and by -19.0 ps against 1.7 ps,
+and in the 1228.8 MHz grade by +20.0 ps against 3.3 ps and by -19.0 ps
+against 1.7 ps (run signoff-18). Unit tests of the comparison on a small
 view (``make compare-test``, a CI step) hold
 its reading of the tables' axes, of the early and late groups and of
 straddled cells.
 
-In run signoff-17 of release 1.5 no figure of either grade was over its
-tolerance, over 1,888 figures each. The largest difference at 904 ps was
-+2.01 ps against 13.11 ps, at the setup of ``scan_en`` in ``shift`` at FF,
-and +1.04 ps against 6.24 ps, at the same figure of the 813.8 ps grade. In release
-1.4 the largest, +2.30 ps at the setup of ``rst_n`` at 904 ps, came from a
-pin that drove 63.5 um of wire with no buffer, which a Liberty pin
-carries as one capacitance (release notes, section 7). Both grades'
-``rst_n`` pins drive a port buffer in release 1.5, and ``rst_n`` differs
-by 0.10 ps at most. The ``scan_en`` figure was not traced.
+In release 1.2 the largest difference was 2.02 ps, at ``scan_en``. In
+release 1.5 (run signoff-17) it was at the setup of ``scan_en`` in
+``shift`` at FF in both grades, +2.01 ps against 13.11 ps at 904 ps and
++1.04 ps against 6.24 ps at 813.8 ps. In release 1.4 the largest, +2.30 ps at the setup of ``rst_n`` at 904 ps,
+came from a pin that drove 63.5 um of wire with no buffer, which a
+Liberty pin carries as one capacitance (release notes, section 7). Both
+grades' ``rst_n`` pins drive a port buffer from release 1.5, and in
+release 1.6 ``rst_n`` differs by 0.10 ps at most.
 
 11. Spare cells and decap
 =========================
@@ -823,10 +837,12 @@ group holds the same 18 cells as a grid group and is wired in the same
 way, but stands in six rows and is about 1.6 um wide. It leaves a lane of
 2 um along each SRAM's pin edge free for the address, write and read
 registers. The spare check holds every logic cell of the block, channels
-included, within 16 um of a spare of each kind. The table below gives the
-spares of each grade on the final layout of run signoff-17, with the
-logic cells that the check holds and the farthest of them from the nearest
-spare of each kind. Clock tree cells are not held.
+included, within 16 um of a spare of each kind. A grid group is placed
+only in a tile with 20 logic cells within reach, so the number of groups
+follows the placement. The table below gives the spares of each grade on
+the final layout of run signoff-18, with the logic cells that the check
+holds and the farthest of them from the nearest spare of each kind. Clock
+tree cells are not held.
 
 .. list-table::
    :header-rows: 1
@@ -839,23 +855,28 @@ spare of each kind. Clock tree cells are not held.
      - Farthest held cell from the nearest spare of a kind
      - The same, cells in a channel
    * - ``fhtx``
-     - 28 and 12
+     - 26 and 12
+     - 684
+     - 27,415, 1,693
+     - 15.2 um, to a spare flop and to a spare clock gate
+     - 14.2 um, to a spare flop
+   * - ``fhtx_1229``
+     - 27 and 13
      - 720
-     - 27,218, 1,870
+     - 28,628, 1,732
      - 14.8 um, to a spare clock gate
      - 14.0 um, to a spare buffer
-   * - ``fhtx_1229``
-     - 28 and 12
-     - 720
-     - 28,187, 1,894
-     - 14.7 um, to a spare buffer
-     - 14.0 um, to a spare buffer
 
-The next table gives the utilization over the L as the floorplan check
-reports it, with and without the spares, and the decap of each grade in
-run signoff-17. Decap and fillers are not counted in the utilization.
-The decap capacitance is an estimate from the kit's cell netlists and
-typical model.
+The floorplan check holds the utilization over the L, counted as standard
+cells, spares and taps with the macros, to at most 54.00% in each grade,
+on the placed layout with the grade's growth after placement added
+(135 um2 at 904 ps and 130 um2 at 813.8 ps) and on the routed layout.
+The outline is fixed, and the rule of at least 54% that chose it in
+releases 1.0 and 1.1 is only reported as a note. The next table gives the
+utilization over the L as the floorplan check reports it, with and
+without the spares, and the decap of each grade in run signoff-18. Decap
+and fillers are not counted in the utilization. The decap capacitance is
+an estimate from the kit's cell netlists and typical model.
 
 .. list-table::
    :header-rows: 1
@@ -868,17 +889,17 @@ typical model.
      - Decap area (um2)
      - Decap capacitance, estimate (pF)
    * - ``fhtx``
-     - 54.59%
-     - 54.21%
-     - 7,476
-     - 1,411.7
-     - 17.50
+     - 53.12%
+     - 52.75%
+     - 6,937
+     - 1,318.8
+     - 16.37
    * - ``fhtx_1229``
-     - 55.13%
-     - 54.74%
-     - 7,404
-     - 1,411.5
-     - 17.53
+     - 53.52%
+     - 53.13%
+     - 7,691
+     - 1,472.0
+     - 18.29
 
 For the level above, the spares are ordinary cells of the block: the spare
 flops shift on the scan chains, and their clock gate stays closed in

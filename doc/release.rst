@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release.rst : release notes of fhtx 1.5
+.. release.rst : release notes of fhtx 1.6
 .. ==========================================================================
 
 ########################
-fhtx release notes, 1.5
+fhtx release notes, 1.6
 ########################
 
 1. Block
@@ -14,21 +14,264 @@ engine: one flat hardened ASAP7 block with eight SRAM macros, an L-shaped
 outline of 216.27 x 144.18 um with the notch at the northeast, full scan in
 16 chains and clock gating. It has two speed grades that drop into the same
 place of the chip: the level ``fhtx`` at 1105.92 MHz (904 ps) and the level
-``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.5 plans the clock tree
-from its sinks, places spare groups in the SRAM channels so that every
-logic cell lies within reach of a spare, and removes two arms of the lane
-sum's carry that could never run. The outline, pins, macro places,
-periods, schedule and function are those of release 1.4.
+``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.6 recovers area in both
+grades, so that their cells fill at most 54.00% of the L. The outline,
+pins, macro places, periods, schedule, RTL and function are those of
+release 1.5.
 
-Release 1.5 is commit 81dbfe7 on main. Both grades' layouts, sign-offs
+Release 1.6 is commit 6733db4 on main. Both grades' layouts, sign-offs
 and views come from one clean checkout of it with an empty build folder,
-run signoff-17. The commits after it change only documents and run
-records. Release 1.4 is commit 6cadf8e (run signoff-15) and stays
-buildable from it. Release 1.3 is commit 91d8051, release 1.2 commit
-b27b9bc, release 1.1 commit 3579330 and release 1.0 commit 48a931b.
+run signoff-18. The commits after it change only documents and run
+records. Release 1.5 is commit 81dbfe7 (run signoff-17) and stays
+buildable from it. Release 1.4 is commit 6cadf8e, release 1.3 commit
+91d8051, release 1.2 commit b27b9bc, release 1.1 commit 3579330 and
+release 1.0 commit 48a931b.
 
-2. Changes from 1.4
+2. Changes from 1.5
 ===================
+
+The changes follow the plan for area recovery (architecture plan, section
+13) and the faults found in it (design review table, section 11). The
+table below gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Point of 1.5
+     - Change in 1.6
+     - Result (run signoff-18)
+   * - The area after each stage of the layout was not known.
+     - ``make area-table`` gives the standard cells' area and count after
+       every stage by kind, with the Vt mix and the utilization over the
+       L, and checks each stage's count and area against the stage's own
+       figures. ``make area-table-fault`` sees it fail on a stage list
+       without one cell.
+     - release 1.5's tables (run area-01) and release 1.6's in
+       ``runs/area/``
+   * - The synthesized netlist with its scan flops held 91% of the routed
+       standard cells, and synthesis took no cell thinner than x1 (run
+       area-01).
+     - Synthesis runs at its highest effort, and the kit's thin xp cells
+       are open to synthesis and to repair. Five other levers were built
+       through Vt recovery and not kept (run area-02).
+     - standard cells 3,939.9 and 4,038.5 um2 (4,305.3 and 4,437.1); their
+       power 11.105 and 12.717 mW (12.898 and 14.758)
+   * - Both grades filled 54.59% and 55.13% of the L after routing, and the
+       floorplan check held utilization only from below.
+     - The check holds ``utilization_placed_LEVEL``, with the grade's
+       growth after placement (135 and 130 um2), and
+       ``utilization_routed_LEVEL`` to at most 54.00%. The former lower
+       bound is a note only. A copy of the layout with every scan flop at
+       x4 must fail, placed in CI and final in ``make signoff``.
+     - 53.12% and 53.52% routed; at most 53.12% and 53.64% over three
+       placement seeds (run seeds-02); the items fail on release 1.5's
+       layouts (run checks-01)
+   * - Sign-off held setup at 0 ps, so a lower margin in repair could be
+       spent with nothing failing.
+     - Each level's configuration has a goal ``setup_slack_ns`` of at
+       least 0.015.
+     - +24.3 and +22.0 ps; the goal fails with its bound raised above
+       release 1.5's slack (run checks-01)
+   * - A spare group's two flops could fall into two blocks of the scan
+       stitch, which stopped a 904 ps build with the new synthesis.
+     - The second flop joins the first one's block, in exchange for the
+       nearest flop of that block that is no spare, so chain lengths stay.
+     - 16 chains of 256 to 257 flops in both grades
+
+3. Signed off
+=============
+
+The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
+modes ``func`` and ``shift`` at SS, TT and FF, with the goals of releases
+1.3 to 1.6, and every own check passed on each final netlist and DEF. The
+table below gives the main figures of run signoff-18, with release 1.5's
+(run signoff-17) in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit or goal
+     - ``fhtx``, 904 ps
+     - ``fhtx_1229``, 813.8 ps
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup slack, func at SS
+     - at least 15 ps
+     - +24.3 ps (+19.8)
+     - +22.0 ps (+20.0)
+   * - hold slack at FF, both modes
+     - at least 9 ps
+     - +11.3 ps (+11.2)
+     - +10.2 ps (+11.2)
+   * - utilization over the L, routed, with and without the spares
+     - at most 54.00%
+     - 53.12% and 52.75% (54.59% and 54.21%)
+     - 53.52% and 53.13% (55.13% and 54.74%)
+   * - standard cells' area
+     - reported
+     - 3,939.9 um2 (4,305.3)
+     - 4,038.5 um2 (4,437.1)
+   * - block power at TT on the workload
+     - at most 70.878 and 79.265 mW
+     - 65.695 mW (67.478)
+     - 73.288 mW (75.320)
+   * - standard cells' power
+     - at most 12.98 and 15.07 mW
+     - 11.105 mW (12.898)
+     - 12.717 mW (14.758)
+   * - clock network's power
+     - target: at most 1.647 and 1.969 mW
+     - 1.501 mW (1.601)
+     - 1.814 mW (1.763)
+   * - throughput
+     - at least 132.196 and 146.853 REs per us
+     - 132.86 (132.86)
+     - 147.59 (147.59)
+   * - spare groups, grid and channel, and cells
+     - reported
+     - 26, 12 and 684 (28, 12 and 720)
+     - 27, 13 and 720 (28, 12 and 720)
+   * - farthest logic cell from a spare
+     - at most 16 um
+     - 15.2 um (14.8)
+     - 14.8 um (14.7)
+   * - decap cells and capacitance (estimate)
+     - reported
+     - 6,937 and 16.4 pF (7,476 and 17.5 pF)
+     - 7,691 and 18.3 pF (7,404 and 17.5 pF)
+   * - SLVT, LVT and RVT after recovery
+     - SLVT at most 32%, RVT at least 30%
+     - 0.57%, 21.85% and 77.58%
+     - 3.57%, 30.70% and 65.73%
+   * - cells, synthesized and routed
+     - reported
+     - 24,853 and 28,603 (24,822 and 28,490)
+     - 26,431 and 29,885 (25,715 and 29,433)
+   * - coverage of lines and branches
+     - at least 90%
+     - 100% and 100% (100% and 100%)
+     - 100% and 100% (100% and 100%)
+
+
+4. Weaknesses
+=============
+
+The points below are weaker than the figures above suggest.
+
+- The thin xp cells are barred in the platform's own flow. Here they pass
+  sign-off's DRC and LVS and leave no router marker in either grade, but
+  no other router or deck has laid them out or checked them.
+- Hold at FF at 813.8 ps is +10.2 ps, 1.0 ps less than in release 1.5,
+  and one seed build read +9.9 ps (run seeds-02), against the 9 ps goal.
+- The spare stage places a grid group only where 20 logic cells lie
+  within reach, so the groups follow the placement: 38 at 904 ps against
+  40 in release 1.5, and 37 to 40 over the seeds. Every logic cell stays
+  within 16 um of a spare of each kind, at most 15.2 um.
+- Utilization leaves 0.48 points (119 um2) at 813.8 ps and 0.88 points at
+  904 ps, and the seed builds came within 0.36 points. A change that adds
+  cells after synthesis has little room at 813.8 ps.
+- The layout's figures move between builds of one design: over three
+  seeds the tree held 265 to 299 cells and the growth after placement
+  87 to 133 um2 (run seeds-02). The released layouts repeat exactly from
+  the same files at the flow's threads (run repeat-01).
+- Tree-01's build that once gave another tree was not explained. The
+  tree stage repeats at 4 and 8 threads from one database, so an input of
+  that build must have differed, and it was not kept (run repeat-01).
+- The reach bound is 16 um, the half diagonal of the 20 um grid and half a
+  group's width, where the architecture plan (section 11) asked for about
+  15 um. The spare check tells tree cells from logic by their names.
+- Every spare is RVT, and a metal-only change cannot swap a cell's Vt, so
+  a fix on a tight path of the lanes may lack the speed it needs. The
+  spare gate's enable comes from the group's second flop, not from a tie
+  (design review table, E6).
+- The decap's capacitance is an estimate from the cells' devices and the
+  typical model, and no dynamic IR drop was analysed. Sign-off charges no
+  leakage for the decap, because the kit has no Liberty view of it.
+- Hold at FF is held to 9 ps in sign-off to allow for the 4 to 6 ps that
+  flat timing at a top may lose. That loss is taken from the sign-off
+  notes, and no flat timing of a top was run.
+- The SRAMs have typical-only timing views, so SRAM paths, the SRAMs'
+  power and the IR drop near them are estimates at every corner. The
+  SRAMs' clock-gate saving rests on the views' energy on every edge.
+- The views' tolerance is wider than any difference it found, and it
+  rests on each table growing or falling steadily between index points,
+  which the comparison checks at the index points only.
+- The LEF abstract is a rectangle with the notch obstructed on every layer
+  but an M6 strip in front of the framer pins, not a true cut-out.
+- Two mutants survive in each grade, the lane sum's RE index condition
+  and ``u_input.list_pending`` stuck at 0 (verification plan, section 4).
+
+5. Views
+========
+
+``make views`` builds a grade's hand-off views from the routed files of its
+layout (``make route`` or ``make signoff`` first), reads each one back, and
+compares each timing view with the routed block: GDS, LEF abstract, Liberty
+in ``func`` at SS, FF and TT and in ``shift`` at SS and FF, the routed
+netlist, SPEF for each corner and the SDC of each mode. It also sees the
+comparison fail on a copy of a view with two moved arcs, and ``make
+views-fault`` sees the readback fail on a broken SPEF. The 904 ps grade's
+views are in ``build/views`` with names ``fhtx*``, and the 1228.8 MHz
+grade's in ``build/fhtx_1229/views`` with names and library names
+``fhtx_1229*``. ``make views-all`` builds both, runs the drop-in check and
+tries the integration notes' derates on both. The integration notes
+describe the views, pins, budgets and clocking.
+
+6. Not run
+==========
+
+- No top-level flat timing: the views are compared with the block alone,
+  in a top that holds nothing else.
+- No SRAM layout, model or timing beyond the kit's abstracts and typical
+  views; the LVS check traces metal to the SRAMs' pins only, and the kit
+  has no antenna rules.
+- No dynamic IR drop and no glitch power; the power figure comes from a
+  simulation without cell delays, and no saving is claimed for glitches.
+- The LEF carries no antenna information.
+- The TT view, meant for power, carries the block's leakage but no
+  internal or switching power, and is not compared with the block.
+- No lane datapath of another operand order was written: at five lanes
+  the weights change in every cycle whatever the order, and the held
+  operands of lanes 2 to 4 took the wasted slots. ``LANES`` stays 5.
+- No power was measured at other corners, in mode ``shift`` or on other
+  traffic than the bench's workload.
+- No metal-only ECO was made on the base of release 1.4, 1.5 or 1.6,
+  because no change was asked for.
+
+7. Points traced from 1.5
+=========================
+
+Release 1.5 left two points unexplained, and both were traced.
+
+At 813.8 ps one chain link changed between runs signoff-16 and signoff-17
+took the Vt mix before recovery from 31.33% to 44.94% SLVT. The area
+table of both builds shows the global-route stage taking the share from
+22.45% to 45.23% in signoff-17, against 23.46% to 31.52% in signoff-16.
+Its repair began above the 10 ps setup margin, but before detailed
+routing the router sizes every cell together for slack and area, and in
+signoff-17 that step moved 1,651 cells to a larger footprint, for
++48.9 um2 in the stage. Vt recovery put the Vt back but kept the sizes
+(run area-01).
+
+Tree-01's build that once gave 309 buffers was not repeated. The tree
+stage gave the same tree at 4 and 8 threads from one database, equal to
+signoff-17's, and whole builds of one commit repeated exactly, so that
+build must have started from another input (run repeat-01).
+
+8. Release 1.5
+==============
+
+Release 1.5 is commit 81dbfe7 on main, signed off in run signoff-17 from
+one clean checkout with an empty build folder, and stays buildable from
+it.
+
+8.1 Changes from 1.4
+--------------------
 
 The changes follow the plan for the clock tree and spare reach
 (architecture plan, section 12) and the faults found in it (design review
@@ -102,8 +345,8 @@ table, section 10). The table below gives them.
      - SLVT 3.62% and 5.87% after recovery; the planted fault fails
 
 
-3. Signed off
-=============
+8.2 Signed off
+--------------
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
 modes ``func`` and ``shift`` at SS, TT and FF, with the goals of releases
@@ -177,8 +420,8 @@ table below gives the main figures of run signoff-17, with release 1.4's
      - 100% and 100% (99.57% and 99.06%)
 
 
-4. Weaknesses
-=============
+8.3 Listed weaknesses
+---------------------
 
 The points below are weaker than the figures above suggest.
 
@@ -228,45 +471,8 @@ The points below are weaker than the figures above suggest.
   and ``u_input.list_pending`` stuck at 0 (verification plan, section 4).
 
 
-5. Views
-========
-
-``make views`` builds a grade's hand-off views from the routed files of its
-layout (``make route`` or ``make signoff`` first), reads each one back, and
-compares each timing view with the routed block: GDS, LEF abstract, Liberty
-in ``func`` at SS, FF and TT and in ``shift`` at SS and FF, the routed
-netlist, SPEF for each corner and the SDC of each mode. It also sees the
-comparison fail on a copy of a view with two moved arcs, and ``make
-views-fault`` sees the readback fail on a broken SPEF. The 904 ps grade's
-views are in ``build/views`` with names ``fhtx*``, and the 1228.8 MHz
-grade's in ``build/fhtx_1229/views`` with names and library names
-``fhtx_1229*``. ``make views-all`` builds both, runs the drop-in check and
-tries the integration notes' derates on both. The integration notes
-describe the views, pins, budgets and clocking.
-
-6. Not run
-==========
-
-- No top-level flat timing: the views are compared with the block alone,
-  in a top that holds nothing else.
-- No SRAM layout, model or timing beyond the kit's abstracts and typical
-  views; the LVS check traces metal to the SRAMs' pins only, and the kit
-  has no antenna rules.
-- No dynamic IR drop and no glitch power; the power figure comes from a
-  simulation without cell delays, and no saving is claimed for glitches.
-- The LEF carries no antenna information.
-- The TT view, meant for power, carries the block's leakage but no
-  internal or switching power, and is not compared with the block.
-- No lane datapath of another operand order was written: at five lanes
-  the weights change in every cycle whatever the order, and the held
-  operands of lanes 2 to 4 took the wasted slots. ``LANES`` stays 5.
-- No power was measured at other corners, in mode ``shift`` or on other
-  traffic than the bench's workload.
-- No metal-only ECO was made on the base of release 1.4 or 1.5, because
-  no change was asked for.
-
-7. Points traced from 1.4
-=========================
+8.4 Points traced from 1.4
+--------------------------
 
 Release 1.4 left two points unexplained, and both were traced.
 
@@ -295,14 +501,14 @@ implied else under the carry's gated clock. Both are gone from the RTL,
 with function unchanged (verification plan, section 4).
 
 
-8. Release 1.4
+9. Release 1.4
 ==============
 
 Release 1.4 is commit 6cadf8e on main, signed off in run signoff-15 from
 one clean checkout with an empty build folder, and stays buildable from
 it.
 
-8.1 Changes from 1.3
+9.1 Changes from 1.3
 --------------------
 
 The changes follow the plan for an ECO-ready base (architecture plan,
@@ -390,7 +596,7 @@ The spares' cost was measured on both grades before the decap and the
 hold settings went in (run spare-01), because release 1.3 met its
 standard-cell power goal by 0.31 and 0.23 mW.
 
-8.2 Signed off
+9.2 Signed off
 --------------
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` for each
@@ -459,7 +665,7 @@ the main figures of run signoff-15.
      - 24,650 and 27,715
      - 26,316 and 29,674
 
-8.3 Listed weaknesses
+9.3 Listed weaknesses
 ---------------------
 
 The points below are weaker than the figures above suggest.
@@ -497,8 +703,8 @@ The points below are weaker than the figures above suggest.
 - The LEF abstract is a rectangle with the notch obstructed on every layer
   but an M6 strip in front of the framer pins, not a true cut-out.
 
-9. Release 1.3
-==============
+10. Release 1.3
+===============
 
 Release 1.3 is commit 91d8051 on main, signed off in run signoff-13 from
 a clean checkout of that commit and repeated in run signoff-14. It is a
@@ -506,8 +712,8 @@ power recovery of both grades of release 1.2, with the same outline,
 pins, macro places, periods and schedule. Its notes follow as written
 for that release.
 
-9.1 Changes from 1.2
---------------------
+10.1 Changes from 1.2
+---------------------
 
 The changes come from the power breakdown of release 1.2 (run power-00)
 and are judged by three goals in each level's sign-off configuration. The
@@ -565,8 +771,8 @@ failed on hold) and larger leaf clusters (run power-07), and sizing down
 with spare slack before Vt recovery (run power-06). Each saved less than
 the spread between builds or cost a margin.
 
-9.2 Signed off
---------------
+10.2 Signed off
+---------------
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
 modes ``func`` and ``shift`` at SS, TT and FF, with the goals of release
@@ -634,8 +840,8 @@ table below gives the main figures of run signoff-13.
      - 0
      - 0
 
-9.3 Listed misses and weaknesses
---------------------------------
+10.3 Listed misses and weaknesses
+---------------------------------
 
 No item of the sign-off or of the own checks fails in either grade, and the
 pending list is empty. The points below are weaker than the figures above

@@ -182,15 +182,24 @@ check fails on it. The table below lists them.
      - the reset of the start-up counter behind ``lm_ready`` removed
    * - ``check-floorplan``
      - the outline of release 1.2 to the database unit, utilization over
-       the L against 54% (placed with the tree allowance, routed as it
-       stands, with and without the spares), on the final DEF the decap
-       count of the decap stage, nothing in the notch, pins on the free stretches of their
-       edges, SRAM pairs and channels, chains, the scan enable tree,
-       supplies and both grids reaching every instance, and layers
+       the L at most 54.00% (``utilization_placed_LEVEL`` with the
+       grade's growth after placement, ``utilization_routed_LEVEL`` as it
+       stands), on the final DEF the decap count of the decap stage,
+       nothing in the notch, pins on the free stretches of their edges,
+       SRAM pairs and channels, chains, the scan enable tree, supplies and
+       both grids reaching every instance, and layers
      - a cell moved into the notch; ``lm_data[0]`` moved to the north-west
        corner; the supply vias over the mirrored SRAMs taken out; the die
-       one row taller than release 1.2's; on the final DEF, every decap
+       one row taller than release 1.2's; every scan flop at x4, placed
+       in CI for both grades and final in ``make signoff``
+       (``check-floorplan-util-fault``); on the final DEF, every decap
        cell removed (``check-floorplan-decap-fault``)
+   * - ``area-table``
+     - standard cells' area and count after every layout stage by kind,
+       with the Vt mix and utilization over the L, each stage's count
+       and area equal to the stage's own figures
+     - one cell left out of the last stage's instance list
+       (``area-table-fault``)
    * - ``check-spares``
      - every spare group of the spare stage's plan present, fixed in its
        tile or in its SRAM channel clear of the pin lanes, tied and

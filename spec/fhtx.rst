@@ -581,14 +581,14 @@ covers 1.23 ``H`` squared less 5 ``m H`` plus 4 ``m`` squared, and the notch
 floor lies at 0.55 ``H``. The die's corners are snapped to the site width
 (0.054 um) in x and to the row height (0.27 um) in y.
 
-The utilization target is 54%, counted as standard cells, taps and macros
-over the L-shaped core, and the outline is derived from the area after the
-clock tree and timing repair. On this floorplan that area is 4,197.6 um2 of
-standard cells, 106.1 um2 of taps and 9,129.1 um2 of macros, 13,432.8 um2 in
-all, which at 54% asks for a core of 24,876 um2 and so a height of
-144.41 um. The height is rounded down to the row grid, so that utilization
-is not below the target, which gives 534 rows. The table below gives the
-outline.
+The outline was derived in releases 1.0 and 1.1 from a utilization target
+of at least 54%, counted as standard cells, taps and macros over the
+L-shaped core, with the area after the clock tree and timing repair. On
+that floorplan the area was 4,197.6 um2 of standard cells, 106.1 um2 of
+taps and 9,129.1 um2 of macros, 13,432.8 um2 in all, which at 54% asked
+for a core of 24,876 um2 and so a height of 144.41 um. The height was
+rounded down to the row grid, so that utilization was not below the
+target, which gave 534 rows. The table below gives the outline.
 
 .. list-table::
    :header-rows: 1
@@ -606,12 +606,33 @@ outline.
      - 129.762, 79.380 um
    * - core of the L
      - 24,802 um2
-   * - utilization after the tree and repair
+   * - utilization after the tree and repair, at the derivation
      - 54.16%
 
-One row more (144.45 um) puts the same area at 53.97%, so 534 rows is the
-tallest outline that meets the target. Routing and repair on the routed
-database only add cells.
+One row more (144.45 um) put the same area at 53.97%, so 534 rows was the
+tallest outline that met the target.
+
+The outline has been fixed since release 1.2, and the rule of at least 54%
+that chose it is now only reported as a note. From release 1.6 the
+floorplan check holds the utilization over the L to at most 54.00% in each
+grade, counting standard cells, spares and taps with the macros and
+leaving decap and fillers out. The bound is checked on the placed layout,
+with the grade's growth after placement added (135 um2 at 904 ps and
+130 um2 at 813.8 ps, the largest growth over three placement seeds in run
+seeds-02, rounded up), and on the routed layout. The items are named by
+stage and grade, for example ``utilization_placed_fhtx`` and
+``utilization_routed_fhtx_1229``.
+
+Release 1.6 recovers area in synthesis, which runs at its highest effort
+and may use the kit's thin xp cells (``NAND2xp33`` is 0.216 um wide
+against 0.324 um for ``NAND2x1``). Repair in the layout may size cells to
+and from them too. The routed standard cells fell from 4,305.3 to
+3,939.9 um2 at 904 ps and from 4,437.1 to 4,038.5 um2 at 813.8 ps (runs
+signoff-17 and signoff-18). The routed layout of run signoff-18 fills
+53.12% of the L at 904 ps and 53.52% at 813.8 ps, where release 1.5
+filled 54.59% and 55.13% (section 15.1 gives the figures without the
+spares). Over the three placement seeds of run seeds-02 every build
+stayed within the bound, at 52.93% to 53.64%.
 
 12.2 Macros and regions
 -----------------------
@@ -708,8 +729,8 @@ SRAMs' M4 supply pins meet the M5 straps that pass over them, and this
 connection is made for every orientation in which an SRAM stands (R0 and MY
 here). Static IR drop is at most 3% per rail at the workload's power, with
 6 mW for each 256x128 macro and 2 mW for each 256x32, scaled to the clock
-in the 1228.8 MHz grade. Run signoff-13 measured 0.71% on VDD and 0.60% on
-VSS in the 904 ps grade, and 0.55% and 0.75% in the 1228.8 MHz grade.
+in the 1228.8 MHz grade. Run signoff-18 measured 0.49% on VDD and 0.60% on
+VSS in the 904 ps grade, and 0.54% and 0.67% in the 1228.8 MHz grade.
 
 12.5 Vt mix and leakage
 -----------------------
@@ -717,7 +738,7 @@ VSS in the 904 ps grade, and 0.55% and 0.75% in the 1228.8 MHz grade.
 The routed layout is recovered to higher Vt where every scene keeps 15 ps of
 setup and 9 ps of hold slack. The table below gives the cell count by Vt and
 the leakage of the standard cells at TT before and after recovery, for each
-grade, from run signoff-13. The limits are at most 32% SLVT and at least
+grade, from run signoff-18. The limits are at most 32% SLVT and at least
 30% RVT by count, after recovery. The SRAMs add 1,031.2 uW by their
 typical view.
 
@@ -733,28 +754,28 @@ typical view.
      - Cell leakage
    * - ``fhtx``
      - before recovery
-     - 3,315 (12.06%)
-     - 8,502 (30.92%)
-     - 15,681 (57.03%)
-     - 44.2 uW
+     - 7,999 (27.97%)
+     - 6,385 (22.32%)
+     - 14,219 (49.71%)
+     - 60.6 uW
    * - ``fhtx``
      - after recovery
-     - 1,071 (3.89%)
-     - 6,312 (22.95%)
-     - 20,115 (73.15%)
-     - 22.1 uW
+     - 162 (0.57%)
+     - 6,251 (21.85%)
+     - 22,190 (77.58%)
+     - 10.6 uW
    * - ``fhtx_1229``
      - before recovery
-     - 5,802 (19.83%)
-     - 9,453 (32.31%)
-     - 13,999 (47.85%)
-     - 66.4 uW
+     - 5,985 (20.03%)
+     - 10,519 (35.20%)
+     - 13,381 (44.77%)
+     - 45.0 uW
    * - ``fhtx_1229``
      - after recovery
-     - 2,107 (7.20%)
-     - 8,687 (29.70%)
-     - 18,460 (63.10%)
-     - 36.2 uW
+     - 1,067 (3.57%)
+     - 9,176 (30.70%)
+     - 19,642 (65.73%)
+     - 19.5 uW
 
 13. Speed grade at 1228.8 MHz
 =============================
@@ -782,9 +803,12 @@ cycles. The sorter's compare-and-shift stays one cycle on power alone.
 ------------
 
 The table below gives the main figures of the two grades from run
-signoff-13. The limits are those of the requirements and the power goals
-of section 14, with the SRAMs' power scaled to the clock for the IR drop
-(6.67 mW for each 256x128 macro and 2.23 mW for each 256x32 at 813.8 ps).
+signoff-18, a clean clone of commit 6733db4. The limits are those of the
+requirements, the slack goals of each level's sign-off configuration
+(release 1.4's 9 ps of hold and release 1.6's 15 ps of setup) and the
+power goals of section 14, with the SRAMs' power scaled to the clock for
+the IR drop (6.67 mW for each 256x128 macro and 2.23 mW for each 256x32
+at 813.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -799,44 +823,44 @@ of section 14, with the SRAMs' power scaled to the clock for the IR drop
      - 813.8 ps
      -
    * - setup slack at SS
-     - +20.8 ps
-     - +21.1 ps
-     - at least 0
+     - +24.3 ps
+     - +22.0 ps
+     - at least 0, goal 15 ps
    * - hold slack at FF
-     - +9.9 ps
-     - +8.7 ps
-     - at least 0
+     - +11.3 ps
+     - +10.2 ps
+     - at least 0, goal 9 ps
    * - cells, synthesized and routed
-     - 24,574 and 27,498
-     - 25,909 and 29,254
+     - 24,853 and 28,603
+     - 26,431 and 29,885
      -
    * - utilization over the L
-     - 54.23%
-     - 54.92%
-     - 54% target, reported
+     - 53.12%
+     - 53.52%
+     - at most 54.00%
    * - SLVT and RVT after recovery
-     - 3.89% and 73.15%
-     - 7.20% and 63.10%
+     - 0.57% and 77.58%
+     - 3.57% and 65.73%
      - at most 32%, at least 30%
    * - cell leakage at TT, before and after recovery
-     - 44.2 and 22.1 uW
-     - 66.4 and 36.2 uW
+     - 60.6 and 10.6 uW
+     - 45.0 and 19.5 uW
      -
    * - static IR drop, VDD and VSS
-     - 0.71% and 0.60%
-     - 0.55% and 0.75%
+     - 0.49% and 0.60%
+     - 0.54% and 0.67%
      - at most 3%
    * - power at TT on the workload, ``power_mw``
-     - 67.447 mW
-     - 75.593 mW
+     - 65.695 mW
+     - 73.288 mW
      - at most 90% of release 1.2
    * - standard cells, ``power_mw - macro_power_mw``
-     - 12.865 mW
-     - 15.032 mW
-     - at most 95% of release 1.2
+     - 11.105 mW
+     - 12.717 mW
+     - at most 95% of release 1.2, and 12.98 or 15.07 mW
    * - macros, ``macro_power_mw``
-     - 54.582 mW
-     - 60.562 mW
+     - 54.591 mW
+     - 60.570 mW
      -
    * - REs per microsecond, workload
      - 132.86
@@ -847,10 +871,9 @@ of section 14, with the SRAMs' power scaled to the clock for the IR drop
      - 31 cycles (25.2 ns)
      - at most 36 cycles
 
-The faster grade's synthesis takes more SLVT and LVT cells (17.2% and
-31.8% of the netlist against 10.8% and 26.2%), and its utilization follows
-from the cells that closure adds, since both grades keep release 1.2's
-outline.
+The faster grade's synthesis takes more SLVT cells, 19.59% of the netlist
+against 10.65%. Both grades keep release 1.2's outline, and the floorplan
+check holds each to the utilization bound of section 12.1.
 
 14. Power
 =========
@@ -896,8 +919,9 @@ rounded toward the bound. The table below gives them.
      - 146.853
 
 The power is an average over the workload, so the throughput goal keeps a
-slower schedule from passing as a saving. The figures of release 1.3 are
-given in section 13.2.
+slower schedule from passing as a saving. Release 1.5 adds a goal of at
+most 12.98 mW at 904 ps and 15.07 mW at 813.8 ps for the standard cells.
+Section 13.2 gives release 1.6's figures.
 
 14.2 Clock gates
 ----------------
@@ -970,7 +994,7 @@ release 1.2.
 The macros' timing views charge 1.345 pJ on every clock edge, selected or
 not, and most of the saving of release 1.3 is that energy on the edges
 that the macro gates remove. The macros' power fell by 10.3 mW at 904 ps
-and 11.4 mW at 813.8 ps, of the block's 11.3 and 12.5 mW (section 13.2
+and 11.4 mW at 813.8 ps, of the block's 11.3 and 12.5 mW (run signoff-13
 against run signoff-12). A compiled SRAM's deselected clock energy
 can be lower, and the saving of the macro gates would then be smaller.
 The macros' power also holds the 6 mW of each 256x128 macro and 2 mW of
@@ -1094,8 +1118,11 @@ its flops taken out of their chain, and ``make
 check-spares-channel-fault`` removes channel group ``spare_ch1_0``, at
 the south end of the middle weight channel among its densest cells, and
 ``make check-spares-chain-fault`` stitches a functional flop between
-``spare_3_1``'s two flops. Each passes only if the check then fails. The table below gives the
-spares of each grade on the routed layout of run signoff-17, with
+``spare_3_1``'s two flops. Each passes only if the check then fails.
+
+A grid group is placed only in a tile with 20 logic cells within reach,
+so the number of groups follows the placement. The table below gives the
+spares of each grade on the routed layout of run signoff-18, with
 utilization over the L as the floorplan check reports it, with and without the spares. Decap
 and fillers are not counted in either.
 
@@ -1110,17 +1137,17 @@ and fillers are not counted in either.
      - Utilization without spares
      - Farthest held cell from a spare
    * - ``fhtx``
-     - 28 and 12
-     - 720
-     - 54.59%
-     - 54.21%
-     - 14.8 um (clock gates), 14.0 um in a channel
+     - 26 and 12
+     - 684
+     - 53.12%
+     - 52.75%
+     - 15.2 um (flops and clock gates), 14.2 um in a channel (flops)
    * - ``fhtx_1229``
-     - 28 and 12
+     - 27 and 13
      - 720
-     - 55.13%
-     - 54.74%
-     - 14.7 um (buffers), 14.0 um in a channel
+     - 53.52%
+     - 53.13%
+     - 14.8 um (clock gates), 14.0 um in a channel (buffers)
 
 15.2 Decap
 ----------
@@ -1153,7 +1180,7 @@ it gives the capacitance switched in one cycle as P / (V\ :sup:`2` f),
 from sign-off's power on the workload at TT and 0.70 V. Both figures are
 estimates. Sign-off's IR check is static, and no dynamic drop is claimed
 for the block, with or without the decap. The table below gives the
-figures of each grade in run signoff-17.
+figures of each grade in run signoff-18.
 
 .. list-table::
    :header-rows: 1
@@ -1166,17 +1193,17 @@ figures of each grade in run signoff-17.
      - Switched in one cycle, block (pF)
      - Switched in one cycle, standard cells (pF)
    * - ``fhtx``
-     - 7,476
-     - 1,411.7
-     - 17.5
-     - 124.5
-     - 23.8
+     - 6,937
+     - 1,318.8
+     - 16.4
+     - 121.2
+     - 20.5
    * - ``fhtx_1229``
-     - 7,404
-     - 1,411.5
-     - 17.5
-     - 125.1
-     - 24.5
+     - 7,691
+     - 1,472.0
+     - 18.3
+     - 121.7
+     - 21.1
 
 16. Clock tree
 ==============
@@ -1247,7 +1274,7 @@ The tree report (``make tree-report``) gives the tree after the builder
 and on the final netlist, and ``make signoff`` runs it. Repair after the
 tree changed none of the tree's cells in either grade, so both reports
 give the same cells. The table below gives the final tree of each grade
-in run signoff-17, with the clock network's power from sign-off's power
+in run signoff-18, with the clock network's power from sign-off's power
 check on the workload at TT.
 
 .. list-table::
@@ -1258,41 +1285,41 @@ check on the workload at TT.
      - ``fhtx``
      - ``fhtx_1229``
    * - tree buffers, x4, x6, x8 and x12
-     - 313: 160, 126, 4 and 23
-     - 287: 74, 188, 7 and 18
+     - 265: 177, 75, 2 and 11
+     - 298: 103, 160, 20 and 15
    * - leaf drivers, of them clock gates
-     - 306, 55 of the 84 gates
-     - 297, 57 of the 84 gates
+     - 277, 55 of the 82 gates
+     - 285, 56 of the 84 gates
    * - x12 buffers at leaves
-     - 2, each the head of a gated branch
+     - none
      - none
    * - sinks under a leaf driver, most and mean
-     - 40 and 13.4
-     - 40 and 13.9
+     - 41 and 14.8
+     - 40 and 14.4
    * - levels of buffers above a sink
      - 4 to 5
      - 4 to 5
    * - clock wire, M2 to M7
-     - 9,859 um, 3,055 um of it on M6 and M7
-     - 9,749 um, 3,122 um of it on M6 and M7
+     - 8,899 um, 2,720 um of it on M6 and M7
+     - 9,294 um, 3,028 um of it on M6 and M7
    * - nets with a non-default rule
-     - 10 of 398
-     - 12 of 372
+     - 10 of 348
+     - 16 of 383
    * - insertion at SS, earliest, mean and latest
-     - 189.6, 203.1 and 216.2 ps
-     - 182.8, 196.1 and 202.9 ps
+     - 182.8, 198.7 and 214.1 ps
+     - 194.8, 204.6 and 212.7 ps
    * - insertion at FF, earliest, mean and latest
-     - 105.1, 117.3 and 128.6 ps
-     - 105.0, 113.5 and 120.0 ps
+     - 102.7, 114.4 and 122.1 ps
+     - 108.1, 119.3 and 125.2 ps
    * - spare flops against the mean, SS and FF
-     - -11.2 to +9.0 ps, -12.1 to +4.0 ps
-     - -9.2 to +3.1 ps, -8.5 to -0.4 ps
+     - -5.9 to +15.3 ps, -9.1 to +7.3 ps
+     - -9.8 to +7.2 ps, -11.2 to +0.1 ps
    * - clock slew at TT, most (sign-off)
-     - 38.6 ps
-     - 38.4 ps
+     - 40.6 ps
+     - 39.8 ps
    * - clock network's power (sign-off)
-     - 1.601 mW (release 1.4: 1.905)
-     - 1.763 mW (release 1.4: 2.198)
+     - 1.501 mW (release 1.4: 1.905)
+     - 1.814 mW (release 1.4: 2.198)
 
 Sign-off's clocks check holds the port registers within 5% of the period
 of the mean arrival, and it passes in both grades.
@@ -1332,3 +1359,9 @@ seed of the new tree meets the standard cells' goal of 12.98 mW and the
 clock network's target of 1.647 mW. At 813.8 ps every seed meets the goal
 of 15.07 mW, and one seed's tree, with 407 buffers, misses the target of
 1.969 mW.
+
+Run seeds-02 built release 1.6 over the same three seeds in each grade.
+Its standard cells took 10.943 to 11.162 mW at 904 ps and 12.717 to
+12.831 mW at 813.8 ps, and its clock network 1.501 to 1.604 mW and 1.683
+to 1.814 mW. Every build met the goals of 12.98 and 15.07 mW and the
+targets of 1.647 and 1.969 mW.
