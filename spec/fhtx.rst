@@ -628,10 +628,10 @@ and may use the kit's thin xp cells (``NAND2xp33`` is 0.216 um wide
 against 0.324 um for ``NAND2x1``). Repair in the layout may size cells to
 and from them too. The routed standard cells fell from 4,305.3 to
 3,939.9 um2 at 904 ps and from 4,437.1 to 4,038.5 um2 at 813.8 ps (runs
-signoff-17 and signoff-18). The routed layout of run signoff-18 fills
-53.12% of the L at 904 ps and 53.52% at 813.8 ps, where release 1.5
-filled 54.59% and 55.13% (section 15.1 gives the figures without the
-spares). Over the three placement seeds of run seeds-02 every build
+signoff-17 and signoff-18). The routed layout of run signoff-18, a clean
+checkout of release 1.6 (commit 6733db4), fills 53.12% of the L at
+904 ps and 53.52% at 813.8 ps, where release 1.5 filled 54.59% and
+55.13% (section 15.1 gives the figures without the spares). Over the three placement seeds of run seeds-02 every build
 stayed within the bound, at 52.93% to 53.64%.
 
 12.2 Macros and regions
