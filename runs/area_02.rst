@@ -215,8 +215,7 @@ either.
 
 Only g went through the whole sign-off (its layouts are those of runs
 signoff-18 and seeds-02's seed 1). The other builds were judged on
-power and slack alone, without DRC, LVS, views or the own checks. Builds
-b and c ran in one grade only, the other grade's figures being close to
-a's. Each lever ran once: the spread between seeds (run seeds-02) is as
+power and slack alone, without DRC, LVS, views or the own checks. Build c
+ran at 813.8 ps only. Each lever ran once: the spread between seeds (run seeds-02) is as
 large as the differences between a, b, d and e. Lever e's stage and a's
 setting were not committed.
