@@ -55,7 +55,10 @@
       "+test=reset +hold=300",
       "+test=partial",
       "+test=extremes",
-      "+test=extremes +seed=4"
+      "+test=extremes +seed=4",
+      "+test=edge",
+      "+test=edge +seed=5",
+      "+test=edge +hold=300"
     ]
   },
   "spec": "spec/fhtx.rst",

@@ -26,11 +26,12 @@ directions, saturation at both ends of every narrowing, every exponent step
 of the datasheet's table, the 36-bit power limit, sort ties and the all-zero
 PRB, the boresight precoder, the DFT against a floating-point DFT, the output
 packing and the stream rules (alignment after reset, the bank flip,
-configuration for groups 69 to 127, partial PRBs, REs past 3275). One test
-plants half-up rounding and a non-strict sorter comparison into a copy of the
-model and passes only when the rest of the suite fails on them: 11 and 4 of
-45 tests fail. ``make cases-check`` regenerates every case and compares it
-with the committed files.
+configuration for groups 69 to 127, partial PRBs, REs past 3275, a beat
+taken at the first edge of a reset). One test plants half-up rounding and a
+non-strict sorter comparison into a copy of the model and passes only when
+the rest of the suite fails on them: 11 and 4 of 47 tests fail.
+``make cases-check`` regenerates every case and compares it with the
+committed files.
 
 3. Testbench runs
 =================
@@ -41,7 +42,7 @@ the prefix rule around a reset, the reset window of ``lm_ready`` and
 transfer, the stability of a stalled output beat, the 8-cycle spacing of
 accepted REs, the 36-cycle latency of every PRB that arrives after the
 framer has been ready for 400 cycles, and a watchdog. The table below lists
-the twelve runs.
+the fifteen runs.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +76,15 @@ the twelve runs.
      - full-scale and saturating inputs and weights, all-zero PRBs, equal
        beam powers, a boresight precoder, every exponent step, rounding ties
        on the antenna samples
+   * - ``+test=edge``, ``+seed=5``, ``+hold=300``
+     - a beat taken at the first edge of each of five resets of 2 to 4
+       cycles (a configuration beat for group 0 with bank A active and
+       with bank B active, an ``lm_slot`` RE, an ``lm_sym`` RE with output
+       in flight, the last RE of a PRB), each reset followed by four
+       one-PRB slots that read no bank, bank A, bank B and bank A, alone,
+       under random back-pressure and with framer stalls
 
-Both grades have the same RTL, and sign-off runs the twelve runs on each at
+Both grades have the same RTL, and sign-off runs the fifteen runs on each at
 its own period, which it passes to the testbench: 904 ps for ``fhtx`` and
 813.8 ps for ``fhtx_1229``. The sorter's ties, which go to the lower beam
 index by a strict compare on power alone, are held by the ``extremes`` runs

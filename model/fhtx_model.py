@@ -274,6 +274,11 @@ class FhtxModel:
             return []
         return self._resource_element(data, sym or slot, slot)
 
+    def edge(self, data, cfg=0, sym=0, slot=0):
+        """Take a beat at the first edge of a reset; it is dropped."""
+        self.reset()
+        return []
+
     def _configure(self, data):
         group, antenna, word = config_fields(data)
         if group < GROUPS:

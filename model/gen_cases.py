@@ -22,6 +22,7 @@ OP_BEAT          = 0
 OP_IDLE          = 1
 OP_RESET         = 2
 OP_DRAIN         = 3
+OP_EDGE          = 4
 OP_END           = 15
 
 OUT_BEAT         = 0
@@ -56,6 +57,13 @@ def reset_event(cycles):
 
 def drain_event():
     return (OP_DRAIN, 0, 0, 0, 0)
+
+
+def edge_event(event):
+    # the beat is offered at the first edge of the RESET that must follow
+    op, cfg, sym, slot, data = event
+    assert op == OP_BEAT
+    return (OP_EDGE, cfg, sym, slot, data)
 
 
 def symbol(res, slot=0):
@@ -200,17 +208,23 @@ class Case:
     def add(self, events):
         self.events += events
 
-    def render(self):
-        model = fm.FhtxModel()
+    def render(self, model=None):
+        model = model or fm.FhtxModel()
         inputs = []
         outputs = []
-        for op, cfg, sym, slot, data in self.events:
+        for index, (op, cfg, sym, slot, data) in enumerate(self.events):
             mark = 0
             if op == OP_BEAT:
                 beats = model.beat(data, cfg, sym, slot)
                 mark = int(bool(beats))
                 for beat in beats:
                     outputs.append(out_line(OUT_BEAT, beat))
+            elif op == OP_EDGE:
+                following = self.events[index + 1:index + 2]
+                if not following or following[0][0] != OP_RESET:
+                    raise ValueError("%s event %d: EDGE not followed by RESET"
+                                     % (self.name, index))
+                model.edge(data, cfg, sym, slot)
             elif op == OP_RESET:
                 model.reset()
                 outputs.append(OUT_SEGMENT_END << 68)
@@ -622,11 +636,110 @@ def case_extremes():
 
 
 # ------------------------------------------------------------------
+# edge
+# ------------------------------------------------------------------
+
+
+class EdgeWriteModel(fm.FhtxModel):
+    # The fault the case must catch. A configuration beat taken at the
+    # reset edge is written to the bank that is inactive at that edge.
+    def edge(self, data, cfg=0, sym=0, slot=0):
+        if cfg:
+            self._configure(data)
+        return super().edge(data, cfg, sym, slot)
+
+
+def slot_res(rng, count=fm.RES_PER_PRB):
+    return symbol(random_res(rng, count), slot=1)
+
+
+def after_reset(rng, cycles):
+    # the first slot is discarded, the next three read banks A, B and A
+    events = [reset_event(cycles)]
+    for _ in range(4):
+        events += slot_res(rng)
+    return events
+
+
+def edge_config(rng, antenna, banked):
+    word = banked[0]
+    while word in banked:
+        word = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                for _ in range(fm.LAYERS)]
+    return edge_event(config_event(fm.config_beat(0, antenna, word)))
+
+
+def changed_prbs(outputs, other):
+    # PRBs of each segment whose beats differ
+    changed = [set()]
+    place = 0
+    for value, changed_value in zip(outputs, other):
+        if value >> 68 == OUT_SEGMENT_END:
+            changed.append(set())
+            place = 0
+            continue
+        if value != changed_value:
+            changed[-1].add(place // 16)
+        place += 1
+    return changed
+
+
+def case_edge():
+    case = Case("edge", 20107)
+    rng = case.rng
+    tables = [steering_word_table(rng) for _ in range(3)]
+
+    # bank B from the first configuration, bank A from the second
+    case.add(config_events(rng, tables[0]))
+    case.add(slot_res(rng))
+    case.add(config_events(rng, tables[1]))
+    case.add(slot_res(rng))
+
+    # configuration beat at the edge, bank A active
+    banked = [tables[0][0][6], tables[1][0][6]]
+    case.add([drain_event(), edge_config(rng, 6, banked)])
+    case.add(after_reset(rng, 3))
+
+    # configuration beat at the edge, bank B active
+    case.add(config_events(rng, tables[2]))
+    case.add(slot_res(rng))
+    banked = [tables[1][0][1], tables[2][0][1]]
+    case.add([drain_event(), edge_config(rng, 1, banked)])
+    case.add(after_reset(rng, 2))
+
+    # lm_slot RE at the edge, bank A active
+    case.add([drain_event()])
+    case.add([edge_event(re_event(random_res(rng, 1)[0], sym=1, slot=1))])
+    case.add(after_reset(rng, 4))
+
+    # lm_sym RE at the edge with output in flight, bank B active
+    case.add(slot_res(rng, 2 * fm.RES_PER_PRB))
+    case.add([edge_event(re_event(random_res(rng, 1)[0], sym=1))])
+    case.add(after_reset(rng, 2))
+
+    # last RE of a PRB at the edge, bank B active
+    case.add(slot_res(rng))
+    res = random_res(rng, fm.RES_PER_PRB)
+    case.add(symbol(res[:-1]) + [drain_event()])
+    case.add([edge_event(re_event(res[-1]))])
+    case.add(after_reset(rng, 3))
+
+    # The fault must show in the slot that reads bank B after the first
+    # edge and in both that read bank A after the second. Bank A is not
+    # written again, so its later reads differ too.
+    _, outputs = case.render()
+    _, faulty = case.render(EdgeWriteModel())
+    changed = changed_prbs(outputs, faulty)
+    assert changed[:3] == [set(), {1}, {0, 2}], changed
+    return case
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
 CASES = [case_workload, case_stalls, case_config, case_reset, case_partial,
-         case_extremes]
+         case_extremes, case_edge]
 
 
 def main():

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import cmath
+import copy
 import io
 import math
 import random
@@ -541,6 +542,35 @@ class TestStream(unittest.TestCase):
         full_config(model, lambda g, a: probe_weights(a))
         beats = feed_symbol(model, 24, self.probe(3), slot=1)
         self.assertEqual(len(beats), 32)
+
+    def test_beat_at_reset_edge_is_dropped(self):
+        model = aligned_model(uniform([(1024, 0), (0, 0), (0, 0), (0, 0)]))
+        feed_symbol(model, 12, self.probe(0, 10), slot=1)
+        full_config(model, uniform([(512, 0), (0, 0), (0, 0), (0, 0)]))
+        banks = copy.deepcopy(model.banks)
+
+        self.assertEqual(model.edge(config_data(0, 5, [(2047, 2047)] * 4),
+                                    cfg=1), [])
+        model.reset()
+        self.assertEqual(model.banks, banks)
+        self.assertEqual(model.edge(re_data([(160, 0)] * 4), sym=1, slot=1),
+                         [])
+        model.reset()
+        self.assertEqual((model.active_bank, model.slot_marks_seen), (0, 0))
+
+        # first slot discarded, then banks A, B and A
+        self.assertEqual(feed_symbol(model, 12, self.probe(0, 10), slot=1), [])
+        values = [field9(feed_symbol(model, 12, self.probe(0, 10),
+                                     slot=1)[0].data, 0) for _ in range(3)]
+        self.assertEqual(values, [80, 40, 80])
+
+    def test_last_re_of_prb_at_reset_edge_gives_nothing(self):
+        model = aligned_model(lambda g, a: probe_weights(a))
+        self.assertEqual(feed_symbol(model, 11, self.probe(3), slot=1), [])
+        self.assertEqual(model.edge(re_data(self.probe(3)(11))), [])
+        model.reset()
+        model.beat(0, slot=1)
+        self.assertEqual(len(feed_symbol(model, 12, self.probe(3), slot=1)), 16)
 
     def test_reset_drops_partial_prb(self):
         model = aligned_model(lambda g, a: probe_weights(a))
