@@ -186,8 +186,9 @@ module fhtx_input #(
 
   assign cfg_row = cfg_antenna >= 3'd6 ? 2'd2 : cfg_antenna >= 3'd3 ? 2'd1 : 2'd0;
 
-  // groups 69 to 127 write nothing
-  assign wr_en   = in_write && cfg_group < 7'd69;
+  // Groups 69 to 127 write nothing. A beat taken at the first reset edge
+  // still loads in_write, so the write waits for the unit to leave reset.
+  assign wr_en   = in_write && !rst && cfg_group < 7'd69;
   assign wr_addr = {cfg_group, 1'b0} + {1'b0, cfg_group} + {6'd0, cfg_row};
   assign wr_data = in_data[95:0];
 
