@@ -46,16 +46,13 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=stalls +hold=400",
       "+test=config",
       "+test=config +hold=300",
       "+test=reset",
-      "+test=reset +seed=3",
       "+test=reset +hold=300",
       "+test=partial",
       "+test=extremes",
-      "+test=extremes +seed=4",
       "+test=edge",
       "+test=edge +seed=5",
       "+test=edge +hold=300"

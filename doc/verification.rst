@@ -42,7 +42,12 @@ the prefix rule around a reset, the reset window of ``lm_ready`` and
 transfer, the stability of a stalled output beat, the 8-cycle spacing of
 accepted REs, the 36-cycle latency of every PRB that arrives after the
 framer has been ready for 400 cycles, and a watchdog. The table below lists
-the fifteen runs.
+the fifteen runs. Sign-off takes at most twelve runs in the design file, so
+the seed variants ``+test=stalls +seed=2``, ``+test=reset +seed=3`` and
+``+test=extremes +seed=4`` run as a second bench of the same top, named in
+each level's sign-off configuration. That bench counts for coverage and
+mutants, where every run must pass, but not for the netlist simulations or
+at a release.
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,19 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 # ------------------------------------------------------------------------------
+# Seed variants of the bench
+# ------------------------------------------------------------------------------
+
+# Sign-off takes twelve runs at most in the design file, so three seed
+# variants of runs that stay there plain run as a second bench of the same
+# top. They count for coverage and mutants, where every run must pass.
+[[extra_bench]]
+top       = "fhtx_tb"
+files     = ["tb/fhtx_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=stalls +seed=2", "+test=reset +seed=3", "+test=extremes +seed=4"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
