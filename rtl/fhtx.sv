@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module fhtx #(
-  parameter int LANES = 5
+  parameter int LANES = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
