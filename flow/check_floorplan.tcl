@@ -78,7 +78,7 @@ proc some {names} {
 
 # A box of 1.5 to 1 less a northeast notch of 40% by 45%, within the
 # snapping of the corners to the site and row grid. Both grades keep
-# the outline of release 1.2 to the database unit.
+# the outline of release 1.7 to the database unit.
 lassign [die_outline] width height notch_x notch_y
 set notch_width  [expr {($width - $notch_x) / $width}]
 set notch_height [expr {($height - $notch_y) / $height}]
@@ -95,7 +95,7 @@ verdict outline [expr {
     [llength $outline_faults] == 0
 }] [format "%.3f x %.3f um, notch %.3f of the width and %.3f of the height, floor at %.3f um%s" \
         $width $height $notch_width $notch_height $notch_y \
-        [expr {[llength $outline_faults] ? ", [some $outline_faults]" : ", release 1.2's"}]]
+        [expr {[llength $outline_faults] ? ", [some $outline_faults]" : ", release 1.7's"}]]
 
 # ------------------------------------------------------------------
 # Utilization over the L
@@ -147,11 +147,10 @@ if {$routed} {
              $utilization $used $core $without $expected $growth $max_utilization]
 }
 
-# Release 1.0 chose the outline as the tallest at which the cells after
-# the tree and repair fill at least 54% of the L. That rule no longer
-# binds, and its figure is only reported.
+# The outline was sized for 54% of the L with the routed cells and
+# stopped by the weight row's channels, so this figure is only reported.
 set outline_rule [expr {100.0 * ($used + ($routed ? 0.0 : $::env(FLOOR_TREE_ALLOWANCE_UM2))) / $core}]
-puts [format "NOTE outline_rule %.2f%% with %s, at least %g%% chose release 1.0's outline; not binding" \
+puts [format "NOTE outline_rule %.2f%% with %s, the outline was sized for %g%% and stopped at the weight row; not binding" \
           $outline_rule [expr {$routed ? "the routed cells" : "the tree allowance of $::env(FLOOR_TREE_ALLOWANCE_UM2) um2"}] \
           $target_utilization]
 

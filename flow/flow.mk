@@ -149,7 +149,7 @@ $(PNR_DIR)/pin_fault.def: $(PNR_DIR)/placed.def
 	     pin && /\+ (PLACED|FIXED) \( / { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 50 " top - 5000 " )"); pin = 0; moved = 1 } \
 	     { print } END { if (!moved) exit 1 }' $< > $@ || { rm -f $@; exit 1; }
 
-# The die grows by one row (0.27 um) at the north, off release 1.2's
+# The die grows by one row (0.27 um) at the north, off release 1.7's
 # outline.
 $(PNR_DIR)/outline_fault.def: $(PNR_DIR)/placed.def
 	awk '/^DIEAREA/ { for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/ && n++ % 2) { if ($$i > top) top = $$i } \
@@ -186,7 +186,7 @@ check-floorplan-fault: $(PNR_DIR)/notch_fault.def $(PNR_DIR)/pin_fault.def $(PNR
 	$(call floorplan_fault,$(PNR_DIR)/notch_fault.def,notch,a cell in the notch)
 	$(call floorplan_fault,$(PNR_DIR)/pin_fault.def,pins,a pin off its edge)
 	$(call floorplan_fault,$(PNR_DIR)/supply_fault.def,supplies,mirrored SRAMs without supply vias)
-	$(call floorplan_fault,$(PNR_DIR)/outline_fault.def,outline,a die one row taller than release 1.2's)
+	$(call floorplan_fault,$(PNR_DIR)/outline_fault.def,outline,a die one row taller than release 1.7's)
 	$(call floorplan_fault,$(PNR_DIR)/util_fault_placed.def,utilization_placed_$(LEVEL),every scan flop at x4)
 
 # On the final layout, utilization must fail with every scan flop at x4.

@@ -36,12 +36,13 @@ export FLOW_DONT_USE      = *x1p*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* \
 
 # The height sets the whole L: the box is 1.5 times as wide, and the
 # notch takes 40% of the width and 45% of the height at the northeast.
-# 534 rows (144.18 um) is the tallest outline on the row grid at which
-# the cells after the tree and repair fill 54% of the L-shaped core.
 # The weight macros stand west of the notch in a row at the north, and
 # their channels share the width that is left there. A channel under
-# 8 um would leave less than 6 um of rows between the halos.
-export FLOOR_HEIGHT_UM          = 144.18
+# 8 um would leave less than 6 um of rows between the halos. The routed
+# cells at four lanes fill 54% of the L at 519 rows, where the channels
+# would be 7.83 um, so the outline stops at 521 rows (140.67 um), the
+# smallest L whose channels keep 8 um.
+export FLOOR_HEIGHT_UM          = 140.67
 export FLOOR_NOTCH_WIDTH        = 0.40
 export FLOOR_NOTCH_HEIGHT       = 0.45
 export FLOOR_CORE_MARGIN_UM     = 1.08
@@ -54,9 +55,9 @@ export FLOOR_OUTPUT_ROOM_UM     = 14.0
 # 534 rows, rounded up.
 export FLOOR_TREE_ALLOWANCE_UM2 = 110
 
-# Release 1.2's outline, width, height and notch corner in um, which
+# Release 1.7's outline, width, height and notch corner in um, which
 # both grades keep. The floorplan check holds the die to it.
-export FLOOR_FIXED_OUTLINE_UM = 216.270 144.180 129.762 79.380
+export FLOOR_FIXED_OUTLINE_UM = 211.032 140.670 126.630 77.490
 
 # ------------------------------------------------------------------
 # Placement settings
@@ -65,9 +66,9 @@ export FLOOR_FIXED_OUTLINE_UM = 216.270 144.180 129.762 79.380
 export PLACE_DENSITY = 0.62
 export PLACE_CHAINS  = 16
 
-# Both grades keep the pins of release 1.2. The clock pin is the one
-# that placement would move, so it stays where the 904 ps placement of
-# release 1.1 put it.
+# The clock pin stays at the x where the 904 ps placement of release 1.1
+# put it, which lies within the south edge's clock span of every outline
+# since.
 export PLACE_CLOCK_X_UM = 104.464
 
 # ------------------------------------------------------------------
