@@ -464,8 +464,8 @@ and ``clk`` stays its only clock pin.
 
 ``rst_n`` is synchronous and registered at its pin, so the top distributes
 it as data. ``lm_ready`` and ``fh_valid`` are low from the first edge that
-samples ``rst_n`` low until at least four cycles after its release, and the
-engine discards REs until the second ``lm_slot`` RE after reset
+samples ``rst_n`` low, ``lm_ready`` rises at the fifth edge after the first
+edge that samples it high, and the engine discards REs until the second ``lm_slot`` RE after reset
 (Vihuela-FHTX interface specification, section 5).
 
 6. Port budgets

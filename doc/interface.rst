@@ -139,7 +139,7 @@ cycle, and may change or withdraw a beat that has not been accepted.
 either kind in that cycle. Once high, it stays high until a beat is accepted
 or the engine is reset. An accepted RE never waits behind another RE.
 
-``lm_ready`` is held low before a beat for any of these reasons:
+``lm_ready`` is held low before a beat for these reasons and no other:
 
 * the lanes are busy with the previous RE;
 * both grid macros hold a complete PRB whose reads are not finished, so
@@ -149,9 +149,13 @@ or the engine is reset. An accepted RE never waits behind another RE.
   PRB would otherwise overwrite it);
 * the engine is in reset or in the cycles after it (section 5).
 
-The last two interlocks only act while the framer holds ``fh_ready`` low.
-With ``fh_ready`` high the engine accepts an RE every ``ceil(32 / LANES)``
-cycles, and at most every 8 cycles.
+A configuration beat leaves ``lm_ready`` high. The grid and sorted-list
+interlocks act only after the framer has held ``fh_ready`` low, and for at
+most 52 cycles after it is high again, while the scaler reads out the PRBs
+that the stall held back. With ``fh_ready`` high the engine accepts an RE
+every max(``ceil(32 / LANES)``, 8) cycles (11 at ``LANES`` 3, 8 at 4 and 5),
+and two more after an RE that the fetch reads again (Vihuela-FHTX engine
+datasheet, section 7).
 
 
 4. Framer stream
@@ -164,8 +168,11 @@ Each PRB gives 16 beats in the format of the Vihuela-FHTX engine datasheet, sect
 ``fh_valid``, ``fh_data`` and the flags come from the output register.
 Once ``fh_valid`` is high, it and the data stay unchanged until the beat is
 transferred. ``fh_ready`` loads only the two-entry skid buffer behind the
-output register, so it reaches no deep logic. A PRB's 16 beats leave at up to
-one beat every three cycles, the rate of three grid reads a beat.
+output register, so it reaches no deep logic. The scaler makes one beat
+every three cycles, from three grid reads, so with ``fh_ready`` high a
+PRB's beats leave three cycles apart. Beats held in the output register and
+the skid buffer during a stall can leave on consecutive cycles once
+``fh_ready`` is high again.
 
 
 5. Reset
@@ -180,12 +187,13 @@ control state (counters, valid bits, bank select, sorter, interlocks,
 handshakes) and not the datapath registers or the SRAMs.
 
 ``lm_ready`` and ``fh_valid`` take the pin itself as well, so they are low
-from the first rising edge that samples ``rst_n`` low until at least four
-cycles after the first edge that samples it high again, and no beat is
-transferred on either stream while the logic behind it is in reset. A beat
-transferred at that first edge is in flight. ``fh_last``, ``fh_sym`` and
-``fh_slot`` are low from the second edge that samples ``rst_n`` low until
-the first beat after reset, and ``fh_data`` is unspecified while
+from the first rising edge that samples ``rst_n`` low, and no beat is
+transferred on either stream while the logic behind it is in reset.
+``lm_ready`` rises at the fifth edge after the first edge that samples
+``rst_n`` high, so the first beat can be transferred at the sixth. A beat
+transferred at the first low edge is in flight. ``fh_last``, ``fh_sym`` and
+``fh_slot`` are low from the edge after the first edge that samples
+``rst_n`` low until the first beat after reset, and ``fh_data`` is unspecified while
 ``fh_valid`` is low. A reset in mid-traffic drops every RE, PRB and output
 beat in flight, and the weight banks keep their contents. The mapper is not
 reset with the engine, so after reset the engine knows neither its place in
@@ -232,7 +240,8 @@ address or resource, and the outcome.
      - The next PRB overwrites the cut one, which produces no output.
    * - a reset and a beat in flight
      - A beat transferred at the first edge that samples ``rst_n`` low
-       is dropped; none is transferred after it (section 5).
+       is dropped, and none is transferred after it (section 5). A
+       configuration beat accepted before that edge is written.
 
 7. Port timing
 ==============

@@ -322,11 +322,8 @@ other one.
 5. Flow control
 ===============
 
-The layer stream accepts an RE at most every ``ceil(32 / LANES)`` cycles and
-never faster than every 8 cycles. Its interlocks, which hold ``lm_ready``
-low only while the framer holds ``fh_ready`` low, and the framer stream's
-handshake are specified in the Vihuela-FHTX interface specification, sections 3
-and 4.
+The layer stream's rate and interlocks and the framer stream's handshake are
+specified in the Vihuela-FHTX interface specification, sections 3 and 4.
 
 6. Reset
 ========
@@ -413,10 +410,13 @@ cycles. At ``LANES`` = 5 the latency is 31 cycles, which leaves five register
 stages for timing closure. That is 28.0 ns at 904 ps and 25.2 ns at
 813.8 ps.
 
-An ``lm_slot`` RE, and an ``lm_sym`` RE whose group differs from the one the
-fetch predicted, makes the fetch read its weights again. That RE runs two
-cycles later through every stage, and the next RE waits two more cycles. Such
-an RE is always RE 0 of its PRB, so the latency of the PRB is unchanged.
+The fetch predicts the group of the next RE index, counted from the last
+``lm_sym`` or ``lm_slot`` RE or from reset (discarded REs included), and
+group 0 once the count has passed RE 3275. It reads the weights of every
+``lm_slot`` RE again, and those of an ``lm_sym`` RE when the symbol before
+it held 48 to 3275 REs, the REs since reset counting as a symbol. Such an RE
+runs two cycles later through every stage, and the next RE waits two more
+cycles. It is always RE 0 of its PRB, so the latency of the PRB is unchanged.
 
 8. Throughput
 =============
