@@ -194,7 +194,7 @@ check fails on it. The table below lists them.
        the second, then compares 64 beats with the model
      - the reset of the start-up counter behind ``lm_ready`` removed
    * - ``check-floorplan``
-     - the outline of release 1.2 to the database unit, utilization over
+     - the outline of release 1.7 to the database unit, utilization over
        the L at most 54.00% (``utilization_placed_LEVEL`` with the
        grade's growth after placement, ``utilization_routed_LEVEL`` as it
        stands), on the final DEF the decap count of the decap stage,
@@ -203,7 +203,7 @@ check fails on it. The table below lists them.
        both grids reaching every instance, and layers
      - a cell moved into the notch; ``lm_data[0]`` moved to the north-west
        corner; the supply vias over the mirrored SRAMs taken out; the die
-       one row taller than release 1.2's; every scan flop at x4, placed
+       one row taller than release 1.7's; every scan flop at x4, placed
        in CI for both grades and final in ``make signoff``
        (``check-floorplan-util-fault``); on the final DEF, every decap
        cell removed (``check-floorplan-decap-fault``)
@@ -257,11 +257,13 @@ check fails on it. The table below lists them.
    * - ``check-measurement``
      - every setting behind sign-off's power figure (the power table,
        modes and SDCs, corners and extraction rules, the macros and their
-       views, the bench's runs and data) against a snapshot of release 1.2
+       views, the bench's runs and data) against a snapshot of release
+       1.7, whose settings are release 1.2's but for the testbench, its
+       cases and its runs
      - the power corner set to SS; the bench's last run dropped
    * - ``check-release-layout``
      - a grade's LEF (size, pins) and final or placed DEF (die, pins,
-       macro places) against a summary of release 1.2's
+       macro places) against a summary of release 1.7's
      - one weight SRAM moved by one placement site
    * - ``power-test``
      - the power breakdown's classification and its reconciliation with

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# release.mk : power measurement and layout held to release 1.2
+# release.mk : power measurement and layout held to a release
 # ------------------------------------------------------------------
 
 # Included by the Makefile. It uses LEVEL, SIGNOFF_CONFIG, DESIGN_JSON,
@@ -58,7 +58,7 @@ check-measurement-fault:
 # the command line takes the placed layout alone, for CI where no views
 # exist. The Makefile's own default of DROPIN_STAGE serves check-dropin
 # and is not taken here.
-RELEASE_LAYOUT       = signoff/release_1_2_layout.json
+RELEASE_LAYOUT       = signoff/release_1_7_layout.json
 RELEASE_LAYOUT_STAGE = $(if $(filter command environment,$(origin DROPIN_STAGE)),$(DROPIN_STAGE),final)
 RELEASE_LAYOUT_LEF   = $(BUILD)/views/$(LEVEL).lef
 RELEASE_LAYOUT_DEF   = $(PNR_DIR)/$(RELEASE_LAYOUT_STAGE).def

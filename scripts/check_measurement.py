@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# check_measurement.py : power measurement settings against release 1.2
+# check_measurement.py : power measurement settings against a snapshot
 # ------------------------------------------------------------------
-"""Compares the settings behind sign-off's power figure with a snapshot of release 1.2."""
+"""Compares the settings behind sign-off's power figure with a snapshot of a release."""
 
 import argparse
 import glob
@@ -276,7 +276,7 @@ def summary(value):
     if len(text) <= 120:
         return text
     files = len(re.findall(r'"sha256"|"[0-9a-f]{12}"', text))
-    return f"{files} files, contents as in release 1.2" if files else f"{len(value)} entries as in release 1.2"
+    return f"{files} files, contents as in the snapshot" if files else f"{len(value)} entries as in the snapshot"
 
 
 def difference(old, new):
@@ -284,7 +284,7 @@ def difference(old, new):
         keys = sorted(set(old) | set(new), key=str)
         parts = [f"{key}: {difference(old.get(key), new.get(key))}" for key in keys if old.get(key) != new.get(key)]
         return "; ".join(parts)
-    text = f"release 1.2 {shown(old)}, now {shown(new)}"
+    text = f"snapshot {shown(old)}, now {shown(new)}"
     if isinstance(old, list) and isinstance(new, list) and all(isinstance(entry, (str, int, float)) for entry in old + new):
         dropped = [entry for entry in old if entry not in new]
         added = [entry for entry in new if entry not in old]
@@ -308,9 +308,9 @@ class Items:
 def compare(items, level, snapshot, present, missing):
     for name in list(snapshot) + [name for name in present if name not in snapshot]:
         if name not in present:
-            items.item(name, False, f"release 1.2 {shown(snapshot[name])}, now absent")
+            items.item(name, False, f"snapshot {shown(snapshot[name])}, now absent")
         elif name not in snapshot:
-            items.item(name, False, f"not in release 1.2, now {shown(present[name])}")
+            items.item(name, False, f"not in the snapshot, now {shown(present[name])}")
         elif snapshot[name] == present[name]:
             items.item(name, True, summary(present[name]))
         else:
