@@ -95,6 +95,17 @@ puts [format "pins: M6 notch obstruction set back %.3f um from y %.3f to %.3f um
           [expr {double($pocket) / $units}] [expr {double($pocket_low) / $units}] \
           [expr {double($pocket_high) / $units}]]
 
+# The pocket lets the router end an M6 wire or via at the notch edge on a
+# track between two pins, where the die edge itself stands for the notch
+# and such a shape is 67 nm from it against the 72 nm it needs. M5 and M7
+# are therefore blocked in a strip along the edge beside the pocket, so
+# that no via lands there and M6 reaches the edge only on a pin's track.
+set strip [expr {round(0.150 * $units)}]
+foreach layer {M5 M7} {
+    [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+         [expr {$x0 - $strip}] $pocket_low $x0 $pocket_high] setIsSystemReserved 1
+}
+
 # ------------------------------------------------------------------
 # Clock, reset and scan, south edge
 # ------------------------------------------------------------------
