@@ -25,8 +25,8 @@ A second grade, the level ``fhtx_1229``, runs the same RTL at 1228.8 MHz
 (813.8 ps), ten times the carrier rate, in the same outline (section 13).
 
 The lane count ``LANES`` (3 to 5) sets the number of complex multipliers and
-with it the area and the rate at which REs can be accepted. It is set to 5
-from the counted cells (section 11).
+with it the area and the rate at which REs can be accepted. It is set to 4,
+the planned count (section 11).
 
 2. Ports
 ========
@@ -338,21 +338,19 @@ specification, section 5, specifies.
 The engine is one pipeline with fixed timing from the input register to the
 sorter, and stalls only in the scaler and the output. The table below gives
 the cycle in which each unit holds the last RE of a PRB, counted from the
-cycle in which that RE is accepted, for each grade at ``LANES`` = 5 and for
-the plan's ``LANES`` = 4. Both grades have the same RTL (section 13).
+cycle in which that RE is accepted, at the released ``LANES`` = 4 and at
+``LANES`` = 5. Both grades have the same RTL (section 13).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 14 14 14
+   :widths: 18 52 15 15
 
    * - Unit
      - Function
-     - ``fhtx``, 904 ps
-     - ``fhtx_1229``, 813.8 ps
      - ``LANES`` 4
+     - ``LANES`` 5
    * - input
      - input register, RE and group counters, configuration decode
-     - 1
      - 1
      - 1
    * - weight fetch
@@ -360,54 +358,45 @@ the plan's ``LANES`` = 4. Both grades have the same RTL (section 13).
        cycles ahead of the lanes
      - ahead
      - ahead
-     - ahead
    * - precoding lanes
      - ``LANES`` complex multipliers 16 x 12, Booth products reduced to
        two rows, then a carry-propagate add
-     - 9
-     - 9
      - 10
+     - 9
    * - lane sum
      - exact sum of an antenna's products, then rounding and saturation
-     - 11
-     - 11
      - 12
+     - 11
    * - DFT
      - three register stages (section 3.4)
-     - 14
-     - 14
      - 15
+     - 14
    * - serializer
      - one beam a cycle to the grid and the statistics
-     - 15 to 22
-     - 15 to 22
      - 16 to 23
+     - 15 to 22
    * - block statistics
      - squares in carry-save form, power and extremes
-     - 24
-     - 24
      - 25
+     - 24
    * - sorter
      - one candidate compared and shifted a cycle, exponent by comparison
-     - 25
-     - 25
      - 26
+     - 25
    * - scaler
      - list copy, grid reads, shift, round, pack
-     - 30
-     - 30
      - 31
+     - 30
    * - output
      - output register and skid buffer
-     - 31
-     - 31
      - 32
+     - 31
 
 The latency of a PRB is the number of cycles from the cycle in which its last
 RE is accepted to the first cycle in which ``fh_valid`` is high with its
 first beat, when the scaler is idle and ``fh_ready`` is high. The bound is 36
-cycles. At ``LANES`` = 5 the latency is 31 cycles, which leaves five register
-stages for timing closure. That is 28.0 ns at 904 ps and 25.2 ns at
+cycles. At ``LANES`` = 4 the latency is 32 cycles, which leaves four register
+stages for timing closure. That is 28.9 ns at 904 ps and 26.0 ns at
 813.8 ps.
 
 The fetch predicts the group of the next RE index, counted from the last
@@ -487,12 +476,10 @@ clock gates behind a wrapper, with ``scan_en`` on their test enable.
 11. Size and lane count
 =======================
 
-The first synthesis and placement counted the cells at each lane count, and
-``LANES`` was set to the value whose placed count comes nearest the planned
-50,000. The table below gives the counts, from the synthesis at SS with
-SLVT, LVT and RVT and from the placement on the first outline of the plan
-(234.9 x 156.6 um). On the outline of section 12 the routed block has 27,704
-cells (run signoff-09).
+``LANES`` is 4, the planned count. The first synthesis and placement
+counted the cells at each lane count, as the table below gives, from the
+synthesis at SS with SLVT, LVT and RVT and from the placement on the first
+outline of the plan (234.9 x 156.6 um).
 
 .. list-table::
    :header-rows: 1
@@ -519,10 +506,12 @@ cells (run signoff-09).
      - 8
      - 31
 
-Five lanes add area without throughput, because the grid takes eight writes
-for each RE, and they shorten the latency by one cycle. The table below gives
-the cells by unit at ``LANES`` = 5, from a synthesis that keeps the module
-hierarchy (4% more cells than the flat netlist), against the plan's estimate.
+Five lanes add about 4,400 cells without throughput, because the grid
+takes eight writes for each RE, and shorten the latency by one cycle, which
+the bound of 36 does not need. The table below gives the cells by unit at
+``LANES`` = 4, from a synthesis of release 1.7's RTL that keeps the module
+hierarchy (``make synth-units``, 7% more cells than the flat netlist of
+20,126), against the plan's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -533,39 +522,39 @@ hierarchy (4% more cells than the flat netlist), against the plan's estimate.
      - Synthesized
    * - input, configuration, weight fetch and macro interfaces
      - 4,000
-     - 1,822
+     - 1,431
    * - precoding lanes and the lane sum
      - 18,000
-     - 14,128
+     - 10,254
    * - DFT and serializer
      - 8,000
-     - 5,068
+     - 5,135
    * - block statistics
      - 4,000
-     - 2,487
+     - 2,580
    * - sorter
      - 1,500
-     - 827
+     - 684
    * - scaler and output
      - 3,500
-     - 1,482
+     - 1,377
    * - control, reset and clock gates
      - 1,000
-     - 94
+     - 102
    * - clock tree, hold and repair buffers
      - 10,000
      - after placement
    * - total
      - 50,000
-     - 25,908
+     - 21,563
 
 The planned size is corrected to about 30,000 placed cells. The plan's
 figures were estimates made before any synthesis. A 16 x 12 complex
-multiplier with its operand registers maps to about 2,200 cells, and the
-whole engine to about 25,000 cells, under 30,000 with the buffers that
-placement, the clock tree and repair add. The plan's own limit of five lanes
-leaves no room to approach 50,000 without adding logic that serves no
-function.
+multiplier with its operand registers maps to about 2,300 cells, and the
+whole engine at four lanes to about 20,000 cells, under 30,000 with the
+buffers that placement, the clock tree and repair add. The plan's own limit
+of five lanes leaves no room to approach 50,000 without adding logic that
+serves no function.
 
 12. Floorplan
 =============
@@ -581,14 +570,21 @@ covers 1.23 ``H`` squared less 5 ``m H`` plus 4 ``m`` squared, and the notch
 floor lies at 0.55 ``H``. The die's corners are snapped to the site width
 (0.054 um) in x and to the row height (0.27 um) in y.
 
-The outline was derived in releases 1.0 and 1.1 from a utilization target
-of at least 54%, counted as standard cells, taps and macros over the
-L-shaped core, with the area after the clock tree and timing repair. On
-that floorplan the area was 4,197.6 um2 of standard cells, 106.1 um2 of
-taps and 9,129.1 um2 of macros, 13,432.8 um2 in all, which at 54% asked
-for a core of 24,876 um2 and so a height of 144.41 um. The height was
-rounded down to the row grid, so that utilization was not below the
-target, which gave 534 rows. The table below gives the outline.
+The outline is sized from a utilization target of 54%, counted as the
+floorplan check counts it: standard cells, spares and taps with the macros
+over the L-shaped core, decap and fillers left out. The area is taken from
+a routed build at ``LANES`` = 4 on the previous outline, so that the tree,
+repair, hold and spare cells are in it: 12,544 um2 at 904 ps and about
+12,617 um2 at 813.8 ps, of which 9,129.1 um2 are macros. Both grades keep
+one outline, so the larger area sets it. At 54% it asks for a core of
+23,365 um2 and so a height of 140.02 um, and the height is rounded up to
+the row grid, so that utilization does not exceed the target, which gives
+519 rows (140.13 um).
+
+At 519 rows the weight row's channels would be 7.83 um, under the 8 um
+that section 12.2 needs, so the weight row stops the outline short of the
+target. The outline has 521 rows, the smallest L whose channels keep 8 um.
+The table below gives it.
 
 .. list-table::
    :header-rows: 1
@@ -596,65 +592,56 @@ target, which gave 534 rows. The table below gives the outline.
 
    * - Figure
      - Value
-   * - height, 534 rows
-     - 144.18 um
+   * - height, 521 rows
+     - 140.67 um
    * - width
-     - 216.27 um
+     - 211.032 um
    * - bounding box
-     - 31,182 um2
+     - 29,686 um2
    * - notch corner (x, y)
-     - 129.762, 79.380 um
+     - 126.630, 77.490 um
    * - core of the L
-     - 24,802 um2
-   * - utilization after the tree and repair, at the derivation
-     - 54.16%
+     - 23,598 um2
+   * - weight channels
+     - 8.046 um
 
-One row more (144.45 um) put the same area at 53.97%, so 534 rows was the
-tallest outline that met the target.
+The floorplan check holds both grades to this outline, and the
+utilization over the L to at most 54.00% in each grade. The bound is
+checked on the placed layout, with the grade's growth after placement
+added (135 um2 at 904 ps and 130 um2 at 813.8 ps), and on the routed
+layout. The items are named by stage and grade, for example
+``utilization_placed_fhtx`` and ``utilization_routed_fhtx_1229``. The
+routed layouts of run signoff-19 fill 53.15% of the L at 904 ps and
+53.43% at 813.8 ps (section 15.1 gives the figures without the spares),
+0.85 and 0.57 points under the target, which the weight row leaves out of
+reach.
 
-The outline has been fixed since release 1.2, and the rule of at least 54%
-that chose it is now only reported as a note. From release 1.6 the
-floorplan check holds the utilization over the L to at most 54.00% in each
-grade, counting standard cells, spares and taps with the macros and
-leaving decap and fillers out. The bound is checked on the placed layout,
-with the grade's growth after placement added (135 um2 at 904 ps and
-130 um2 at 813.8 ps, the largest growth over three placement seeds in run
-seeds-02, rounded up), and on the routed layout. The items are named by
-stage and grade, for example ``utilization_placed_fhtx`` and
-``utilization_routed_fhtx_1229``.
-
-Release 1.6 recovers area in synthesis, which runs at its highest effort
-and may use the kit's thin xp cells (``NAND2xp33`` is 0.216 um wide
-against 0.324 um for ``NAND2x1``). Repair in the layout may size cells to
-and from them too. The routed standard cells fell from 4,305.3 to
-3,939.9 um2 at 904 ps and from 4,437.1 to 4,038.5 um2 at 813.8 ps (runs
-signoff-17 and signoff-18). The routed layout of run signoff-18, a clean
-checkout of release 1.6 (commit 6733db4), fills 53.12% of the L at
-904 ps and 53.52% at 813.8 ps, where release 1.5 filled 54.59% and
-55.13% (section 15.1 gives the figures without the spares). Over the three placement seeds of run seeds-02 every build
-stayed within the bound, at 52.93% to 53.64%.
+Synthesis runs at its highest effort and may use the kit's thin xp cells
+(``NAND2xp33`` is 0.216 um wide against 0.324 um for ``NAND2x1``), and
+repair in the layout may size cells to and from them too.
 
 12.2 Macros and regions
 -----------------------
 
-The notch floor at 79.4 um lies under the 84 um height of the weight macros,
+The notch floor at 77.5 um lies under the 84 um height of the weight macros,
 so none of them stands under the notch, and turned on their side their M4
 pins have no access point. All six stand west of the notch edge, where the
-core is 127.60 um wide. The macros take 100.32 um of that width, which leaves
-27.28 um for three pin channels, one for each facing pair, with the backs of
+core is 124.47 um wide. The macros take 100.32 um of that width, which leaves
+24.15 um for three pin channels, one for each facing pair, with the backs of
 neighbouring pairs abutting. The channels share that width, rounded down to
-the site width, which gives 9.072 um and ends the row 0.066 um west of the
+the site width, which gives 8.046 um and ends the row 0.012 um west of the
 core's edge at the notch. A channel under 8 um would leave less than 6 um of
-rows between the halos, and the macro stage stops there. The macros block M1 to M4
-only, so M5 to M7 route over them.
+rows between the halos, and the macro stage stops there. The macros block
+M1 to M4 only, so M5 to M7 route over them.
 
 The weight row stands at the north of the west part, with the read pins at
 its south end, so that the band below it and the strip under the notch form
 one region along the south of the L. A row along the south edge was placed
-once to compare, with 9.05 um channels: its easternmost macro separates the
-band above it from the strip under the notch, and its placed setup slack at
-SS was -62.1 ps against +17.5 ps for the north row. The floorplan follows the data flow from the west
-pins to the notch edge, as the table below shows.
+once to compare, on the outline of release 1.1 with 9.05 um channels: its
+easternmost macro separates the band above it from the strip under the
+notch, and its placed setup slack at SS was -62.1 ps against +17.5 ps for
+the north row. The floorplan follows the data flow from the west pins to
+the notch edge, as the table below shows.
 
 .. list-table::
    :header-rows: 1
@@ -662,9 +649,9 @@ pins to the notch edge, as the table below shows.
 
    * - Region
      - Contents
-   * - weight row, x 1.1 to 128.6, y 58.9 to 142.9
+   * - weight row, x 1.1 to 125.5, y 55.4 to 139.4
      - six weight macros in three facing pairs (bank A mirrored, bank B not),
-       pins toward a 9.072 um channel that holds each pair's address, write
+       pins toward an 8.046 um channel that holds each pair's address, write
        and read registers
    * - west band, below the row
      - input register at the west pins, weight fetch, lanes and lane sum
@@ -673,7 +660,7 @@ pins to the notch edge, as the table below shows.
      - DFT, serializer, block statistics, sorter and scaler
    * - strip under the notch
      - the two grid macros as a facing pair with an 8 um channel at the
-       strip's north edge (x 143.8 to 168.5, y 36.2 to 78.2), 14 um east of
+       strip's north edge (x 140.6 to 165.4, y 34.3 to 76.3), 14 um east of
        the notch edge, and the output register between them and the framer
        pins
 
@@ -694,19 +681,19 @@ spans.
      - Layers
    * - ``lm_*`` (133)
      - west, below the weight row
-     - y 4.08 to 54.82 um
+     - y 4.08 to 51.31 um
      - M4 and M6
    * - ``fh_*`` (69)
-     - notch's vertical edge, x 129.762 um
-     - y 80.58 to 89.28 um
+     - notch's vertical edge, x 126.630 um
+     - y 78.69 to 87.39 um
      - M6
    * - ``scan_*``, ``rst_n``, ``scan_en``
      - south
-     - x 4.08 to 74.02 um
+     - x 4.08 to 72.19 um
      - M5 and M7
    * - ``clk``
      - south
-     - x 78.02 to 212.19 um
+     - x 76.19 to 206.95 um
      - M7
 
 The easternmost weight macro stands 1.1 um behind the notch edge above the
@@ -714,8 +701,8 @@ notch corner and blocks M4 there, so the framer pins are on M6. They are
 packed two M6 tracks apart from 1.2 um above the notch corner, so that their
 port buffers and the output register sit in the strip under the notch, under
 10 um from the pins. ``clk`` was moved after the global placement of release
-1.1 to the mean x of the flops, which put it at x = 104.464 um. Both grades
-keep it there, so that their pins stay those of release 1.2 (section 13).
+1.1 to the mean x of the flops, which put it at x = 104.464 um, and both
+grades keep it there, within the clock's span on the south edge.
 
 12.4 Power grid
 ---------------
