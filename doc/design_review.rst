@@ -1000,3 +1000,57 @@ found and fixed in the plan, each with the test or run that covers it.
      - closed: SLVT after recovery 0.57% and 3.57% in the released
        build and at most 8.07% over every build of run area-02, DRC and
        LVS clean (run signoff-18)
+
+12. Reset edge and lane count review
+====================================
+
+Release 1.7 mends a configuration beat written at the first reset edge
+and sets ``LANES`` to the planned 4, with the outline sized again. The
+table below gives the faults, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 24 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - A configuration beat taken at the first edge that samples
+       ``rst_n`` low loads ``in_write``, whose write enable had no reset
+       term, so the bank inactive at that edge takes the word and later
+       slots read it, where the interface specification drops the beat.
+       No run offered a beat at that edge.
+     - high
+     - The write enable waits for the input unit to leave reset. The
+       testbench's EDGE event offers a beat at the first reset edge.
+     - case ``edge``, runs ``+test=edge``, ``+seed=5`` and ``+hold=300``
+       (run edge-01), in every sign-off bench and netlist simulation
+     - closed: the case fails on release 1.6's RTL and passes on
+       release 1.7's (runs edge-01, signoff-19)
+   * - R2
+     - ``LANES`` = 5 adds about 4,400 cells and their power in each of
+       the chip's sixteen engines for one cycle of PRB latency that the
+       bound of 36 does not need, where the requirements plan four lanes
+       and rule out logic added to reach a size.
+     - medium
+     - ``LANES`` = 4, latency 32 cycles, rate unchanged. The outline is
+       sized again at 54% from the four-lane routed area, stopped at 521
+       rows by the weight row's 8 um channels, and the layout checks take
+       release 1.7 as their reference.
+     - run outline-01; both grades' sign-off and views (run signoff-19)
+     - open in part: the weight row leaves utilization at 53.15% and
+       53.43%, under 54% (runs outline-01, signoff-19)
+   * - R3
+     - Sign-off takes at most twelve runs in the design file, and the
+       edge case's three runs made fifteen, so the design check failed.
+     - medium
+     - The seed variants of stalls, reset and extremes run as a second
+       bench of the same top, which counts for coverage and mutants.
+     - ``make verify`` and sign-off's design, bench, coverage and mutants
+       checks (runs edge-01, signoff-19)
+     - closed: those runs no longer run in the netlist simulations or at
+       a release
