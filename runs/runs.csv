@@ -84,3 +84,11 @@ seeds-02-1229-s2,signoff-power,26431,216.3x144.2,0.62,C,23.7,0.0,11.2,0,,4049.8,
 seeds-02-1229-s3,signoff-power,26431,216.3x144.2,0.62,C,23.8,0.0,9.9,0,,4068.0,53.64,seeds_02.rst
 signoff-18,signoff,24853,216.3x144.2,0.62,C,24.3,0.0,11.3,0,0,3939.9,53.12,signoff_18.rst
 signoff-18-1229,signoff,26431,216.3x144.2,0.62,C,22.0,0.0,10.2,0,0,4038.5,53.52,signoff_18.rst
+lanes-01,gds,20126,216.3x144.2,0.62,C,17.0,0.0,12.4,0,0,3309.3,50.58,outline_01.rst
+lanes-01-1229,droute,20758,216.3x144.2,0.62,C,9.0,0.0,12.5,0,0,3381.9,50.87,outline_01.rst
+outline-01,signoff-power,20126,211.0x140.7,0.62,C,18.4,0.0,11.2,0,,3308.8,53.15,outline_01.rst
+outline-01-1229,signoff-power,20758,211.0x140.7,0.62,C,19.0,0.0,9.9,0,,3374.2,53.43,outline_01.rst
+signoff-19-a5b70f9,signoff,20126,211.0x140.7,0.62,C,18.4,0.0,11.2,0,2,3308.8,53.15,signoff_19.rst
+signoff-19-a5b70f9-1229,signoff,20758,211.0x140.7,0.62,C,19.0,0.0,9.9,0,1,3374.2,53.43,signoff_19.rst
+signoff-19,signoff,20126,211.0x140.7,0.62,C,24.0,0.0,11.3,0,0,3309.0,53.15,signoff_19.rst
+signoff-19-1229,signoff,20758,211.0x140.7,0.62,C,19.6,0.0,10.2,0,0,3373.9,53.43,signoff_19.rst
