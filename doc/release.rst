@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release.rst : release notes of fhtx 1.6
+.. release.rst : release notes of fhtx 1.7
 .. ==========================================================================
 
 ########################
-fhtx release notes, 1.6
+fhtx release notes, 1.7
 ########################
 
 1. Block
@@ -11,24 +11,265 @@ fhtx release notes, 1.6
 
 fhtx is the Vihuela-FHTX transmit precoding and beamspace compression
 engine: one flat hardened ASAP7 block with eight SRAM macros, an L-shaped
-outline of 216.27 x 144.18 um with the notch at the northeast, full scan in
-16 chains and clock gating. It has two speed grades that drop into the same
-place of the chip: the level ``fhtx`` at 1105.92 MHz (904 ps) and the level
-``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.6 recovers area in both
-grades, so that their cells fill at most 54.00% of the L. The outline,
-pins, macro places, periods, schedule, RTL and function are those of
-release 1.5.
+outline of 211.032 x 140.670 um with the notch at the northeast, full scan
+in 16 chains and clock gating. It has two speed grades that drop into the
+same place of the chip: the level ``fhtx`` at 1105.92 MHz (904 ps) and the
+level ``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.7 drops a
+configuration beat taken at the first edge of a reset, as the interface
+specification asks, and has four lanes, as planned, in an outline sized
+again for them. The periods, rate and function are those of release 1.6,
+and the PRB latency is 32 cycles.
 
-Release 1.6 is commit 6733db4 on main. Both grades' layouts, sign-offs
+Release 1.7 is commit 77413c8 on main. Both grades' layouts, sign-offs
 and views come from one clean checkout of it with an empty build folder,
-run signoff-18. The commits after it change only documents and run
-records. Release 1.5 is commit 81dbfe7 (run signoff-17) and stays
-buildable from it. Release 1.4 is commit 6cadf8e, release 1.3 commit
-91d8051, release 1.2 commit b27b9bc, release 1.1 commit 3579330 and
-release 1.0 commit 48a931b.
+run signoff-19. The commits after it change only documents and run
+records. Release 1.6 is commit 6733db4 (run signoff-18) and stays
+buildable from it. Release 1.5 is commit 81dbfe7, release 1.4 commit
+6cadf8e, release 1.3 commit 91d8051, release 1.2 commit b27b9bc, release
+1.1 commit 3579330 and release 1.0 commit 48a931b.
 
-2. Changes from 1.5
+2. Changes from 1.6
 ===================
+
+The table below gives the changes, with the design review table's rows
+(section 12) that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Point of 1.6
+     - Change in 1.7
+     - Result (run signoff-19)
+   * - A configuration beat taken at the first edge that samples
+       ``rst_n`` low was written into the bank inactive at that edge,
+       because its write enable had no reset term (R1).
+     - The write enable waits for the input unit to leave reset. The
+       testbench's EDGE event and the case ``edge`` (runs plain,
+       ``+seed=5`` and ``+hold=300``) offer beats at the first reset edge.
+     - the case fails on release 1.6's RTL and passes on release 1.7's
+       (run edge-01), and passes in every sign-off bench and netlist
+       simulation
+   * - ``LANES`` was 5, about 4,400 cells for one cycle of latency that
+       the bound of 36 does not need (R2).
+     - ``LANES`` is 4. The PRB latency is 32 cycles, the rate one RE
+       every 8 cycles.
+     - 20,126 and 20,758 synthesized cells (24,853 and 26,431); standard
+       cells' power 9.088 and 10.361 mW (11.105 and 12.717)
+   * - The outline was sized at 54% from the five-lane area.
+     - The outline is sized again for 54% from the routed four-lane area,
+       and the weight row's 8 um channels stop it at 521 rows
+       (211.032 x 140.670 um, notch corner 126.630, 77.490 um). The
+       layout checks take release 1.7's outline, pins and macro places
+       as their reference, and the power measurement is held to a
+       snapshot of release 1.7.
+     - utilization over the L 53.15% and 53.43% routed, die 29,686 um2
+       (31,182); run outline-01
+   * - Sign-off takes at most twelve bench runs, and the new case made
+       fifteen (R3).
+     - The seed variants of stalls, reset and extremes run as a second
+       bench of the same top, for coverage and mutants.
+     - coverage 100% of 668 lines and 202 branches, mutants 29 of 30 and
+       19 of 20
+   * - On the new outline the router dropped a via beside the framer pins
+       67 nm from the notch edge, which sign-off's routing check failed.
+     - M5 and M7 are blocked in a 0.15 um strip along the notch edge over
+       the framer pins' pocket.
+     - routing 6 of 6 in both grades, no router marker
+
+3. Signed off
+=============
+
+The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
+modes ``func`` and ``shift`` at SS, TT and FF, with the goals of releases
+1.3 to 1.6, and every own check passed on each final netlist and DEF. The
+table below gives the main figures of run signoff-19, with release 1.6's
+(run signoff-18) in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit or goal
+     - ``fhtx``, 904 ps
+     - ``fhtx_1229``, 813.8 ps
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup slack, func at SS
+     - at least 15 ps
+     - +24.0 ps (+24.3)
+     - +19.6 ps (+22.0)
+   * - hold slack at FF, both modes
+     - at least 9 ps
+     - +11.3 ps (+11.3)
+     - +10.2 ps (+10.2)
+   * - PRB latency
+     - at most 36 cycles
+     - 32 cycles (31)
+     - 32 cycles (31)
+   * - utilization over the L, routed, with and without the spares
+     - at most 54.00%
+     - 53.15% and 52.81% (53.12% and 52.75%)
+     - 53.43% and 53.07% (53.52% and 53.13%)
+   * - die area
+     - at most 31,600 um2
+     - 29,686 um2 (31,182)
+     - 29,686 um2 (31,182)
+   * - standard cells' area
+     - reported
+     - 3,309.0 um2 (3,939.9)
+     - 3,373.9 um2 (4,038.5)
+   * - block power at TT on the workload
+     - at most 70.878 and 79.265 mW
+     - 63.813 mW (65.695)
+     - 71.044 mW (73.288)
+   * - standard cells' power
+     - at most 12.98 and 15.07 mW
+     - 9.088 mW (11.105)
+     - 10.361 mW (12.717)
+   * - clock network's power
+     - target: at most 1.647 and 1.969 mW
+     - 1.610 mW (1.501)
+     - 1.736 mW (1.814)
+   * - throughput
+     - at least 132.196 and 146.853 REs per us
+     - 132.86 (132.86)
+     - 147.59 (147.59)
+   * - spare groups, grid and channel, and cells
+     - reported
+     - 23, 11 and 612 (26, 12 and 684)
+     - 24, 11 and 630 (27, 13 and 720)
+   * - farthest logic cell from a spare
+     - at most 16 um
+     - 14.1 um (15.2)
+     - 14.1 um (14.8)
+   * - decap cells and capacitance (estimate)
+     - reported
+     - 5,715 and 14.4 pF (6,937 and 16.4 pF)
+     - 5,939 and 14.1 pF (7,691 and 18.3 pF)
+   * - SLVT, LVT and RVT after recovery
+     - SLVT at most 32%, RVT at least 30%
+     - 1.72%, 19.08% and 79.20%
+     - 3.48%, 28.57% and 67.94%
+   * - cells, synthesized and routed
+     - reported
+     - 20,126 and 23,274 (24,853 and 28,603)
+     - 20,758 and 24,035 (26,431 and 29,885)
+   * - clock tree buffers
+     - reported
+     - 356 (265)
+     - 318 (298)
+   * - coverage of lines and branches
+     - at least 90%
+     - 100% and 100% (100% and 100%)
+     - 100% and 100% (100% and 100%)
+
+4. Weaknesses
+=============
+
+The points below are weaker than the figures above suggest.
+
+- Utilization over the L is 53.15% and 53.43%, under the requirements'
+  54%. The weight row west of the notch needs 8 um channels, which the
+  outline keeps only from 521 rows, where 519 rows would reach 54%.
+- The seed variants ``+test=stalls +seed=2``, ``+test=reset +seed=3`` and
+  ``+test=extremes +seed=4`` run as a second bench, which counts for
+  coverage and mutants but not for the netlist simulations or at a
+  release, because sign-off takes at most twelve runs in the design
+  file.
+- Of the case ``edge``'s five beats at a reset edge, only the two
+  configuration beats reach the mended fault; the three REs show that a
+  dropped RE has no effect. In its seeded and held runs no PRB's latency
+  is checked (run edge-01).
+- The bound of 52 cycles for the interlocks after a stall (interface
+  specification, section 3) comes from the scaler's read sequence and a
+  simulation with random stalls, and is not proved.
+- Hold at FF at 813.8 ps is +10.2 ps against the 9 ps goal, and one
+  build on the new outline before the pins change read +9.9 ps (run
+  outline-01).
+- No seed spread was run at four lanes. The placed allowances for growth
+  after placement (135 and 130 um2) come from release 1.6's seeds, and
+  the released builds grew 81.4 and 100.7 um2.
+- The clock tree at 904 ps has 356 buffers against 265 in release 1.6,
+  and why was not looked into. Its power meets release 1.5's target
+  (1.610 against 1.647 mW).
+- The thin xp cells are barred in the platform's own flow. Here they pass
+  sign-off's DRC and LVS and leave no router marker in either grade, but
+  no other router or deck has laid them out or checked them.
+- The reach bound is 16 um, the half diagonal of the 20 um grid and half a
+  group's width, where the architecture plan (section 11) asked for about
+  15 um. The spare check tells tree cells from logic by their names.
+- Every spare is RVT, and a metal-only change cannot swap a cell's Vt, so
+  a fix on a tight path of the lanes may lack the speed it needs. The
+  spare gate's enable comes from the group's second flop, not from a tie
+  (design review table, E6).
+- The decap's capacitance is an estimate from the cells' devices and the
+  typical model, and no dynamic IR drop was analysed. Sign-off charges no
+  leakage for the decap, because the kit has no Liberty view of it.
+- Hold at FF is held to 9 ps in sign-off to allow for the 4 to 6 ps that
+  flat timing at a top may lose. That loss is taken from the sign-off
+  notes, and no flat timing of a top was run.
+- The SRAMs have typical-only timing views, so SRAM paths, the SRAMs'
+  power and the IR drop near them are estimates at every corner. The
+  SRAMs' clock-gate saving rests on the views' energy on every edge.
+- The views' tolerance is wider than any difference it found, and it
+  rests on each table growing or falling steadily between index points,
+  which the comparison checks at the index points only.
+- The LEF abstract is a rectangle with the notch obstructed on every layer
+  but an M6 strip in front of the framer pins, not a true cut-out.
+- Two mutants survive in each grade, the lane sum's RE index condition
+  and ``u_input.list_pending`` stuck at 0 (verification plan, section 4).
+
+5. Views
+========
+
+``make views`` builds a grade's hand-off views from the routed files of its
+layout (``make route`` or ``make signoff`` first), reads each one back, and
+compares each timing view with the routed block: GDS, LEF abstract, Liberty
+in ``func`` at SS, FF and TT and in ``shift`` at SS and FF, the routed
+netlist, SPEF for each corner and the SDC of each mode. It also sees the
+comparison fail on a copy of a view with two moved arcs, and ``make
+views-fault`` sees the readback fail on a broken SPEF. The 904 ps grade's
+views are in ``build/views`` with names ``fhtx*``, and the 1228.8 MHz
+grade's in ``build/fhtx_1229/views`` with names and library names
+``fhtx_1229*``. ``make views-all`` builds both, runs the drop-in check and
+the check against release 1.7's layout summary, and tries the integration
+notes' derates on both. In run signoff-19 every one of the 1,888 figures
+of each grade was within tolerance, the largest difference 0.735 ps. The
+integration notes describe the views, pins, budgets and clocking.
+
+6. Not run
+==========
+
+- No top-level flat timing: the views are compared with the block alone,
+  in a top that holds nothing else.
+- No SRAM layout, model or timing beyond the kit's abstracts and typical
+  views; the LVS check traces metal to the SRAMs' pins only, and the kit
+  has no antenna rules.
+- No dynamic IR drop and no glitch power; the power figure comes from a
+  simulation without cell delays, and no saving is claimed for glitches.
+- The LEF carries no antenna information.
+- The TT view, meant for power, carries the block's leakage but no
+  internal or switching power, and is not compared with the block.
+- No power was measured at other corners, in mode ``shift`` or on other
+  traffic than the bench's workload.
+- No seed spread and no repeat build of release 1.7.
+- No metal-only ECO was made on the base of release 1.4 to 1.7, because
+  no change was asked for as an ECO, and no ECO script or patch is in the
+  tree.
+
+7. Release 1.6
+==============
+
+Release 1.6 is commit 6733db4 on main, signed off in run signoff-18 from
+one clean checkout with an empty build folder, and stays buildable from
+it. It had five lanes and the outline of release 1.2.
+
+7.1 Changes from 1.5
+--------------------
 
 The changes follow the plan for area recovery (architecture plan, section
 13) and the faults found in it (design review table, section 11). The
@@ -79,8 +320,8 @@ table below gives them.
        nearest flop of that block that is no spare, so chain lengths stay.
      - 16 chains of 256 to 257 flops in both grades
 
-3. Signed off
-=============
+7.2 Signed off
+--------------
 
 The whole sign-off gives SIGNOFF PASS with ``--record`` for each level in
 modes ``func`` and ``shift`` at SS, TT and FF, with the goals of releases
@@ -158,8 +399,8 @@ table below gives the main figures of run signoff-18, with release 1.5's
      - 100% and 100% (100% and 100%)
 
 
-4. Weaknesses
-=============
+7.3 Listed weaknesses
+---------------------
 
 The points below are weaker than the figures above suggest.
 
@@ -206,45 +447,8 @@ The points below are weaker than the figures above suggest.
 - Two mutants survive in each grade, the lane sum's RE index condition
   and ``u_input.list_pending`` stuck at 0 (verification plan, section 4).
 
-5. Views
-========
-
-``make views`` builds a grade's hand-off views from the routed files of its
-layout (``make route`` or ``make signoff`` first), reads each one back, and
-compares each timing view with the routed block: GDS, LEF abstract, Liberty
-in ``func`` at SS, FF and TT and in ``shift`` at SS and FF, the routed
-netlist, SPEF for each corner and the SDC of each mode. It also sees the
-comparison fail on a copy of a view with two moved arcs, and ``make
-views-fault`` sees the readback fail on a broken SPEF. The 904 ps grade's
-views are in ``build/views`` with names ``fhtx*``, and the 1228.8 MHz
-grade's in ``build/fhtx_1229/views`` with names and library names
-``fhtx_1229*``. ``make views-all`` builds both, runs the drop-in check and
-tries the integration notes' derates on both. The integration notes
-describe the views, pins, budgets and clocking.
-
-6. Not run
-==========
-
-- No top-level flat timing: the views are compared with the block alone,
-  in a top that holds nothing else.
-- No SRAM layout, model or timing beyond the kit's abstracts and typical
-  views; the LVS check traces metal to the SRAMs' pins only, and the kit
-  has no antenna rules.
-- No dynamic IR drop and no glitch power; the power figure comes from a
-  simulation without cell delays, and no saving is claimed for glitches.
-- The LEF carries no antenna information.
-- The TT view, meant for power, carries the block's leakage but no
-  internal or switching power, and is not compared with the block.
-- No lane datapath of another operand order was written: at five lanes
-  the weights change in every cycle whatever the order, and the held
-  operands of lanes 2 to 4 took the wasted slots. ``LANES`` stays 5.
-- No power was measured at other corners, in mode ``shift`` or on other
-  traffic than the bench's workload.
-- No metal-only ECO was made on the base of release 1.4, 1.5 or 1.6,
-  because no change was asked for.
-
-7. Points traced from 1.5
-=========================
+7.4 Points traced from 1.5
+--------------------------
 
 Release 1.5 left two points unexplained, and both were traced.
 
@@ -262,6 +466,7 @@ Tree-01's build that once gave 309 buffers was not repeated. The tree
 stage gave the same tree at 4 and 8 threads from one database, equal to
 signoff-17's, and whole builds of one commit repeated exactly, so that
 build must have started from another input (run repeat-01).
+
 
 8. Release 1.5
 ==============

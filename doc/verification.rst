@@ -99,18 +99,18 @@ elaboration, which are the same.
 4. Coverage and mutants
 =======================
 
-The figures below come from the whole sign-off of release 1.5, run
-signoff-17, and are the same for both grades, whose elaborations are the
-same. Coverage reached 100% of lines (687) and branches (210), against
-90%. Of 30 mutants drawn over all modules, 29 were caught (bar 26), after
-one was set aside by the command's rule for idle logic and redrawn, and
-one was proved equivalent and not counted. Of 20 in control logic, 19 were
-caught (bar 14), after one was set aside. Release 1.4 had 99.57% and
-99.06% of coverage and the same mutant counts (run signoff-15). The
-survivors, the lane sum's RE index condition inverted and
-``u_input.list_pending`` stuck at 0, are those of releases 1.2 to 1.4.
-The table below gives them, after the control mutant set aside, and why
-no test can catch each.
+The figures below come from the whole sign-off of release 1.7, run
+signoff-19, and are the same for both grades, whose elaborations are the
+same. Coverage reached 100% of lines (668) and branches (202), against
+90%, by the design file's own runs alone. At four lanes constants switch
+off 46 points, which are not counted. Of 30 mutants drawn over all
+modules, 29 were caught (bar 26), after three were proved equivalent and
+one was set aside by the command's rule for idle RAM pins, unused reads or
+scan mode, each redrawn. Of 20 in control logic, 19 were caught (bar 14).
+The survivors, the lane sum's RE index condition inverted and
+``u_input.list_pending`` stuck at 0, are those of releases 1.2 to 1.6.
+The table below gives them, with the control mutant that run signoff-17's
+draw set aside, and why no test can catch each.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ no test can catch each.
    * - Survivor
      - Reason
    * - ``!ends`` stuck at 1 in the lane sum's carry enable
-       (``prod_valid && !ends``), set aside
+       (``prod_valid && !ends``), set aside in run signoff-17
      - The gate then also opens in the cycle that finishes antenna 7, and
        the carry loads a sum that is never read, so the mutant only moves
        power. The command set it aside by its rule, without a proof.
@@ -164,8 +164,8 @@ At five lanes it always takes the second antenna's sum, and lane counts
 that leave a lone antenna waiting keep the choice on ``two``. The lane sum
 before and after the change was proved equal register by register at
 three, five, six and seven lanes, with each clock gate read as its
-enable and ``scan_en`` low. Coverage then reads 687 of 687 lines and 210
-of 210 branches in both grades.
+enable and ``scan_en`` low. Coverage then read 687 of 687 lines and 210
+of 210 branches at five lanes (run signoff-17).
 
 5. Own checks
 =============
