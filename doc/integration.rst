@@ -26,29 +26,31 @@ sign-off, build folder and views.
    * - ``fhtx``
      - 904 ps
      - ``build/views``, files ``fhtx*``
-     - first in 1.1, new layout in 1.3
+     - first in 1.1, new outline in 1.7
    * - ``fhtx_1229``
      - 813.8 ps
      - ``build/fhtx_1229/views``, files ``fhtx_1229*``
-     - first in 1.2, new layout in 1.3
+     - first in 1.2, new outline in 1.7
 
-These notes describe release 1.6, whose figures come from run signoff-18,
-a clean checkout of commit 6733db4 with an empty build folder, unless a
-section names another run. Release 1.6 recovers standard-cell area and
-changes neither the RTL nor the function. Synthesis runs at its highest
-effort and may use the kit's thin xp cells, repair in the layout may size
-cells to and from them, and the floorplan check holds the utilization
-over the L to at most 54.00% (section 11). Each grade's sign-off also holds
-the setup slack at SS to at least 15 ps. The release keeps release 1.5's
-clock tree planned from its sinks (section 5.1) and spare groups in the
-SRAM channels (sections 11 and 12), release 1.4's spare cells and decap
-in both grades' base layers, release 1.3's clock gates, which lowered the
-power (sections 4 and 5.2), and release 1.2's outline, pins, macro places,
-periods, latency and pipeline schedule. ``make check-release-layout``
-holds each grade's LEF and final DEF to release 1.2's, and ``make
+These notes describe release 1.7, whose figures come from run signoff-19,
+a clean clone of commit 77413c8 with an empty build folder, unless a
+section names another run. The engine has four lanes (``LANES`` = 4) and
+takes one RE every 8 cycles. The PRB latency is 32 cycles, which is
+28.9 ns at 904 ps and 26.0 ns at 813.8 ps. A configuration beat offered at
+the first edge that samples ``rst_n`` low is dropped (section 5.3).
+Synthesis runs at its highest effort and may use the kit's thin xp cells,
+repair in the layout may size cells to and from them, and the floorplan
+check holds the utilization over the L to at most 54.00% (section 11).
+Each grade's sign-off also holds the setup slack at SS to at least 15 ps.
+The clock tree is planned from its sinks (section 5.1), both grades carry
+spare cells, SRAM channel groups included, and decap in their base layers
+(sections 11 and 12), and clock gates lower the power (sections 4 and
+5.2). ``make check-release-layout`` holds each grade's LEF and final DEF
+to release 1.7's outline, pins and macro places, and ``make
 check-measurement`` holds the settings behind the power figure (workload,
-mode, corner, SRAM views, parasitics and bench runs) to release 1.2's, so
-that the power of the releases compares.
+mode, corner, SRAM views, parasitics and bench runs) to a snapshot of
+release 1.7, whose power settings are those of release 1.2, so that the
+power of the releases compares.
 
 Timing inside the block is flat: every register, clock gate and SRAM pin
 is timed in one netlist with the block's own parasitics, so the block has
@@ -140,10 +142,11 @@ them, at every corner, are estimates, and the constraints derate them by
 
 Both grades have the outline, pins and macro places given here, which the
 drop-in check holds equal in their abstracts and routed layouts (``make
-check-dropin``). They are those of release 1.2, the clock pin included.
-The block is an L: a bounding box of 216.27 x 144.18 um with a notch at
-the northeast corner above x = 129.762 um and y = 79.380 um, left for the
-framer's packet buffer. The notch holds no row, cell, wire or supply shape.
+check-dropin``). They are those of release 1.7, the clock pin included.
+The block is an L: a bounding box of 211.032 x 140.670 um (521 rows,
+29,686 um2) with a notch at the northeast corner above x = 126.630 um and
+y = 77.490 um, left for the framer's packet buffer. The notch holds no
+row, cell, wire or supply shape.
 The core lies 1.08 um inside the die. The block routes signals on M1 to M7,
 and M8 and M9 carry only its supply mesh. The table below gives the pins by
 side and layer.
@@ -158,15 +161,15 @@ side and layer.
      - Layers
    * - ``lm_*`` (133)
      - west
-     - y 4.08 to 54.82
+     - y 4.08 to 51.31
      - M4 and M6, alternating
    * - ``fh_*`` (69)
-     - notch's vertical edge, x 129.762
-     - y 80.58 to 89.28
+     - notch's vertical edge, x 126.630
+     - y 78.69 to 87.39
      - M6
    * - ``scan_in``, ``scan_out`` (32), ``rst_n``, ``scan_en``
      - south
-     - x 4.08 to 74.02
+     - x 4.08 to 72.19
      - M5 and M7, alternating
    * - ``clk``
      - south
@@ -187,23 +190,26 @@ abstract leaves a strip open.
 
 VDD and VSS are the M9 straps of the block's mesh (M1 and M2 rails, M5 to
 M7 straps, an M8 and M9 mesh), and the top joins them from above. The
-requirements allow 3% of static drop per rail. Run signoff-18 measured, at
-the workload and fed at the M9 straps as ideal sources, 0.49% on VDD and
-0.60% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
-for each 256x32, and 0.54% and 0.67% in the 1228.8 MHz grade, with the
-SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). This is the block's own drop. In a hierarchy the drops of
-the levels add, so the top must hold its own share of the supply budget
-outside this figure.
+requirements allow 3% of static drop per rail. Run signoff-19 measured, at
+the workload and fed at the M9 straps as ideal sources, 0.56% on VDD and
+0.56% on VSS in the 904 ps grade, with 6 mW for each 256x128 SRAM and 2 mW
+for each 256x32, and 0.62% and 0.63% in the 1228.8 MHz grade, with the
+SRAMs' power scaled to the clock (6.67 mW and 2.23 mW). In both grades the
+drop is largest at the east grid SRAM. This is the block's own drop. In a
+hierarchy the drops of the levels add, so the top must hold its own share
+of the supply budget outside this figure.
 
 The table below gives the block's power on the testbench's workload at TT
 in mode ``func`` (sign-off's ``power_mw``), split into the SRAMs and the
-standard cells, for release 1.2 (run signoff-12), release 1.3 (run
-signoff-13), release 1.4 (run signoff-15), release 1.5 (run signoff-17)
-and release 1.6 (run signoff-18). The SRAMs' column holds the power per SRAM
-given above for the IR drop (40.0 and 44.48 mW in all), which sign-off
-adds to their views and no clock gate changes. From release 1.5 sign-off
-holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
-813.8 ps, besides release 1.3's goals.
+standard cells, for release 1.7 (run signoff-19) and, for comparison, the
+earlier releases, which have five lanes and the outline of 534 rows:
+release 1.2 (run signoff-12), release 1.3 (run signoff-13), release 1.4
+(run signoff-15), release 1.5 (run signoff-17) and release 1.6 (run
+signoff-18). The SRAMs' column holds the power per SRAM given above for
+the IR drop (40.0 and 44.48 mW in all), which sign-off adds to their views
+and no clock gate changes. Sign-off holds the block to at most 90% of
+release 1.2's power and the standard cells to at most 95% of release
+1.2's, and to at most 12.98 mW at 904 ps and 15.07 mW at 813.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +245,11 @@ holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
      - 65.695
      - 54.591
      - 11.105
+   * - ``fhtx``
+     - 1.7
+     - 63.813
+     - 54.725
+     - 9.088
    * - ``fhtx_1229``
      - 1.2
      - 88.073
@@ -264,6 +275,11 @@ holds the standard cells to at most 12.98 mW at 904 ps and 15.07 mW at
      - 73.288
      - 60.570
      - 12.717
+   * - ``fhtx_1229``
+     - 1.7
+     - 71.044
+     - 60.684
+     - 10.361
 
 Most of the saving is the SRAMs' clock energy (section 5.2). It rests on
 the SRAMs' timing views, which charge 1.345 pJ on every clock edge,
@@ -281,14 +297,14 @@ block's tree is built from the south-edge pin.
 5.1 Tree
 --------
 
-From release 1.5 the tree is planned from its sinks. The sinks are
+The tree is planned from its sinks. The sinks are
 clustered into leaves of at most 40 clock pins within 30 um, each driven
 by an x4, x6 or x8 LVT buffer and aimed at 60 ps of slew at SS. The trunk
 above them is made of x4 to x8 LVT buffers under an x12 root, and an x12
 heads each gated branch. The tree is built with a skew bound of 30 ps, and
 every gate's branch, the spare groups' gates included, is balanced against
 the rest of the tree. The table below gives the tree's buffers by size on
-the recovered layout of each grade in run signoff-18, at the leaves,
+the recovered layout of each grade in run signoff-19, at the leaves,
 which drive clock pins, and in the trunk.
 
 .. list-table::
@@ -303,39 +319,39 @@ which drive clock pins, and in the trunk.
      - x12
    * - ``fhtx``
      - leaves
-     - 169
-     - 53
-     - 0
+     - 40
+     - 189
+     - 32
      - 0
    * - ``fhtx``
      - trunk
-     - 8
-     - 22
-     - 2
-     - 11
+     - 12
+     - 46
+     - 14
+     - 23
    * - ``fhtx_1229``
      - leaves
-     - 81
-     - 135
-     - 13
+     - 10
+     - 154
+     - 93
      - 0
    * - ``fhtx_1229``
      - trunk
-     - 22
-     - 25
-     - 7
-     - 15
+     - 2
+     - 32
+     - 8
+     - 19
 
 No x12 buffer stands at a leaf in either grade. The tree passes through
-the block's 44 clock gates and one gate of each spare group, 82 gates at
-904 ps and 84 at 813.8 ps. Sign-off at TT gives the clock network, gates
-and tree, 1.501 mW of the standard cells' 11.105 mW at 904 ps and
-1.814 mW of 12.717 mW at 813.8 ps.
+the block's 40 clock gates and one gate of each spare group, 74 gates at
+904 ps and 75 at 813.8 ps. Sign-off at TT gives the clock network, gates
+and tree, 1.610 mW of the standard cells' 9.088 mW at 904 ps and
+1.736 mW of 10.361 mW at 813.8 ps.
 
 The table below gives the tree's arrival at the register and SRAM clock
 pins of each grade's routed layout, which the timing views carry as the
-clock pin's latency, from run signoff-18 over 4,110 register clock pins
-at 904 ps and 4,114 at 813.8 ps, and the 8 SRAM clock pins of each
+clock pin's latency, from run signoff-19 over 3,748 register clock pins
+at 904 ps and 3,750 at 813.8 ps, and the 8 SRAM clock pins of each
 grade.
 
 .. list-table::
@@ -350,37 +366,36 @@ grade.
      - Skew (ps)
    * - ``fhtx``
      - SS
-     - 182.8
-     - 214.1
-     - 198.7
-     - 31.2
+     - 232.7
+     - 249.2
+     - 241.6
+     - 16.5
    * - ``fhtx``
      - FF
-     - 102.7
-     - 122.1
-     - 114.4
-     - 19.4
+     - 129.1
+     - 142.6
+     - 137.7
+     - 13.4
    * - ``fhtx_1229``
      - SS
-     - 194.8
-     - 212.7
-     - 204.6
-     - 17.9
+     - 215.9
+     - 231.8
+     - 226.5
+     - 15.9
    * - ``fhtx_1229``
      - FF
-     - 108.1
-     - 125.2
-     - 119.3
-     - 17.2
+     - 118.3
+     - 133.5
+     - 128.9
+     - 15.1
 
 The port registers are clocked from the same tree as the rest, within
-15.7 ps of the mean at SS in the 904 ps grade and 7.2 ps in the 1228.8 MHz
-grade (run signoff-18). The table below gives the worst setup path of each
-port group at SS in each grade, from the flow's own timing of the
-recovered layout in run signoff-18, with the clock arrival at its
-register. Because
-the budgets count from the mean arrival (section 6), an output's slack
-does not lose the tree's insertion delay, and no port register needed an
+8.6 ps of the mean at SS in both grades (sign-off's clocks check, run
+signoff-19). The table below gives the worst setup path of each port group
+at SS in each grade, from the flow's own timing of the recovered layout in
+run signoff-19, with the clock arrival at its register. Because the
+budgets count from the mean arrival (section 6), an output's slack does
+not lose the tree's insertion delay, and no port register needed an
 earlier tap.
 
 .. list-table::
@@ -393,36 +408,36 @@ earlier tap.
      - ``fhtx_1229`` slack (ps)
      - ``fhtx_1229`` clock (ps)
    * - ``lm_ready``
-     - +64.1
-     - 190.3
-     - +26.5
-     - 203.8
+     - +75.5
+     - 243.9
+     - +20.6
+     - 226.6
    * - ``fh_*`` outputs
-     - +212.3
-     - 196.3
-     - +160.8
-     - 200.5
+     - +231.6
+     - 241.7
+     - +148.8
+     - 224.9
    * - ``lm_*`` inputs
-     - +30.1
-     - 190.3
-     - +21.5
-     - 206.5
+     - +21.9
+     - 243.5
+     - +19.0
+     - 228.4
    * - ``fh_ready``
-     - +74.5
-     - 195.4
-     - +21.6
-     - 209.5
+     - +20.8
+     - 240.6
+     - +20.4
+     - 224.3
    * - ``rst_n``
-     - +56.5
-     - 190.3
-     - +73.0
-     - 200.5
+     - +99.1
+     - 243.9
+     - +35.5
+     - 226.6
 
 5.2 SRAM clock gates
 --------------------
 
-Every SRAM clock pin is behind a clock gate, which release 1.3 adds so
-that an SRAM is clocked only in the cycles that need it. Each weight bank's
+Every SRAM clock pin is behind a clock gate, so that an SRAM is clocked
+only in the cycles that need it. Each weight bank's
 three SRAMs share one gate in the bank's wrapper. It is open while the bank
 is active, so every read ahead of an RE keeps its edge, and while a write
 to the bank is pending, which only the inactive bank takes. Each grid SRAM
@@ -453,10 +468,10 @@ clocked in every cycle. The table below gives the gates.
 The tree balances the SRAM clock pins through their gates together with
 the registers, and the own clock check (``make check-clock``) holds every
 SRAM clock pin within 5% of the period of the register mean at SS and FF
-(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-18 the SRAM pins
-arrived from 205.6 to 212.9 ps at SS and from 117.4 to 120.8 ps at FF in
-the 904 ps grade, and from 200.2 to 212.7 ps at SS and from 115.6 to
-124.8 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
+(45.2 ps at 904 ps, 40.7 ps at 813.8 ps). In run signoff-19 the SRAM pins
+arrived from 236.6 to 244.6 ps at SS and from 135.2 to 139.0 ps at FF in
+the 904 ps grade, and from 225.1 to 228.5 ps at SS and from 126.9 to
+129.9 ps at FF in the 1228.8 MHz grade. The gates are inside the block,
 and ``clk`` stays its only clock pin.
 
 5.3 Reset
@@ -465,8 +480,11 @@ and ``clk`` stays its only clock pin.
 ``rst_n`` is synchronous and registered at its pin, so the top distributes
 it as data. ``lm_ready`` and ``fh_valid`` are low from the first edge that
 samples ``rst_n`` low, ``lm_ready`` rises at the fifth edge after the first
-edge that samples it high, and the engine discards REs until the second ``lm_slot`` RE after reset
-(Vihuela-FHTX interface specification, section 5).
+edge that samples it high, and the engine discards REs until the second
+``lm_slot`` RE after reset. A configuration beat transferred at the first
+edge that samples ``rst_n`` low is dropped, and configuration beats are
+written from the release of reset on (Vihuela-FHTX interface
+specification, section 5).
 
 6. Port budgets
 ===============
@@ -517,9 +535,10 @@ Every input is driven by a BUFx2 in RVT and every output drives 4 fF. In
 7. Scan
 =======
 
-Every flop is a scan flop, in 16 chains of 256 or 257 flops from
-``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` on every scan enable and
-clock gate. The chains hold the spare flops too, whose clock gate opens in
+Every flop is a scan flop, in 16 chains of 234 or 235 flops from
+``scan_in[i]`` to ``scan_out[i]`` (3,748 flops at 904 ps and 3,750 at
+813.8 ps, spares included, run signoff-19), with ``scan_en`` on every scan
+enable and clock gate. The chains hold the spare flops too, whose clock gate opens in
 ``shift`` only. The scan flop has only an inverted output, so data is inverted
 at each flop along a chain. Shift runs in mode ``shift`` at 10 ns.
 
@@ -553,7 +572,7 @@ The other corners and modes take their own library names in the same way
 commands on both grades' slow views, each in a one-instance top of its own
 (``build/fhtx_1229/views/derate.txt``),
 and read both grades' libraries into one session to see what each pattern
-matches, as the tables below give (run signoff-18).
+matches, as the tables below give (run signoff-19).
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +589,8 @@ matches, as the tables below give (run signoff-18).
 
 The second table gives the clock-to-output of ``fh_data[0]`` in each
 grade's top at SS before and after its commands. The view's arc holds the
-block's clock insertion, which the view's clock pin takes back as a
-negative latency (186.7 ps at 904 ps and 180.3 ps at 813.8 ps in run
-signoff-13), so 5% of the arc moves the arrival by 17.0 to 19.5 ps in run
-signoff-18.
+block's clock insertion, so 5% of the arc moves the arrival by 18.0 to
+20.6 ps in run signoff-19.
 
 .. list-table::
    :header-rows: 1
@@ -585,28 +602,29 @@ signoff-18.
      - Earliest (ps)
    * - ``fhtx``
      - none
-     - 158.0
-     - 174.9
+     - 176.9
+     - 176.8
    * - ``fhtx``
      - 0.95 and 1.05
-     - 176.3
-     - 157.9
+     - 197.5
+     - 157.5
    * - ``fhtx_1229``
      - none
-     - 184.9
-     - 181.4
+     - 165.9
+     - 166.8
    * - ``fhtx_1229``
      - 0.95 and 1.05
-     - 204.4
-     - 163.5
+     - 185.3
+     - 148.8
 
 The view's clock-to-output arcs hold no on-chip variation of their own,
 and its setup and hold arcs already hold the block's (cell checks take no
 derate). With these derates the view matches the routed block (section
 10); left underated, the fast view's clock-to-output read 11.9 ps early on
-the latest arrival and 11.6 ps late on the earliest (run views-01, in Runs
-views-01 and views-02: timing views against the block, section 1), which a
-top would read as hold margin it does not have.
+the latest arrival and 11.6 ps late on the earliest on release 1.0's views
+(run views-01, in Runs views-01 and views-02: timing views against the
+block, section 1), which a top would read as hold margin it does not have.
+The underated figures were not measured on release 1.7's fast views.
 
 The SRAM macros have a typical timing view only, read at every corner and
 derated by 10% each way, so every figure that rests on them is an estimate.
@@ -618,9 +636,8 @@ The views carry the block's leakage at each corner, SRAMs included.
 The routed layout is recovered to higher Vt where every scene keeps its
 slack, and the recovered database is the one signed off. The table below
 gives the cell count by Vt and the leakage of the standard cells at TT
-before and after recovery, for each grade, from run signoff-18. The SRAMs
-add 1,031.2 uW by their typical view
-in both grades.
+before and after recovery, for each grade, from run signoff-19. The SRAMs
+add 1,031.2 uW by their typical view in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -634,28 +651,28 @@ in both grades.
      - Cell leakage
    * - ``fhtx``
      - before recovery
-     - 7,999 (27.97%)
-     - 6,385 (22.32%)
-     - 14,219 (49.71%)
-     - 60.6 uW
+     - 3,624 (15.57%)
+     - 5,161 (22.17%)
+     - 14,489 (62.25%)
+     - 23.4 uW
    * - ``fhtx``
      - after recovery
-     - 162 (0.57%)
-     - 6,251 (21.85%)
-     - 22,190 (77.58%)
-     - 10.6 uW
+     - 401 (1.72%)
+     - 4,440 (19.08%)
+     - 18,433 (79.20%)
+     - 8.7 uW
    * - ``fhtx_1229``
      - before recovery
-     - 5,985 (20.03%)
-     - 10,519 (35.20%)
-     - 13,381 (44.77%)
-     - 45.0 uW
+     - 4,440 (18.47%)
+     - 8,425 (35.05%)
+     - 11,170 (46.47%)
+     - 38.6 uW
    * - ``fhtx_1229``
      - after recovery
-     - 1,067 (3.57%)
-     - 9,176 (30.70%)
-     - 19,642 (65.73%)
-     - 19.5 uW
+     - 837 (3.48%)
+     - 6,868 (28.57%)
+     - 16,330 (67.94%)
+     - 16.5 uW
 
 10. Timing views against the routed block
 =========================================
@@ -698,19 +715,19 @@ Only the slew axes span their cells. There the top and the block see
 different points, since the top's driver sees the view's pin capacitance
 and not the port's wires, and the view's own entries differ from the block
 by a few tenths of a ps even with the same slews on both sides (run
-views-03, in Runs views-01 and views-02: timing views against the block,
-section 3), which no bound built from the interpolation error alone
-covers. The load is the same on both sides by construction, and the
-comparison holds it so. In run signoff-18 the clock's slew at ``clk`` was
-19.8 to 23.7 ps at SS and 10.5 to 11.9 ps at FF over both grades, and the
-table cells around these slews give the tolerances of 1.67 to 24.66 ps in
-the tables below. An arc wrong by less than its tolerance passes: the tolerance is a
+views-03, on release 1.1's views, in Runs views-01 and views-02: timing
+views against the block, section 3), which no bound built from the
+interpolation error alone covers. The load is the same on both sides by construction, and the
+comparison holds it so. In run signoff-19 the clock's slew at ``clk`` was
+25.5 to 30.8 ps at SS and 12.7 to 15.0 ps at FF over both grades and both
+sides, and the table cells around these slews give the tolerances of 1.63
+to 14.07 ps in the tables below. An arc wrong by less than its tolerance passes: the tolerance is a
 bound, not the view's accuracy, which the differences below show.
 
 The table below gives, for each port group of the 904 ps grade, the
 largest difference between view and block (view less block) over the
 checks and ports of the group, with the tolerance at that figure, from run
-signoff-18.
+signoff-19.
 
 .. list-table::
    :header-rows: 1
@@ -722,30 +739,30 @@ signoff-18.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - +1.86 of 17.40 (``lm_slot`` setup)
-     - +2.38 of 8.17 (``lm_slot`` setup)
-     - +1.86 of 17.40 (``lm_slot`` setup)
-     - +2.38 of 8.17 (``lm_slot`` setup)
+     - +0.58 of 14.07 (``lm_cfg`` setup)
+     - +0.53 of 7.20 (``lm_cfg`` setup)
+     - +0.58 of 14.07 (``lm_cfg`` setup)
+     - +0.53 of 7.20 (``lm_cfg`` setup)
    * - ``fh_*``
-     - +0.52 of 4.33 (``fh_data[2]`` latest)
-     - +0.32 of 1.69 (``fh_data[4]`` latest)
-     - +0.52 of 4.33 (``fh_data[2]`` latest)
-     - +0.32 of 1.69 (``fh_data[4]`` latest)
+     - +0.56 of 4.33 (``fh_data[12]`` latest)
+     - +0.41 of 1.63 (``fh_data[15]`` latest)
+     - +0.56 of 4.33 (``fh_data[12]`` latest)
+     - +0.41 of 1.63 (``fh_data[3]`` latest)
    * - ``rst_n``
-     - +0.10 of 7.89 (setup)
-     - +0.04 of 3.30 (hold)
-     - +0.10 of 7.89 (setup)
-     - +0.04 of 3.30 (hold)
+     - +0.06 of 7.80 (setup)
+     - +0.10 of 3.26 (hold)
+     - +0.06 of 7.80 (setup)
+     - +0.10 of 3.26 (hold)
    * - ``scan_*``
-     - +0.36 of 4.34 (``scan_out[12]`` latest)
-     - +0.30 of 1.68 (``scan_out[5]`` latest)
-     - +0.36 of 4.34 (``scan_out[12]`` latest)
-     - +0.30 of 1.68 (``scan_out[5]`` latest)
+     - +0.74 of 4.33 (``scan_out[15]`` latest)
+     - +0.46 of 1.63 (``scan_out[15]`` latest)
+     - +0.74 of 4.33 (``scan_out[15]`` latest)
+     - +0.46 of 1.63 (``scan_out[15]`` latest)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +0.02 of 13.83 (hold)
-     - +0.45 of 8.01 (setup)
+     - -0.24 of 11.27 (hold)
+     - +0.27 of 4.67 (setup)
 
 All figures are in ps: the difference, view less block, of the given
 figure, and its tolerance. Each corner and mode compares 472 figures (151
@@ -763,74 +780,71 @@ whose 1,888 figures are none over their tolerance either.
      - ``shift`` at SS
      - ``shift`` at FF
    * - ``lm_*``
-     - -1.47 of 12.36 (``lm_sym`` hold)
-     - +1.92 of 5.53 (``lm_sym`` setup)
-     - -1.47 of 12.36 (``lm_sym`` hold)
-     - +1.92 of 5.53 (``lm_sym`` setup)
+     - -0.52 of 10.89 (``lm_data[41]`` hold)
+     - -0.41 of 4.42 (``lm_data[41]`` hold)
+     - -0.52 of 10.89 (``lm_data[41]`` hold)
+     - -0.41 of 4.42 (``lm_data[41]`` hold)
    * - ``fh_*``
-     - +0.59 of 4.35 (``fh_data[4]`` latest)
-     - +0.35 of 1.67 (``fh_data[4]`` latest)
-     - +0.59 of 4.35 (``fh_data[4]`` latest)
-     - +0.35 of 1.68 (``fh_data[4]`` latest)
+     - +0.55 of 4.36 (``fh_data[16]`` latest)
+     - +0.37 of 1.64 (``fh_data[16]`` latest)
+     - +0.55 of 4.36 (``fh_data[16]`` latest)
+     - +0.37 of 1.64 (``fh_data[16]`` latest)
    * - ``rst_n``
-     - +0.10 of 7.95 (setup)
-     - +0.05 of 3.29 (hold)
-     - +0.10 of 7.95 (setup)
-     - +0.05 of 3.29 (hold)
+     - +0.02 of 7.96 (setup)
+     - +0.11 of 4.65 (hold)
+     - +0.02 of 7.96 (setup)
+     - +0.11 of 4.65 (hold)
    * - ``scan_*``
-     - +0.67 of 4.35 (``scan_out[15]`` latest)
-     - +0.33 of 1.67 (``scan_out[4]`` latest)
-     - +0.68 of 4.34 (``scan_out[15]`` latest)
-     - +0.33 of 1.67 (``scan_out[4]`` latest)
+     - +0.69 of 4.37 (``scan_out[3]`` latest)
+     - +0.45 of 4.75 (``scan_in[6]`` setup)
+     - +0.69 of 4.37 (``scan_out[3]`` latest)
+     - +0.45 of 4.75 (``scan_in[6]`` setup)
    * - ``scan_en``
      - held at 0: no arc in the view and no path in the block
      - held at 0, as at SS
-     - +1.34 of 24.66 (setup)
-     - +1.83 of 14.29 (setup)
+     - -0.08 of 8.02 (hold)
+     - +0.05 of 3.26 (hold)
 
 The port figures do not depend on the period or the budgets, so ``func``
 and ``shift`` agree within 0.1 ps where both time a port. The largest
-difference in either grade is 2.38 ps, at the setup of ``lm_slot`` at FF
-in the 904 ps grade, and the largest at 813.8 ps is 1.92 ps, at the setup
-of ``lm_sym`` at FF. ``scan_en``, which reaches every scan flop and clock
-gate, differs by 1.83 ps at most, at its setup in ``shift`` at FF at
-813.8 ps. Apart from ``lm_slot``, ``lm_sym`` and ``scan_en``, every figure
-differs by 0.68 ps at most. The cause of the ``lm_slot``, ``lm_sym`` and
-``scan_en`` figures was not traced path by path.
+difference in either grade is 0.74 ps, at the latest arrival of
+``scan_out[15]`` at SS in the 904 ps grade, and the largest at 813.8 ps is
+0.69 ps, at the latest arrival of ``scan_out[3]`` at SS. ``scan_en``,
+which reaches every scan flop and clock gate, differs by 0.27 ps at most,
+at its setup in ``shift`` at FF at 904 ps, and ``rst_n`` by 0.11 ps at
+most. Every figure of either grade differs by under 0.75 ps.
 
 ``make views`` then moves two arcs of a copy of the fast ``func`` view at
 every table entry, the hold arc at ``lm_data[0]`` by +20 ps and the
 earliest clock-to-output arc at ``fh_data[0]`` by -20 ps, and passes only
 if the comparison fails over tolerance on those two figures and no other
 (``make views-compare-fault`` runs it alone). In the 904 ps grade it
-failed there by +20.0 ps against 3.3 ps and by -19.0 ps against 1.7 ps,
-and in the 1228.8 MHz grade by +20.0 ps against 3.3 ps and by -19.0 ps
-against 1.7 ps (run signoff-18). Unit tests of the comparison on a small
-view (``make compare-test``, a CI step) hold
-its reading of the tables' axes, of the early and late groups and of
-straddled cells.
+failed there by +20.0 ps against 3.25 ps and by -18.9 ps against 1.65 ps,
+and in the 1228.8 MHz grade by +19.9 ps against 4.01 ps and by -18.9 ps
+against 1.65 ps (run signoff-19). Unit tests of the comparison on a small
+view (``make compare-test``, a CI step) hold its reading of the tables'
+axes, of the early and late groups and of straddled cells.
 
-In release 1.2 the largest difference was 2.02 ps, at ``scan_en``. In
-release 1.5 (run signoff-17) it was at the setup of ``scan_en`` in
-``shift`` at FF in both grades, +2.01 ps against 13.11 ps at 904 ps and
-+1.04 ps against 6.24 ps at 813.8 ps. In release 1.4 the largest, +2.30 ps at the setup of ``rst_n`` at 904 ps,
-came from a pin that drove 63.5 um of wire with no buffer, which a
-Liberty pin carries as one capacitance (release notes, section 7). Both
-grades' ``rst_n`` pins drive a port buffer from release 1.5, and in
-release 1.6 ``rst_n`` differs by 0.10 ps at most.
+A port pin that drives a long wire with no buffer of its own differs
+more, because a Liberty pin carries the wire as one capacitance while the
+block's wire resistance shields its far end. At release 1.4, with five
+lanes on the outline of 534 rows, such an ``rst_n`` pin differed by
++2.30 ps (fhtx release notes, 1.7, section 8.4). Both grades' ``rst_n``
+pins drive a port buffer, and ``rst_n`` differs by 0.11 ps at most in run
+signoff-19.
 
 11. Spare cells and decap
 =========================
 
-From release 1.4 both grades carry spare cell groups and decoupling cells
-in their base layers, so that a functional fix found after the base layers
+Both grades carry spare cell groups and decoupling cells in their base
+layers, so that a functional fix found after the base layers
 are made can be wired in metal alone (section 12). The Vihuela-FHTX engine
 datasheet (section 15) gives the grid, the mix of a group, how its cells
 are tied and clocked, and the decap's placement and estimated capacitance.
 
 The grid groups stand on tiles of 20 um, one in each tile where at least
-20 logic cells lie within 16 um of its centre. From release 1.5 the SRAM
-channels carry groups of their own, named ``spare_ch<N>_<k>``. Channel
+20 logic cells lie within 16 um of its centre. The SRAM channels carry
+groups of their own, named ``spare_ch<N>_<k>``. Channel
 ``N`` counts from 0 at the west weight channel to 3 at the grid pair's
 channel, and ``k`` counts from 0 at the channel's south end. A channel
 group holds the same 18 cells as a grid group and is wired in the same
@@ -839,8 +853,10 @@ way, but stands in six rows and is about 1.6 um wide. It leaves a lane of
 registers. The spare check holds every logic cell of the block, channels
 included, within 16 um of a spare of each kind. A grid group is placed
 only in a tile with 20 logic cells within reach, so the number of groups
-follows the placement. The table below gives the spares of each grade on
-the final layout of run signoff-18, with the logic cells that the check
+follows the placement. In run signoff-19 each weight channel holds three
+groups and the grid pair's channel two, in both grades. The table below
+gives the spares of each grade on the final layout of run signoff-19,
+with the logic cells that the check
 holds and the farthest of them from the nearest spare of each kind. Clock
 tree cells are not held.
 
@@ -855,26 +871,27 @@ tree cells are not held.
      - Farthest held cell from the nearest spare of a kind
      - The same, cells in a channel
    * - ``fhtx``
-     - 26 and 12
-     - 684
-     - 27,415, 1,693
-     - 15.2 um, to a spare flop and to a spare clock gate
-     - 14.2 um, to a spare flop
+     - 23 and 11
+     - 612
+     - 22,071, 978
+     - 14.1 um, to each kind that a group holds once
+     - 13.9 um, to a spare XNOR2
    * - ``fhtx_1229``
-     - 27 and 13
-     - 720
-     - 28,628, 1,732
-     - 14.8 um, to a spare clock gate
-     - 14.0 um, to a spare buffer
+     - 24 and 11
+     - 630
+     - 22,852, 1,049
+     - 14.1 um, to each kind that a group holds once
+     - 14.1 um, to a spare buffer
 
 The floorplan check holds the utilization over the L, counted as standard
 cells, spares and taps with the macros, to at most 54.00% in each grade,
 on the placed layout with the grade's growth after placement added
 (135 um2 at 904 ps and 130 um2 at 813.8 ps) and on the routed layout.
-The outline is fixed, and the rule of at least 54% that chose it in
-releases 1.0 and 1.1 is only reported as a note. The next table gives the
+The outline was sized for 54% and stopped short of it by the weight row's
+channels (Vihuela-FHTX engine datasheet, section 12.1), so the rule of at
+least 54% is only reported as a note. The next table gives the
 utilization over the L as the floorplan check reports it, with and
-without the spares, and the decap of each grade in run signoff-18. Decap
+without the spares, and the decap of each grade in run signoff-19. Decap
 and fillers are not counted in the utilization. The decap capacitance is
 an estimate from the kit's cell netlists and typical model.
 
@@ -889,17 +906,17 @@ an estimate from the kit's cell netlists and typical model.
      - Decap area (um2)
      - Decap capacitance, estimate (pF)
    * - ``fhtx``
-     - 53.12%
-     - 52.75%
-     - 6,937
-     - 1,318.8
-     - 16.37
+     - 53.15%
+     - 52.81%
+     - 5,715
+     - 1,148.1
+     - 14.39
    * - ``fhtx_1229``
-     - 53.52%
-     - 53.13%
-     - 7,691
-     - 1,472.0
-     - 18.29
+     - 53.43%
+     - 53.07%
+     - 5,939
+     - 1,137.1
+     - 14.13
 
 For the level above, the spares are ordinary cells of the block: the spare
 flops shift on the scan chains, and their clock gate stays closed in

@@ -17,8 +17,8 @@ same place of the chip: the level ``fhtx`` at 1105.92 MHz (904 ps) and the
 level ``fhtx_1229`` at 1228.8 MHz (813.8 ps). Release 1.7 drops a
 configuration beat taken at the first edge of a reset, as the interface
 specification asks, and has four lanes, as planned, in an outline sized
-again for them. The periods, rate and function are those of release 1.6,
-and the PRB latency is 32 cycles.
+again for them. The periods and the rate are those of release 1.6, and
+the PRB latency is 32 cycles.
 
 Release 1.7 is commit 77413c8 on main. Both grades' layouts, sign-offs
 and views come from one clean checkout of it with an empty build folder,

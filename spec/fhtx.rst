@@ -438,8 +438,7 @@ in 14 symbols a 0.5 ms slot needs 91.7 M REs/s.
 
 The testbench's sustained workload also spends the re-fetch cycles of
 section 7 at each symbol and slot start, and measures 132.86 REs per
-microsecond at 904 ps and 147.59 at 813.8 ps (run signoff-13, as in release
-1.2).
+microsecond at 904 ps and 147.59 at 813.8 ps (run signoff-19).
 
 9. Clocks and modes
 ===================
@@ -716,17 +715,18 @@ SRAMs' M4 supply pins meet the M5 straps that pass over them, and this
 connection is made for every orientation in which an SRAM stands (R0 and MY
 here). Static IR drop is at most 3% per rail at the workload's power, with
 6 mW for each 256x128 macro and 2 mW for each 256x32, scaled to the clock
-in the 1228.8 MHz grade. Run signoff-18 measured 0.49% on VDD and 0.60% on
-VSS in the 904 ps grade, and 0.54% and 0.67% in the 1228.8 MHz grade.
+in the 1228.8 MHz grade. Run signoff-19 measured 0.56% on VDD and 0.56% on
+VSS in the 904 ps grade, and 0.62% and 0.63% in the 1228.8 MHz grade.
 
 12.5 Vt mix and leakage
 -----------------------
 
 The routed layout is recovered to higher Vt where every scene keeps 15 ps of
-setup and 9 ps of hold slack. The table below gives the cell count by Vt and
-the leakage of the standard cells at TT before and after recovery, for each
-grade, from run signoff-18. The limits are at most 32% SLVT and at least
-30% RVT by count, after recovery. The SRAMs add 1,031.2 uW by their
+setup and 13.5 ps of hold slack in the flow's own timing, or the worst slack
+before recovery where that is less. The table below gives the cell count by
+Vt and the leakage of the standard cells at TT before and after recovery,
+for each grade, from run signoff-19. The limits are at most 32% SLVT and at
+least 30% RVT by count, after recovery. The SRAMs add 1,031.2 uW by their
 typical view.
 
 .. list-table::
@@ -741,28 +741,28 @@ typical view.
      - Cell leakage
    * - ``fhtx``
      - before recovery
-     - 7,999 (27.97%)
-     - 6,385 (22.32%)
-     - 14,219 (49.71%)
-     - 60.6 uW
+     - 3,624 (15.57%)
+     - 5,161 (22.17%)
+     - 14,489 (62.25%)
+     - 23.4 uW
    * - ``fhtx``
      - after recovery
-     - 162 (0.57%)
-     - 6,251 (21.85%)
-     - 22,190 (77.58%)
-     - 10.6 uW
+     - 401 (1.72%)
+     - 4,440 (19.08%)
+     - 18,433 (79.20%)
+     - 8.7 uW
    * - ``fhtx_1229``
      - before recovery
-     - 5,985 (20.03%)
-     - 10,519 (35.20%)
-     - 13,381 (44.77%)
-     - 45.0 uW
+     - 4,440 (18.47%)
+     - 8,425 (35.05%)
+     - 11,170 (46.47%)
+     - 38.6 uW
    * - ``fhtx_1229``
      - after recovery
-     - 1,067 (3.57%)
-     - 9,176 (30.70%)
-     - 19,642 (65.73%)
-     - 19.5 uW
+     - 837 (3.48%)
+     - 6,868 (28.57%)
+     - 16,330 (67.94%)
+     - 16.5 uW
 
 13. Speed grade at 1228.8 MHz
 =============================
@@ -777,25 +777,21 @@ those of sections 12.1 to 12.3, and its abstract differs from the 904 ps
 one in timing only. The clock pin stays at x = 104.464 um, where the 904 ps
 placement put it, instead of moving to this grade's own register mass.
 
-Both grades have the same RTL, at ``LANES`` = 5 with the pipeline of
-section 7. The trial of the released RTL at 813.8 ps (run grade-01) found no
-unit more than 30 ps short at placement once the RTL was synthesized for
-the faster clock: the DFT's last stage, which had +21 ps at 904 ps in the
-904 ps netlist, placed at +24.7 ps, and the worst paths were the input and
-weight registers' fan-out to the lanes, at -26.6 ps. The tree and repair
-closed them, so no register stage was added and the PRB latency stays 31
-cycles. The sorter's compare-and-shift stays one cycle on power alone.
+Both grades have the same RTL, at ``LANES`` = 4 with the pipeline of
+section 7, so the PRB latency is 32 cycles in both (26.0 ns at 813.8 ps).
+No register stage is added for the faster clock, whose setup slack at SS
+is +19.6 ps on the recovered layout (run signoff-19). The sorter's
+compare-and-shift stays one cycle on power alone.
 
 13.2 Figures
 ------------
 
 The table below gives the main figures of the two grades from run
-signoff-18, a clean clone of commit 6733db4. The limits are those of the
+signoff-19, a clean clone of commit 77413c8. The limits are those of the
 requirements, the slack goals of each level's sign-off configuration
-(release 1.4's 9 ps of hold and release 1.6's 15 ps of setup) and the
-power goals of section 14, with the SRAMs' power scaled to the clock for
-the IR drop (6.67 mW for each 256x128 macro and 2.23 mW for each 256x32
-at 813.8 ps).
+(15 ps of setup and 9 ps of hold) and the power goals of section 14, with
+the SRAMs' power scaled to the clock for the IR drop (6.67 mW for each
+256x128 macro and 2.23 mW for each 256x32 at 813.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -810,57 +806,57 @@ at 813.8 ps).
      - 813.8 ps
      -
    * - setup slack at SS
-     - +24.3 ps
-     - +22.0 ps
+     - +24.0 ps
+     - +19.6 ps
      - at least 0, goal 15 ps
    * - hold slack at FF
      - +11.3 ps
      - +10.2 ps
      - at least 0, goal 9 ps
    * - cells, synthesized and routed
-     - 24,853 and 28,603
-     - 26,431 and 29,885
+     - 20,126 and 23,274
+     - 20,758 and 24,035
      -
    * - utilization over the L
-     - 53.12%
-     - 53.52%
+     - 53.15%
+     - 53.43%
      - at most 54.00%
    * - SLVT and RVT after recovery
-     - 0.57% and 77.58%
-     - 3.57% and 65.73%
+     - 1.72% and 79.20%
+     - 3.48% and 67.94%
      - at most 32%, at least 30%
    * - cell leakage at TT, before and after recovery
-     - 60.6 and 10.6 uW
-     - 45.0 and 19.5 uW
+     - 23.4 and 8.7 uW
+     - 38.6 and 16.5 uW
      -
    * - static IR drop, VDD and VSS
-     - 0.49% and 0.60%
-     - 0.54% and 0.67%
+     - 0.56% and 0.56%
+     - 0.62% and 0.63%
      - at most 3%
    * - power at TT on the workload, ``power_mw``
-     - 65.695 mW
-     - 73.288 mW
+     - 63.813 mW
+     - 71.044 mW
      - at most 90% of release 1.2
    * - standard cells, ``power_mw - macro_power_mw``
-     - 11.105 mW
-     - 12.717 mW
+     - 9.088 mW
+     - 10.361 mW
      - at most 95% of release 1.2, and 12.98 or 15.07 mW
    * - macros, ``macro_power_mw``
-     - 54.591 mW
-     - 60.570 mW
+     - 54.725 mW
+     - 60.684 mW
      -
    * - REs per microsecond, workload
      - 132.86
      - 147.59
      - at least 92, and 99.5% of release 1.2
    * - PRB latency
-     - 31 cycles (28.0 ns)
-     - 31 cycles (25.2 ns)
+     - 32 cycles (28.9 ns)
+     - 32 cycles (26.0 ns)
      - at most 36 cycles
 
-The faster grade's synthesis takes more SLVT cells, 19.59% of the netlist
-against 10.65%. Both grades keep release 1.2's outline, and the floorplan
-check holds each to the utilization bound of section 12.1.
+The faster grade's synthesis takes more SLVT cells, 12.80% of the netlist
+against 9.90%. Both grades have the outline of section 12.1, and the
+floorplan check holds each to its utilization bound.
 
 14. Power
 =========
@@ -868,10 +864,9 @@ check holds each to the utilization bound of section 12.1.
 14.1 Goals
 ----------
 
-Release 1.3 recovers power in both grades. The block's power is
-sign-off's ``power_mw``, taken on the testbench's workload at TT (0.70 V,
-25 C) in mode ``func`` with the activity of a simulation of the final
-netlist. It is the sum of the macros' power (``macro_power_mw``) and the
+The block's power is sign-off's ``power_mw``, taken on the testbench's
+workload at TT (0.70 V, 25 C) in mode ``func`` with the activity of a
+simulation of the final netlist. It is the sum of the macros' power (``macro_power_mw``) and the
 standard cells'. Each level's sign-off configuration holds three goals,
 each bounded by a share of release 1.2's own figure from run signoff-12,
 rounded toward the bound. The table below gives them.
@@ -906,17 +901,20 @@ rounded toward the bound. The table below gives them.
      - 146.853
 
 The power is an average over the workload, so the throughput goal keeps a
-slower schedule from passing as a saving. Release 1.5 adds a goal of at
-most 12.98 mW at 904 ps and 15.07 mW at 813.8 ps for the standard cells.
-Section 13.2 gives release 1.6's figures.
+slower schedule from passing as a saving. A further goal holds the
+standard cells to at most 12.98 mW at 904 ps and 15.07 mW at 813.8 ps.
+Section 13.2 gives the figures of run signoff-19.
 
 14.2 Clock gates
 ----------------
 
-Release 1.3 adds eleven clock gates to the 33 of release 1.2, each built
-as in section 10, with ``scan_en`` on its test enable, so that scan shift
-and capture clock every register and macro behind them. The table below
-gives the new gates.
+The released RTL has 40 clock gates, each built as in section 10, with
+``scan_en`` on its test enable, so that scan shift and capture clock every
+register and macro behind them. Each spare group adds one more
+(section 15.1). The table below gives the gates in front of the macros,
+the output register and the lane path. The lane weight gates and the lane
+sum's carry gate are generated only at a lane count other than 4, so the
+released RTL has neither.
 
 .. list-table::
    :header-rows: 1
@@ -938,7 +936,8 @@ gives the new gates.
    * - grid macro 1
      - its ``fakeram7_256x32`` macro
      - the macro's chip enable
-   * - lane weight, lanes 2, 3 and 4 (one gate each)
+   * - lane weight, one gate for each lane without a pair in every lane
+       cycle (lanes 2, 3 and 4 at ``LANES`` = 5, none at 4)
      - the lane's 24-bit weight register in the weight fetch
      - the lane has a pair in the lane cycle that the weight is captured
        for
@@ -952,7 +951,7 @@ gives the new gates.
    * - second skid entry
      - its 67-bit register
      - a new beat while a skid entry holds one
-   * - lane sum carry
+   * - lane sum carry, at a lane count other than 4
      - the 62-bit carry of the lane sum (I and Q)
      - the lane sum keeps a partial antenna sum for the next cycle
 
@@ -963,38 +962,42 @@ writes. The enables of the macro gates come from flops, and an assertion
 in the weight fetch holds every weight macro's chip enable under its bank's
 gate.
 
-At ``LANES`` = 5 the last of the seven lane cycles of an RE has pairs for
-lanes 0 and 1 only. Lanes 2 to 4 keep their weight through their gate
-and their layer select through a load enable, so their multipliers do not
-switch on products that the lane sum drops.
+At ``LANES`` = 4 every lane has a pair in each of the eight lane cycles of
+an RE, and each antenna's sum is finished in one cycle. At ``LANES`` = 5
+the last of seven lane cycles has pairs for lanes 0 and 1 only, and lanes
+2 to 4 keep their weight through their gate and their layer select through
+a load enable, so their multipliers do not switch on products that the lane
+sum drops.
 
 14.3 Pipeline
 -------------
 
 The gates change no cycle of the schedule. The pipeline table of section 7,
-the PRB latency of 31 cycles and the throughput of section 8 are those of
-release 1.2.
+the PRB latency of 32 cycles and the throughput of section 8 hold with
+every gate in place.
 
 14.4 Macro power
 ----------------
 
 The macros' timing views charge 1.345 pJ on every clock edge, selected or
-not, and most of the saving of release 1.3 is that energy on the edges
-that the macro gates remove. The macros' power fell by 10.3 mW at 904 ps
-and 11.4 mW at 813.8 ps, of the block's 11.3 and 12.5 mW (run signoff-13
-against run signoff-12). A compiled SRAM's deselected clock energy
-can be lower, and the saving of the macro gates would then be smaller.
-The macros' power also holds the 6 mW of each 256x128 macro and 2 mW of
-each 256x32 that sign-off adds to the views (scaled to the clock at
-813.8 ps), which no gate changes.
+not, and most of what the macro gates save is that energy on the edges
+they remove. Measured at release 1.3, at five lanes on the outline of 534
+rows, the gates cut the macros' power by 10.3 mW at 904 ps and 11.4 mW at
+813.8 ps, of the block's 11.3 and 12.5 mW (run signoff-13 against run
+signoff-12). No build without the gates was made at four lanes. A compiled
+SRAM's deselected clock energy can be lower, and the saving of the macro
+gates would then be smaller. The macros' power also holds the 6 mW of each
+256x128 macro and 2 mW of each 256x32 that sign-off adds to the views
+(scaled to the clock at 813.8 ps), which no gate changes. In run signoff-19
+the macros take 54.725 mW at 904 ps and 60.684 mW at 813.8 ps.
 
 15. Spare cells and decap
 =========================
 
-From release 1.4 both grades carry spare cell groups and decoupling cells
-in their base layers, so that a functional fix found after the base layers
-are made can be wired in metal alone (integration notes, section 12). Neither kind of cell
-changes the outline, pins, macro places, periods or function.
+Both grades carry spare cell groups and decoupling cells in their base
+layers, so that a functional fix found after the base layers are made can
+be wired in metal alone (fhtx integration notes, section 12). Neither kind
+of cell changes the outline, pins, macro places, periods or function.
 
 15.1 Spare groups
 -----------------
@@ -1049,7 +1052,7 @@ an inverter. The hold buffers are there because a metal-only change can add
 no cell, and a new short path must take its hold delay from the group. A
 group of 18 cells stands in three rows and is about 3 um wide.
 
-From release 1.5 the SRAM channels carry groups too, named
+The SRAM channels carry groups too, named
 ``spare_ch<N>_<k>``: channel ``N`` counts from 0 at the west weight channel
 to 3 at the grid pair's, and ``k`` from 0 at the channel's south end. A
 channel group holds the same 18 cells, wired as a grid group, in six rows
@@ -1064,9 +1067,10 @@ of the channel that no grid group reaches, not only the rows that hold
 cells at placement, because repair and the tree later put cells into
 empty rows of a channel. From the southmost place left, each group is
 placed as far north as still reaches it, with 1 um kept for rounding to
-rows and sites. Each weight channel takes three or four groups and the
-grid pair's channel two, and every site of every channel lies within
-14.5 um of a spare of each kind.
+rows and sites. In run signoff-19 each weight channel takes three groups
+and the grid pair's channel two, in both grades, and no logic cell in a
+channel lies farther than 13.9 um at 904 ps and 14.1 um at 813.8 ps from
+a spare of each kind.
 
 The group's tie-low cell holds every input of the combinational cells and
 the first flop's data input low. The combinational cells' outputs are left
@@ -1109,7 +1113,7 @@ the south end of the middle weight channel among its densest cells, and
 
 A grid group is placed only in a tile with 20 logic cells within reach,
 so the number of groups follows the placement. The table below gives the
-spares of each grade on the routed layout of run signoff-18, with
+spares of each grade on the routed layout of run signoff-19, with
 utilization over the L as the floorplan check reports it, with and without the spares. Decap
 and fillers are not counted in either.
 
@@ -1124,17 +1128,19 @@ and fillers are not counted in either.
      - Utilization without spares
      - Farthest held cell from a spare
    * - ``fhtx``
-     - 26 and 12
-     - 684
-     - 53.12%
-     - 52.75%
-     - 15.2 um (flops and clock gates), 14.2 um in a channel (flops)
+     - 23 and 11
+     - 612
+     - 53.15%
+     - 52.81%
+     - 14.1 um (each kind that a group holds once), 13.9 um in a channel
+       (XNOR2)
    * - ``fhtx_1229``
-     - 27 and 13
-     - 720
-     - 53.52%
-     - 53.13%
-     - 14.8 um (clock gates), 14.0 um in a channel (buffers)
+     - 24 and 11
+     - 630
+     - 53.43%
+     - 53.07%
+     - 14.1 um (each kind that a group holds once), 14.1 um in a channel
+       (buffers)
 
 15.2 Decap
 ----------
@@ -1167,7 +1173,7 @@ it gives the capacitance switched in one cycle as P / (V\ :sup:`2` f),
 from sign-off's power on the workload at TT and 0.70 V. Both figures are
 estimates. Sign-off's IR check is static, and no dynamic drop is claimed
 for the block, with or without the decap. The table below gives the
-figures of each grade in run signoff-18.
+figures of each grade in run signoff-19.
 
 .. list-table::
    :header-rows: 1
@@ -1180,22 +1186,22 @@ figures of each grade in run signoff-18.
      - Switched in one cycle, block (pF)
      - Switched in one cycle, standard cells (pF)
    * - ``fhtx``
-     - 6,937
-     - 1,318.8
-     - 16.4
-     - 121.2
-     - 20.5
+     - 5,715
+     - 1,148.1
+     - 14.4
+     - 117.7
+     - 16.8
    * - ``fhtx_1229``
-     - 7,691
-     - 1,472.0
-     - 18.3
-     - 121.7
-     - 21.1
+     - 5,939
+     - 1,137.1
+     - 14.1
+     - 118.0
+     - 17.2
 
 16. Clock tree
 ==============
 
-From release 1.5 the clock tree of both grades is planned from its sinks.
+The clock tree of both grades is planned from its sinks.
 The tree is built after detailed placement over every register clock pin
 and the eight SRAM clock pins, through the block's clock gates, the spare
 groups' gates included. It is made of LVT buffers: x12 at the root and
@@ -1249,20 +1255,19 @@ The table below gives the tree's settings and the reason for each.
      - The tree's nets route above the cells' pins. The builder gives a
        non-default rule of double spacing to part of the trunk.
 
-Repair after the tree leaves the tree's cells alone in this flow. In
-release 1.4 no tree cell or gate was added, removed or resized after the
-tree stage (run tree-01), and the tree report on the final netlist counts
-whatever repair would change.
+Repair after the tree leaves the tree's cells alone in this flow, and the
+tree report on the final netlist counts whatever repair would change
+(section 16.2).
 
 16.2 Figures
 ------------
 
 The tree report (``make tree-report``) gives the tree after the builder
 and on the final netlist, and ``make signoff`` runs it. Repair after the
-tree changed none of the tree's cells in either grade, so both reports
-give the same cells. The table below gives the final tree of each grade
-in run signoff-18, with the clock network's power from sign-off's power
-check on the workload at TT.
+tree changed none of the tree's cells in either grade in run signoff-19,
+so both reports give the same cells. The table below gives the final tree
+of each grade in run signoff-19, with the clock network's power from
+sign-off's power check on the workload at TT.
 
 .. list-table::
    :header-rows: 1
@@ -1272,41 +1277,41 @@ check on the workload at TT.
      - ``fhtx``
      - ``fhtx_1229``
    * - tree buffers, x4, x6, x8 and x12
-     - 265: 177, 75, 2 and 11
-     - 298: 103, 160, 20 and 15
+     - 356: 52, 235, 46 and 23
+     - 318: 12, 186, 101 and 19
    * - leaf drivers, of them clock gates
-     - 277, 55 of the 82 gates
-     - 285, 56 of the 84 gates
+     - 309, 48 of the 74 gates
+     - 306, 49 of the 75 gates
    * - x12 buffers at leaves
      - none
      - none
    * - sinks under a leaf driver, most and mean
-     - 41 and 14.8
-     - 40 and 14.4
+     - 30 and 12.2
+     - 31 and 12.3
    * - levels of buffers above a sink
-     - 4 to 5
+     - 5 to 7
      - 4 to 5
    * - clock wire, M2 to M7
-     - 8,899 um, 2,720 um of it on M6 and M7
-     - 9,294 um, 3,028 um of it on M6 and M7
+     - 8,298 um, 2,388 um of it on M6 and M7
+     - 9,032 um, 3,058 um of it on M6 and M7
    * - nets with a non-default rule
-     - 10 of 348
-     - 16 of 383
+     - 28 of 431
+     - 13 of 394
    * - insertion at SS, earliest, mean and latest
-     - 182.8, 198.7 and 214.1 ps
-     - 194.8, 204.6 and 212.7 ps
+     - 232.7, 241.6 and 249.2 ps
+     - 215.9, 226.5 and 231.8 ps
    * - insertion at FF, earliest, mean and latest
-     - 102.7, 114.4 and 122.1 ps
-     - 108.1, 119.3 and 125.2 ps
+     - 129.1, 137.7 and 142.6 ps
+     - 118.3, 128.9 and 133.5 ps
    * - spare flops against the mean, SS and FF
-     - -5.9 to +15.3 ps, -9.1 to +7.3 ps
-     - -9.8 to +7.2 ps, -11.2 to +0.1 ps
+     - -7.7 to +4.8 ps, -8.5 to -0.8 ps
+     - -10.6 to +5.3 ps, -10.5 to -1.2 ps
    * - clock slew at TT, most (sign-off)
-     - 40.6 ps
-     - 39.8 ps
+     - 31.7 ps
+     - 36.9 ps
    * - clock network's power (sign-off)
-     - 1.501 mW (release 1.4: 1.905)
-     - 1.814 mW (release 1.4: 2.198)
+     - 1.610 mW (target 1.647)
+     - 1.736 mW (target 1.969)
 
 Sign-off's clocks check holds the port registers within 5% of the period
 of the mean arrival, and it passes in both grades.
@@ -1315,10 +1320,13 @@ of the mean arrival, and it passes in both grades.
 ----------------------
 
 Builds of one design differ in their tree because the placement moves
-the sinks. Run seeds-01 built release 1.4's tree and release 1.5's over
-three placement seeds in each grade. The table below gives the range of
-the standard cells' and the clock network's power over the seeds. The
-released builds keep the placer's own seed.
+the sinks. No seed spread was run for release 1.7, and the released builds
+keep the placer's own seed, so the figures of section 16.2 are those of
+one placement. The runs below were made at five lanes on the outline of
+534 rows and do not describe the released block. Run seeds-01 built
+release 1.4's tree and release 1.5's, which is the tree of section 16.1,
+over three placement seeds in each grade. The table below gives the range
+of the standard cells' and the clock network's power over the seeds.
 
 .. list-table::
    :header-rows: 1
@@ -1340,15 +1348,10 @@ released builds keep the placer's own seed.
      - 2.119 to 2.198
      - 1.715 to 1.994
 
-The seeds were built before the ECO stage's hold target was raised to
-12.5 ps, which changes each build from the ECO stage on. At 904 ps every
-seed of the new tree meets the standard cells' goal of 12.98 mW and the
-clock network's target of 1.647 mW. At 813.8 ps every seed meets the goal
-of 15.07 mW, and one seed's tree, with 407 buffers, misses the target of
-1.969 mW.
-
-Run seeds-02 built release 1.6 over the same three seeds in each grade.
-Its standard cells took 10.943 to 11.162 mW at 904 ps and 12.717 to
-12.831 mW at 813.8 ps, and its clock network 1.501 to 1.604 mW and 1.683
-to 1.814 mW. Every build met the goals of 12.98 and 15.07 mW and the
-targets of 1.647 and 1.969 mW.
+At 904 ps every seed of the tree of section 16.1 met the clock network's
+target of 1.647 mW. At 813.8 ps one seed's tree, with 407 buffers, missed
+the target of 1.969 mW. Run seeds-02 built release 1.6 over the same three
+seeds in each grade, and its clock network took 1.501 to 1.604 mW at
+904 ps and 1.683 to 1.814 mW at 813.8 ps, within both targets. The
+released 904 ps tree takes 1.610 mW, 0.037 mW under its target, with no
+spread measured around it.
