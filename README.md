@@ -237,7 +237,10 @@ with its planted faults, and the check of both placed layouts against
 release 1.7's die, pins and macro places. The spare check runs on both grades' placed layouts, and is
 seen to fail on a copy of the 904 ps layout without one grid group, on
 another without one SRAM channel group, and on a third with a functional
-flop stitched between one group's two flops.
+flop stitched between one group's two flops. The testbench's twelve runs
+stand in the design files, the most that sign-off takes there, and three
+seed variants run as a second bench named in each sign-off configuration,
+for coverage and mutants (verification plan, section 3).
 
 `make signoff` rebuilds the 904 ps grade's layout to GDS from the committed
 files, checks that the power measurement is the snapshot's, runs the whole
