@@ -33,7 +33,7 @@ RESET_CYCLES  ?= 2 16
 RESET_VECTORS ?= tests/cases/workload
 RESET_PRBS    ?= 4
 
-.PHONY: check-scan check-scan-fault check-reset check-reset-fault
+.PHONY: check-scan check-scan-fault check-reset check-reset-fault check-lanes check-lanes-fault
 
 # ------------------------------------------------------------------
 # Shared steps
@@ -169,5 +169,79 @@ check-reset-fault:
 	  echo "PASS check-reset-fault lm_ready unknown after reset in every run without the start-up counter's reset, in $$SECONDS s"; \
 	else \
 	  echo "FAIL check-reset-fault the removed reset was not reported as expected ($$changed lines patched, exit $$status)"; \
+	  exit 1; \
+	fi
+
+# ------------------------------------------------------------------
+# Bench at the other lane counts
+# ------------------------------------------------------------------
+
+# Sign-off's bench runs fhtx at the RTL's default lane count. This check
+# runs the same testbench, unchanged, at each other count the datasheet
+# allows, under a top that sets the count of its fhtx instance. The runs
+# are those of the design file and of the second bench of the level's
+# sign-off configuration.
+CHECK_LANES       ?= 3 5
+LANES_FAULT_COUNT ?= 3
+LANES_BENCH_FILES := tests/lanes/fhtx_lanes_tb.sv tb/fhtx_tb.sv $(SEQ_MODEL) $(SRAM_MODELS)
+LANES_RUNS_SCRIPT := import json, sys, tomllib; \
+  runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  extra = tomllib.load(open(sys.argv[2], "rb")).get("extra_bench", []); \
+  runs += [run for bench in extra if bench["top"] == "fhtx_tb" for run in bench["plusargs"]]; \
+  print("\n".join(runs))
+
+# $(1) folder, $(2) design files, $(3) lane counts
+define lanes_runs
+rm -rf $(1); mkdir -p $(1); : > $(1)/items.txt; status=0; \
+$(call need_files,$(LANES_BENCH_FILES) $(2) $(DESIGN_JSON) $(SIGNOFF_CONFIG),$(1)); \
+inputs=$$status; \
+if [ $$inputs -eq 0 ]; then \
+  $(PYTHON) -c '$(LANES_RUNS_SCRIPT)' $(DESIGN_JSON) $(SIGNOFF_CONFIG) > $(1)/runs.txt \
+    || { echo "FAIL inputs runs not read from $(DESIGN_JSON) and $(SIGNOFF_CONFIG)" >> $(1)/items.txt; status=1; inputs=1; }; \
+  if [ $$inputs -eq 0 ] && [ $$(grep -c '^+test=' $(1)/runs.txt) -eq 0 ]; then \
+    echo "FAIL inputs no bench run listed" >> $(1)/items.txt; status=1; inputs=1; \
+  fi; \
+fi; \
+if [ $$inputs -eq 0 ]; then \
+  printf '%s\n' $(LANES_BENCH_FILES) $(2) > $(1)/files.f; \
+  for lanes in $(3); do \
+    while IFS= read -r run; do \
+      name=lanes$$lanes.$$(echo "$$run" | sed 's/^+test=//; s/ +/./g; s/=//g'); \
+      sim_status=0; \
+      $(SIM_RUN) --timescale 1ns/1ps -f $(1)/files.f --top fhtx_lanes_tb -G LANES=$$lanes $$run \
+        < /dev/null > $(1)/$$name.log 2>&1 || sim_status=$$?; \
+      if [ $$sim_status -eq 0 ] && grep -q "^lanes: fhtx runs with LANES = $$lanes$$" $(1)/$$name.log \
+         && grep -q '^BENCH PASS' $(1)/$$name.log; then \
+        echo "PASS $$name $$(grep -m1 '^summary: test' $(1)/$$name.log | sed 's/^summary: test [^,]*, //')" >> $(1)/items.txt; \
+        figures=$$(grep '^FIGURE ' $(1)/$$name.log | sed 's/^FIGURE //' | paste -sd ' ' - || true); \
+        if [ -n "$$figures" ]; then echo "NOTE $$name figures $$figures" >> $(1)/items.txt; fi; \
+      else \
+        echo "FAIL $$name exit $$sim_status, $$(grep -m1 -E '^ERROR|^BENCH' $(1)/$$name.log || echo 'no verdict'), see $(1)/$$name.log" >> $(1)/items.txt; \
+        status=1; \
+      fi; \
+    done < $(1)/runs.txt; \
+  done; \
+fi
+endef
+
+check-lanes:
+	@SECONDS=0; $(call lanes_runs,$(CHECKS_DIR)/lanes,$(RTL_FILES),$(CHECK_LANES)); \
+	$(call summary,check-lanes,$(CHECKS_DIR)/lanes,the RTL at LANES $(CHECK_LANES))
+
+# The planted fault reads the first antenna of a lane cycle from the
+# wrong weight row, which the last antenna's row covers at LANES = 4.
+# Every run at LANES = $(LANES_FAULT_COUNT) must fail on a beat mismatch.
+check-lanes-fault:
+	@SECONDS=0; dir=$(CHECKS_DIR)/lanes-fault; rm -rf $$dir; mkdir -p $$dir; \
+	patch --quiet -o - rtl/fhtx_weight_fetch.sv tests/faults/row_table.patch > $$dir/fhtx_weight_fetch.sv \
+	  || { echo "FAIL check-lanes-fault the fault could not be planted"; exit 1; }; \
+	$(call lanes_runs,$$dir/check,$(subst rtl/fhtx_weight_fetch.sv,$$dir/fhtx_weight_fetch.sv,$(RTL_FILES)),$(LANES_FAULT_COUNT)); \
+	cat $$dir/check/items.txt; \
+	runs=$$(grep -c '^+test=' $$dir/check/runs.txt 2> /dev/null || echo 0); \
+	mismatched=$$(grep -c '^FAIL lanes$(LANES_FAULT_COUNT)\.[^ ]* exit [0-9]*, ERROR cycle [0-9]*: beat mismatch' $$dir/check/items.txt || true); \
+	if [ $$runs -gt 0 ] && [ $$mismatched -eq $$runs ] && ! grep -q '^PASS ' $$dir/check/items.txt; then \
+	  echo "PASS check-lanes-fault all $$runs runs at LANES = $(LANES_FAULT_COUNT) failed on a beat mismatch, in $$SECONDS s"; \
+	else \
+	  echo "FAIL check-lanes-fault $$mismatched of $$runs runs at LANES = $(LANES_FAULT_COUNT) failed on a beat mismatch"; \
 	  exit 1; \
 	fi
