@@ -121,7 +121,8 @@ early: $(PNR_DIR)/placed.def
 
 .PHONY: ci signoff signoff-all views-all views-derate
 CI_STEPS := model-test compare-test cases-check verify synth place check-floorplan check-floorplan-fault \
-            check-spares check-spares-fault check-spares-channel-fault check-spares-chain-fault check-scan check-scan-fault check-reset check-reset-fault equiv early
+            check-spares check-spares-fault check-spares-channel-fault check-spares-chain-fault check-scan check-scan-fault check-reset check-reset-fault \
+            check-lanes check-lanes-fault equiv early
 
 # The 1228.8 MHz grade shares the RTL, so its bench runs at its own period
 # without a second coverage and mutant run.
