@@ -22,8 +22,10 @@ the PRB latency is 32 cycles.
 
 Release 1.7 is commit 77413c8 on main. Both grades' layouts, sign-offs
 and views come from one clean checkout of it with an empty build folder,
-run signoff-19. The commits after it change only documents and run
-records. Release 1.6 is commit 6733db4 (run signoff-18) and stays
+run signoff-19. The commits after it change no RTL, constraint or layout
+setting: they add the testbench's runs at three and five lanes to CI
+(``make check-lanes``, with a planted fault, run lanes-01) and change
+documents and run records. Release 1.6 is commit 6733db4 (run signoff-18) and stays
 buildable from it. Release 1.5 is commit 81dbfe7, release 1.4 commit
 6cadf8e, release 1.3 commit 91d8051, release 1.2 commit b27b9bc, release
 1.1 commit 3579330 and release 1.0 commit 48a931b.
@@ -222,6 +224,10 @@ The points below are weaker than the figures above suggest.
   but an M6 strip in front of the framer pins, not a true cut-out.
 - Two mutants survive in each grade, the lane sum's RE index condition
   and ``u_input.list_pending`` stuck at 0 (verification plan, section 4).
+- Sign-off's bench, coverage and mutants run at the released four lanes
+  only. Three and five lanes get the testbench's fifteen runs on the RTL
+  in an own check, with no coverage, mutants, synthesis or layout
+  (verification plan, sections 3 and 4).
 
 5. Views
 ========

@@ -91,7 +91,18 @@ at a release.
 
 Both grades have the same RTL, and sign-off runs the fifteen runs on each at
 its own period, which it passes to the testbench: 904 ps for ``fhtx`` and
-813.8 ps for ``fhtx_1229``. The sorter's ties, which go to the lower beam
+813.8 ps for ``fhtx_1229``.
+
+Sign-off runs the testbench at the RTL's lane count, 4. The datasheet
+(section 1) allows 3 to 5, so ``make check-lanes`` runs the same fifteen
+runs through the same testbench, unchanged, on the RTL at ``LANES`` = 3
+and at ``LANES`` = 5, under a top (``tests/lanes/fhtx_lanes_tb.sv``) that
+sets the lane count of the testbench's fhtx instance two levels down. The
+sign-off command runs the testbench in Verilator, which does not take such
+a ``defparam``, so these runs are an own check (section 5) and count for
+no coverage or mutant figure. At 904 ps the workload run measured 97.67
+REs per us with a worst PRB latency of 35 cycles at three lanes, and
+132.86 REs per us with 31 cycles at five (run lanes-01). The sorter's ties, which go to the lower beam
 index by a strict compare on power alone, are held by the ``extremes`` runs
 at both periods. Coverage and mutants are measured on each grade's
 elaboration, which are the same.
@@ -109,6 +120,10 @@ one was set aside by the command's rule for idle RAM pins, unused reads or
 scan mode, each redrawn. Of 20 in control logic, 19 were caught (bar 14).
 The survivors, the lane sum's RE index condition inverted and
 ``u_input.list_pending`` stuck at 0, are those of releases 1.2 to 1.6.
+Sign-off draws and runs its mutants at four lanes only, so a mutant that
+changes nothing at four lanes, such as the row-table fault of section 5,
+is caught only by the own check at three and five lanes, and no mutant
+sweep runs at those counts.
 The table below gives them, with the control mutant that run signoff-17's
 draw set aside, and why no test can catch each.
 
@@ -193,6 +208,16 @@ check fails on it. The table below lists them.
        the reset window from its first edge and the three flags known from
        the second, then compares 64 beats with the model
      - the reset of the start-up counter behind ``lm_ready`` removed
+   * - ``check-lanes``
+     - the fifteen runs of the testbench (section 3) on the RTL at
+       ``LANES`` = 3 and 5; each run must pass, with the lane count seen
+       in the testbench's fhtx instance
+     - ``tests/faults/row_table.patch``, which reads the first antenna of
+       a lane cycle from row antenna / 4 rather than antenna / 3 in the
+       weight fetch's row table: every run at ``LANES`` = 3 must fail on a
+       beat mismatch (``check-lanes-fault``). At ``LANES`` = 4 the last
+       antenna of every lane cycle is the same antenna and its entry
+       overwrites the wrong row, so sign-off's runs pass with it
    * - ``check-floorplan``
      - the outline of release 1.7 to the database unit, utilization over
        the L at most 54.00% (``utilization_placed_LEVEL`` with the

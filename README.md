@@ -23,7 +23,9 @@ runs in [runs/](runs/).
 ## Status
 
 Release 1.7 is commit 77413c8 on main, with release notes in
-[doc/release.rst](doc/release.rst). The commits after it change only
+[doc/release.rst](doc/release.rst). The commits after it change no RTL,
+constraint or layout setting: they add the testbench's runs at three and
+five lanes to CI ([runs/lanes_01.rst](runs/lanes_01.rst)) and change
 documents and run records. It mends a fault of the input unit, which
 wrote a configuration beat taken at the first edge of a reset into the
 inactive weight bank, and sets `LANES` to the planned 4, which lengthens
@@ -67,8 +69,10 @@ lanes; the reach bound of 16 um where the plan asked for about 15 um; the
 decap's capacitance as an estimate with no dynamic IR drop; spares that
 are all RVT; the SRAM figures on typical-only views; a view tolerance
 wider than any difference it found; a LEF abstract that obstructs the
-notch rather than cutting it out; and a hold margin for a flat top that
-is taken from notes. Mutants that only move power survive, as the
+notch rather than cutting it out; a hold margin for a flat top that
+is taken from notes; and sign-off's bench, coverage and mutants at four
+lanes only, where three and five lanes get the bench's runs alone in an
+own check. Mutants that only move power survive, as the
 verification plan explains.
 
 ### Grades
@@ -227,7 +231,9 @@ It runs the model's unit tests, the unit tests of the views' comparison,
 the regeneration check of the test cases, the testbench with coverage and
 mutants, synthesis, the layout through detailed placement, the floorplan
 check with its planted faults, the scan shift and four-state reset checks with their planted
-faults, the equivalence check of the placed netlist and the early sign-off
+faults, the testbench's fifteen runs on the RTL at three and five lanes
+(`make check-lanes`, which sign-off's bench, run at four, leaves out)
+with a planted fault that only shows at other lane counts, the equivalence check of the placed netlist and the early sign-off
 of the 904 ps grade; then the testbench at 813.8 ps, synthesis, placement,
 floorplan check with its planted faults, equivalence check and early
 sign-off of the 1228.8 MHz grade; then the drop-in check of the two placed layouts, with its
