@@ -1007,6 +1007,8 @@ found and fixed in the plan, each with the test or run that covers it.
 Release 1.7 mends a configuration beat written at the first reset edge
 and sets ``LANES`` to the planned 4, with the outline sized again. The
 table below gives the faults, each with the test or run that covers it.
+Row R4 is a gap in the tests found after the release, and its fix adds
+tests only.
 
 .. list-table::
    :header-rows: 1
@@ -1054,3 +1056,18 @@ table below gives the faults, each with the test or run that covers it.
        checks (runs edge-01, signoff-19)
      - closed: those runs no longer run in the netlist simulations or at
        a release
+   * - R4
+     - The testbench ran at four lanes only, where every lane cycle holds
+       one antenna. A one-line fault in the weight fetch's row table,
+       which reads the first antenna of a lane cycle from the wrong row,
+       then changes nothing, and passed every CI step, while the datasheet
+       allows three to five lanes.
+     - medium
+     - ``make check-lanes`` runs the testbench's fifteen runs on the RTL
+       at three and five lanes; ``make check-lanes-fault`` plants the
+       fault. No RTL change.
+     - ``make check-lanes`` and ``check-lanes-fault`` in CI (run
+       lanes-01)
+     - closed for the bench: every run passes at three and five lanes,
+       and every run at three fails with the fault. Coverage and mutants
+       stay at four lanes (verification plan, section 4)
